@@ -66,7 +66,8 @@ restored from the remap entry of the tag; the other fields pass unchanged.
    ============  ==========  ==========================================  ==============================
 
 A response is *final* when it ends the life of its tag. Every opcode is
-final except WritePull (``4'b0001``), which a host sends apart from its GO.
+final except WritePull (``4'b0001``), which a host sends apart from its GO,
+and Fast_GO_WritePull (``4'b1101``), which ExtCmp (``4'b0110``) follows.
 A final response clears the tag's outstanding bit, and the tag returns to
 the free list once the response has been accepted by its device. A
 non-final response is restored and delivered but keeps the tag outstanding.

@@ -58,8 +58,10 @@ package cidr_pkg;
   localparam int RSP_CACHE_LSB  = 30;
   localparam int RSP_CACHE_MSB  = 33;
 
-  // WritePull sent apart from its GO keeps the tag; every other opcode is final
-  localparam logic [3:0] OPCODE_WRITE_PULL = 4'b0001;
+  // WritePull (GO follows) and Fast_GO_WritePull (ExtCmp follows) keep
+  // the tag; every other opcode is final
+  localparam logic [3:0] OPCODE_WRITE_PULL         = 4'b0001;
+  localparam logic [3:0] OPCODE_FAST_GO_WRITE_PULL = 4'b1101;
 
   // --------------------------------------------------------------------------
   // Remap entry, (29,23) SEC-DED
