@@ -1,0 +1,147 @@
+# ============================================================================
+# Makefile  Build, flow and check targets of Heimaey-CIDR
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+BUILD  := build
+LEVELS := cidr_host cidr
+MODES  := func shift mbist
+PYTHON ?= python3
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+# Packages ahead of the modules that import them
+rtl_files      = $(sort $(wildcard $(1)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(1)/*.sv)))
+RTL_cidr_host := $(call rtl_files,rtl/common) $(call rtl_files,rtl/host)
+RTL_cidr      := $(RTL_cidr_host) $(call rtl_files,rtl/top)
+
+# The top takes each partition as a hardened block
+BLOCKS_cidr_host :=
+BLOCKS_cidr      := cidr_host
+
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/common.tcl flow/$$*.settings.tcl
+
+# ============================================================================
+# Layout flow
+# ============================================================================
+define level_targets
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) report-$(1) pictures-$(1) flow-$(1) check-floorplan-$(1) check-modes-$(1) equivalence-$(1)
+synth-$(1):           $(BUILD)/$(1)/1_synth.v
+floorplan-$(1):       $(BUILD)/$(1)/2_floorplan.odb
+place-$(1):           $(BUILD)/$(1)/3_place.odb
+report-$(1):          $(BUILD)/$(1)/reports/place_summary.txt
+pictures-$(1):        $(BUILD)/$(1)/images/3_place.png
+flow-$(1):            report-$(1) pictures-$(1) check-floorplan-$(1) check-modes-$(1)
+check-floorplan-$(1): $(BUILD)/$(1)/reports/check_floorplan.txt
+check-modes-$(1):     $(foreach mode,$(MODES),$(BUILD)/$(1)/reports/check_setup_$(mode).txt)
+equivalence-$(1):         $(BUILD)/$(1)/equivalence.pass
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(BUILD)/%/1_synth.v: $$(RTL_$$*) $(CONSTRAINTS) tools/synth.tcl $$(foreach block,$$(BLOCKS_$$*),$(BUILD)/$$(block)/$$(block).lib)
+	mkdir -p $(@D)
+	SYNTH_BLACKBOXES="$(BLOCKS_$*)" \
+	SYNTH_BLOCK_LIBS="$(foreach block,$(BLOCKS_$*),$(BUILD)/$(block)/$(block).lib)" \
+	$(SYNTHESIZE) $* constraints/$*.func.sdc $(@D) $(THREADS) $(RTL_$*) > $(@D)/1_synth.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Floorplan, pins, taps, power grid and scan flops
+# ----------------------------------------------------------------------------
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
+                            flow/$$*.floorplan.tcl flow/$$*.pins.tcl flow/$$*.pdn.tcl \
+                            $$(foreach block,$$(BLOCKS_$$*),$(BUILD)/$$(block)/$$(block).lef)
+	LEVEL=$* BUILD_DIR=$(@D) $(PNR_RUN) flow/floorplan.tcl > $(@D)/2_floorplan.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Placement, scan chains and the congestion check
+# ----------------------------------------------------------------------------
+$(BUILD)/%/3_place.odb: $(BUILD)/%/2_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
+	LEVEL=$* BUILD_DIR=$(@D) $(PNR_RUN) flow/place.tcl > $(@D)/3_place.log 2>&1
+
+$(BUILD)/%/reports/place_summary.txt: $(BUILD)/%/3_place.odb $(FLOW_COMMON) flow/report.tcl
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* $(PNR_RUN) flow/report.tcl > $(BUILD)/$*/3_report.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Views of a placed partition for the top's floorplan
+# ----------------------------------------------------------------------------
+define block_views
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).lib &: $(BUILD)/$(1)/3_place.odb flow/common.tcl flow/$(1).settings.tcl flow/views.tcl
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $$(PNR_RUN) flow/views.tcl > $(BUILD)/$(1)/views.log 2>&1
+endef
+$(foreach block,$(sort $(foreach level,$(LEVELS),$(BLOCKS_$(level)))),$(eval $(call block_views,$(block))))
+
+# ----------------------------------------------------------------------------
+# Netlists of the placed design
+# ----------------------------------------------------------------------------
+$(BUILD)/%/3_place.v $(BUILD)/%/3_place.functional.v &: $(BUILD)/%/3_place.odb flow/common.tcl flow/netlist.tcl
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* $(PNR_RUN) flow/netlist.tcl > $(BUILD)/$*/netlist.log 2>&1
+
+# ============================================================================
+# Checks of the flow
+# ============================================================================
+# Names in the constraints that match nothing, in any step's log
+$(BUILD)/%/reports/unmatched.txt: $(BUILD)/%/reports/place_summary.txt
+	! grep -E '$(UNMATCHED_MESSAGES)' $(BUILD)/$*/1_synth.log $(BUILD)/$*/2_floorplan.log \
+	    $(BUILD)/$*/3_place.log $(BUILD)/$*/3_report.log | tee $@
+
+# Each sign-off mode's constraints on the placed design: every name found,
+# every endpoint and port constrained
+$(BUILD)/%/reports/check_setup_func.txt \
+$(BUILD)/%/reports/check_setup_shift.txt \
+$(BUILD)/%/reports/check_setup_mbist.txt &: $(BUILD)/%/3_place.odb $(CONSTRAINTS) flow/modes.tcl
+	for mode in $(MODES); do \
+	    LEVEL=$* BUILD_DIR=$(BUILD)/$* MODE=$$mode $(PNR_RUN) flow/modes.tcl > $(BUILD)/$*/modes_$$mode.log 2>&1; \
+	    if grep -E '$(UNMATCHED_MESSAGES)' $(BUILD)/$*/modes_$$mode.log; then exit 1; fi; \
+	done
+
+# Floorplan and scan targets of the placed design
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+$(BUILD)/%/reports/check_floorplan.txt: $(BUILD)/%/3_place.odb scripts/check_floorplan.py flow/$$*.settings.tcl
+	$(PYTHON) scripts/check_floorplan.py --level $* --def $(BUILD)/$*/3_place.def \
+	    --settings flow/$*.settings.tcl --limits signoff/$*.limits.toml \
+	    --synth-counts $(BUILD)/$*/reports/synth_counts.txt \
+	    $(foreach vt,L R SL,--lef $(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    --lef $(PLATFORM_LEF)/fakeregfile_128x64.lef \
+	    $(foreach block,$(BLOCKS_$*),--lef $(BUILD)/$(block)/$(block).lef) | tee $@.part
+	mv $@.part $@
+
+# Equivalence of the placed netlist with the RTL
+$(BUILD)/%/equivalence.pass: $(BUILD)/%/3_place.functional.v $$(RTL_$$*) tools/$$*.equivalence.yaml
+	$(call equivalence,$*,$(BUILD)/$*,$(RTL_$*))
+	tail -1 $(BUILD)/$*/equivalence.log | tee $@
+
+# ----------------------------------------------------------------------------
+# Continuous integration: the partition through placement, checked
+# ----------------------------------------------------------------------------
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) report-cidr_host $(BUILD)/cidr_host/reports/unmatched.txt
+	$(MAKE) check-floorplan-cidr_host check-modes-cidr_host
+	$(MAKE) equivalence-cidr_host
+	cat $(BUILD)/cidr_host/reports/place_summary.txt $(BUILD)/cidr_host/reports/check_floorplan.txt
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# Small pictures of the placement density and the top's congestion for the
+# documents
+.PHONY: figures
+figures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/images/3_place.png)
+	mkdir -p doc/figures
+	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/images/3_place_density_small.png doc/figures/$(level)_placed.png;)
+	cp $(BUILD)/cidr/images/3_place_congestion_small.png doc/figures/cidr_congestion.png
+
+$(BUILD)/%/images/3_place.png: $(BUILD)/%/3_place.odb $(FLOW_COMMON) flow/picture.tcl
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* STAGE=2_floorplan $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* STAGE=3_place     $(PICTURE_RUN) flow/picture.tcl >> $(BUILD)/$*/picture.log 2>&1

@@ -1,0 +1,7 @@
+# ============================================================================
+# boundary.sdc  Drivers and loads of every port
+# ============================================================================
+
+# Neighbouring blocks drive and load each port like a small buffer
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]

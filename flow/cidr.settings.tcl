@@ -1,0 +1,90 @@
+# ============================================================================
+# cidr.settings.tcl  Top flow settings by stage
+# ============================================================================
+
+set BLOCKS {cidr_host}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set SITE                  asap7sc7p5t
+set CORE_MARGIN           2.7
+set WEST_ZONE             24.0
+set CHANNEL               10.0
+set STRIP_HEIGHT          54.0
+set BLOCK_INDEX           {u_host(\d+)}
+set BLOCK_HALO            1.08
+
+# Device buffer SRAMs: u_dev<d>_lane<l>, lane 0 mirrored left of the
+# device's lane logic column and lane 1 to its right
+set DEVICE_SRAM           {u_dev(\d+)_lane(\d+)}
+set LANE_COLUMN           18.9
+set SRAM_SOUTH_GAP        3.24
+set MACRO_HALO            1.08
+set HOLD_BUFFERS_PER_PIN  5
+set HOLD_BUFFER_CELL      BUFx2_ASAP7_75t_L
+set HOLD_STRIP_DENSITY    30
+
+# Taps
+set TAP_CELL              TAPCELL_ASAP7_75t_L
+set TAP_DISTANCE          25
+
+# Pins
+set PIN_LAYER             M5
+set WEST_PIN_LAYER        M4
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set RAIL_WIDTH            0.018
+set M5_STRAP              {-width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3}
+set M6_STRAP              {-width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513}
+set SRAM_M5_STRAP         {-width 0.12  -spacing 0.072 -pitch 2.16 -offset 0.6}
+set M7_STRAP              {-width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0}
+
+# Bumps at a 50 um pitch, VDD and VSS by turns in both directions. Each
+# column of bumps sits on a VDD and VSS pair of M9 straps and each row on a
+# pair of M8 straps, both inside the 16 um pad; M8 has a second pair
+# between the rows.
+set BUMP_PITCH            50.0
+set BUMP_PAD              16.0
+set TOP_STRAP_WIDTH       1.6
+set TOP_STRAP_SPACING     3.2
+set M6_M7_CUT_PITCH       0.078
+set M8_M9_CUT_PITCH       0.114
+
+# The bumps feed the top, and sign-off takes them as sources, so its supply
+# nets have no pins
+set POWER_GRID_CHECK      {-dont_require_terminals}
+
+# The platform gives M8 and M9 no resistance
+set TOP_LAYER_RESISTANCE  {M8 8.4e-3 M9 8.9e-3}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set MIN_ROUTING_LAYER     M2
+set MAX_ROUTING_LAYER     M7
+set MIN_CLOCK_LAYER       M4
+set ROUTING_ADJUSTMENT    0.25
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Chains by clock port, as bits of scan_in and scan_out; bits 0 to 15 are
+# the partitions' own chains
+set SCAN_CHAINS           {clk {16 17 18 19} tck {20}}
+set BLOCK_SCAN_CHAINS     4
+set SCAN_ENABLE           scan_en
+set SYNC_FIRST_STAGE      {*.stage1$*}
+set SCAN_BAND_UM          5.4
+set SCAN_MUX_SUFFIX       _scan_mux
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set PLACE_DENSITY         0.65
+set MAX_FANOUT            24
+
+# Cells barred from repair, as in synthesis
+set DONT_USE              {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*}

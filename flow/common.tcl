@@ -1,0 +1,77 @@
+# ============================================================================
+# common.tcl  Libraries, settings and stage files of the layout flow
+# ============================================================================
+
+set level    $::env(LEVEL)
+set build    $::env(BUILD_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+set lef_dir  $platform/lef
+
+source flow/$level.settings.tcl
+
+# Options of the router's own for a step, given by the make include
+proc step_options {name} {
+    if {[info exists ::env($name)]} { return $::env($name) }
+    return {}
+}
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+# Slow corner only up to placement. The standard cells come first, as the
+# SRAM view is in ns and pF. Hardened blocks are read from their own build.
+proc read_lefs {} {
+    global lef_dir BLOCKS
+    read_lef $lef_dir/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} {
+        read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    read_lef $lef_dir/fakeregfile_128x64.lef
+    foreach block $BLOCKS {
+        read_lef [file dirname $::build]/$block/$block.lef
+    }
+}
+
+proc read_libraries {} {
+    global lib_dir BLOCKS
+    foreach vt {L R SL} {
+        foreach group {AO INVBUF OA SIMPLE} {
+            read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib.gz] 0]
+        }
+        read_liberty [lindex [glob $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_*.lib] 0]
+    }
+    read_liberty $lib_dir/fakeregfile_128x64.lib
+    foreach block $BLOCKS {
+        read_liberty [file dirname $::build]/$block/$block.lib
+    }
+}
+
+# Constraints of the functional mode and the kit's wire values, with the
+# resistance of the power-only layers that the kit leaves out
+proc read_constraints {} {
+    global level platform TOP_LAYER_RESISTANCE
+    read_sdc constraints/$level.func.sdc
+    source $platform/setRC.tcl
+    foreach {layer resistance} $TOP_LAYER_RESISTANCE {
+        set_layer_rc -layer $layer -resistance $resistance
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Stage files
+# ----------------------------------------------------------------------------
+# Each stage leaves a database and a DEF, since sign-off and the picture
+# step read DEF.
+proc save_stage {name} {
+    global build
+    write_db  $build/$name.odb
+    write_def $build/$name.def
+}
+
+proc load_stage {name} {
+    global build
+    read_db $build/$name.odb
+    read_libraries
+    read_constraints
+}

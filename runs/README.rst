@@ -1,0 +1,56 @@
+.. ============================================================================
+.. README.rst  Table of flow runs and their records
+.. ============================================================================
+
+==========
+Flow runs
+==========
+
+Each run of the layout flow that decided something is listed below, with a
+record of its own where the cause and the fix are told. All runs stop at
+placement: timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV,
+27 ps of setup uncertainty and ideal clocks, and hold is read before any
+hold repair. Overflow is the global route's, with a 0.25 capacity
+adjustment on every layer. Nothing is routed yet, so no run has a DRC
+count. Area counts cells and macros (the partitions too, at the top) over
+the core. Every SRAM figure rests on the kit's typical-only view and is an
+estimate.
+
+1 Runs
+======
+
+The table lists the runs in the order they were made.
+
+.. table:: Runs
+
+   =====  ===========  ==========  =======  =========  ========  ===============  =====  ========================
+   Run    Level        Stage       WNS ps   TNS ps     Hold ps   Overflow tracks  DRC    Area um2 (utilization)
+   =====  ===========  ==========  =======  =========  ========  ===============  =====  ========================
+   P1     cidr_host    synthesis   4        n/a        n/a       n/a              n/a    3,748 (cells and SRAMs)
+   P2     cidr_host    placement   -44.1    -9,843.0   -5.6      0                n/a    4,246 of 7,015 (60.5%)
+   P3     cidr_host    placement   -16.0    -25.3      -3.9      0                n/a    4,222 of 6,993 (60.4%)
+   P4     cidr_host    placement   5.8      0.0        -6.2      0                n/a    4,243 of 7,022 (60.4%)
+   T1     cidr         placement   -130.9   -11,719.7  1.2       28,529           n/a    39,814 of 48,817 (81.6%)
+   T2     cidr         placement   -13.7    -28.0      14.9      3,006            n/a    40,064 of 52,999 (75.6%)
+   T3     cidr         placement   6.1      0.0        16.0      118              n/a    40,035 of 52,999 (75.5%)
+   =====  ===========  ==========  =======  =========  ========  ===============  =====  ========================
+
+The slack of P1 is synthesis's own estimate of the layout. Each run was
+made with ``make flow-cidr_host`` or ``make flow-cidr`` from the settings of
+its record, and P4 and T3 are what these targets give now.
+
+2 Records
+=========
+
+The records below tell what each run decided.
+
+.. table:: Records
+
+   ===========  ===========================================  ==================================
+   Runs         Record                                       Decision
+   ===========  ===========================================  ==================================
+   P1           ``P1_partition_first_synthesis.rst``         cell count at 512 and 768 tags
+   P2, P3       ``P3_partition_reset_budget.rst``            partition ``rst_n`` budget 200 ps
+   P4           ``P4_partition_sram_rows.rst``               SRAM gaps to fit the FIFO below
+   T1 to T3     ``T3_top_strip_height.rst``                  strip 54 um, lane column 18.9 um
+   ===========  ===========================================  ==================================
