@@ -1,0 +1,63 @@
+# ============================================================================
+# cidr.toml  Sign-off configuration of the top level
+# ============================================================================
+
+include  = "signoff/cidr.limits.toml"
+design   = "design.json"
+patience = 3
+
+[files]
+synth = "build/cidr/1_synth.v"
+def   = "build/cidr/6_final.def"
+gds   = "build/cidr/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/cidr.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cidr.shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/cidr.mbist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The kit's model has other pins than the Liberty and LEF views, so the
+# project's model stands in. The Liberty is a run-time copy whose clock-pin
+# energy counts each macro at the specified 3 mW (scripts/sram_power_view.py).
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+lib   = { slow = "build/views/fakeregfile_128x64_3mw.lib", typical = "build/views/fakeregfile_128x64_3mw.lib", fast = "build/views/fakeregfile_128x64_3mw.lib" }
+
+# The host partition, hardened on its own
+[[macro]]
+name = "cidr_host"
+lef  = "build/cidr_host/cidr_host.lef"
+gds  = "build/cidr_host/6_final.gds"
+lib  = { slow = "build/cidr_host/cidr_host_slow.lib", typical = "build/cidr_host/cidr_host_typical.lib", fast = "build/cidr_host/cidr_host_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n"]
+modes  = ["func", "mbist"]
+reason = "the core reset is sampled by a two-flop synchronizer before the reset tree"

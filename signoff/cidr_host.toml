@@ -1,0 +1,93 @@
+# ============================================================================
+# cidr_host.toml  Sign-off configuration of the host partition
+# ============================================================================
+
+include = "signoff/cidr_host.limits.toml"
+design  = "designs/cidr_host.json"
+
+[files]
+synth = "build/cidr_host/1_synth.v"
+def   = "build/cidr_host/6_final.def"
+gds   = "build/cidr_host/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/cidr_host.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cidr_host.shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/cidr_host.mbist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Register file macro
+# ----------------------------------------------------------------------------
+# The kit's model has other pins than the Liberty and LEF views, so the
+# project's model stands in. The Liberty is a run-time copy whose clock-pin
+# energy counts each macro at the specified 3 mW (scripts/sram_power_view.py).
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+lib   = { slow = "build/views/fakeregfile_128x64_3mw.lib", typical = "build/views/fakeregfile_128x64_3mw.lib", fast = "build/views/fakeregfile_128x64_3mw.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The project's own, derived from the top's in constraints/cidr_host.ports.sdc
+[[timing.port]]
+name      = "*"
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "host_*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.430]
+output_ns = [0.0, 0.430]
+
+[[timing.port]]
+name      = "xreq*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = "xrsp*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = "rel*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.500]
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = "err_event*"
+modes     = ["func", "mbist"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = "rst_n"
+input_ns  = [0.0, 0.200]
