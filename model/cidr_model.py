@@ -2,8 +2,20 @@
 # cidr_model.py  Reference model of the unit's function
 # ============================================================================
 
+import re
 from collections import deque
 from dataclasses import dataclass
+from pathlib import Path
+
+PACKAGE_PATH = Path(__file__).resolve().parent.parent / "rtl" / "common" / "cidr_pkg.sv"
+
+
+def package_constant(text, name):
+    found = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", text)
+    if found is None:
+        raise ValueError(f"{name} not found as an integer localparam of the package")
+    return int(found.group(1))
+
 
 # ----------------------------------------------------------------------------
 # Sizes and codes
@@ -12,9 +24,14 @@ HOSTS = 4
 DEVICES = 4
 LANES = 2
 LOCAL_IDS = 16
-TAGS_PER_HOST = 512
-HALF_TAGS = TAGS_PER_HOST // 2
 COUNTER_MASK = 0xFFFF
+
+# Tag layout as the package derives it; half 1 starts at 2^INDEX_BITS
+TAGS_PER_HOST = package_constant(PACKAGE_PATH.read_text(), "TAGS_PER_HOST")
+HALF_TAGS = TAGS_PER_HOST // 2
+INDEX_BITS = (HALF_TAGS - 1).bit_length()
+TAG_BITS = INDEX_BITS + 1
+INDEX_MASK = (1 << INDEX_BITS) - 1
 
 WRITE_PULL = 0b0001
 FAST_GO_WRITE_PULL = 0b1101
@@ -69,6 +86,18 @@ def partition_address(host, word):
 
 def is_final(opcode):
     return opcode not in NON_FINAL
+
+
+def make_tag(half, index):
+    return half << INDEX_BITS | index
+
+
+def tag_half(tag):
+    return tag >> INDEX_BITS
+
+
+def tag_index(tag):
+    return tag & INDEX_MASK
 
 
 # ----------------------------------------------------------------------------
@@ -185,12 +214,12 @@ class Partition:
         return HALF_TAGS - self.fresh[half] + len(self.free_list[half])
 
     def outstanding_count(self, half):
-        return sum(1 for tag in self.outstanding if tag // HALF_TAGS == half)
+        return sum(1 for tag in self.outstanding if tag_half(tag) == half)
 
     # Oldest free tag: never-used ones first, then in the order freed
     def pop_tag(self, half):
         if self.fresh[half] < HALF_TAGS:
-            tag = half * HALF_TAGS + self.fresh[half]
+            tag = make_tag(half, self.fresh[half])
             self.fresh[half] += 1
             return tag
         if self.free_list[half]:
@@ -234,13 +263,13 @@ class Partition:
         cqid = bits(data, 29, 18)
         opcode = bits(data, 3, 0)
         final = is_final(opcode)
-        if cqid >= TAGS_PER_HOST:
-            if (cqid >> 8) & 1 != lane:
+        if cqid >> TAG_BITS or tag_index(cqid) >= HALF_TAGS:
+            if tag_half(cqid) & 1 != lane:
                 raise ValueError("response above the range on the other half's lane is not specified")
             self.count("spurious")
             self.event(EVENT_PROTOCOL)
             return Dropped(self.host, "spurious")
-        if cqid // HALF_TAGS != lane:
+        if tag_half(cqid) != lane:
             self.count("wrong_lane")
             self.event(EVENT_PROTOCOL)
             return Dropped(self.host, "wrong_lane")
@@ -273,13 +302,13 @@ class Partition:
     # A release and an internal free in one cycle: the release first
     def free(self, half, released, internal):
         for tag in list(released) + list(internal):
-            if tag // HALF_TAGS != half:
+            if tag_half(tag) != half:
                 raise ValueError(f"tag {tag} is not of half {half}")
             self.in_flight.discard(tag)
             self.free_list[half].append(tag)
 
     def release(self, tag):
-        half = tag // HALF_TAGS
+        half = tag_half(tag)
         if tag not in self.in_flight:
             raise ValueError(f"release of tag {tag}, which is not in flight")
         self.free(half, [tag], [])

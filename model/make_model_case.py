@@ -90,9 +90,12 @@ class Case:
         self.records.append(record(REQUEST, port=device | lane << 2, word0=original, word1=stamped.header))
         return stamped.tag
 
-    # Host responses: data [15:4] carries the host and the tag for the bench
+    # Host responses: data [15:4] carries the tag, then the host, for the bench
     def response_data(self, host, tag, opcode, cqid=None):
-        data = (self.random.getrandbits(1) << 11) | (host << 9) | (tag & 0x1FF)
+        data = host << m.TAG_BITS | tag & ((1 << m.TAG_BITS) - 1)
+        spare = 12 - m.TAG_BITS - 2
+        if spare > 0:
+            data |= self.random.getrandbits(spare) << (m.TAG_BITS + 2)
         return m.response(opcode, data, self.random.getrandbits(2), tag if cqid is None else cqid,
                           self.local_ids.get((host, tag), 0))
 
@@ -167,14 +170,17 @@ def build(seed=7):
             case.sync(8)
             outstanding[(host, lane)] = [tags[0], tags[4]]
 
-    # Protocol errors: never issued, twice, wrong lane, above the range
-    case.response(0, 0, 200, 0b0100)
+    # Protocol errors: never issued, twice, wrong lane, above the width and the half's range
+    case.response(0, 0, m.make_tag(0, 200), 0b0100)
     case.response(1, 1, outstanding[(1, 1)][0], 0b0100)
     case.response(1, 1, outstanding[(1, 1)][0], 0b0100)
     case.response(2, 1, outstanding[(2, 0)][0], 0b0100)
     case.response(2, 0, outstanding[(2, 0)][0], 0b1000)
-    case.response(3, 0, 5, 0b0100, cqid=0x805)
-    case.response(3, 1, 261, 0b0100, cqid=0xB05)
+    case.response(3, 0, m.make_tag(0, 5), 0b0100, cqid=0x800 | m.make_tag(0, 5))
+    case.response(3, 1, m.make_tag(1, 5), 0b0100, cqid=0x800 | 1 << m.TAG_BITS | m.make_tag(1, 5))
+    if m.HALF_TAGS < 1 << m.INDEX_BITS:
+        case.response(3, 0, m.make_tag(0, m.HALF_TAGS), 0b0100)
+        case.response(3, 1, m.make_tag(1, m.INDEX_MASK), 0b0100)
     outstanding[(1, 1)].pop(0)
     outstanding[(2, 0)].pop(0)
     case.sync(10)

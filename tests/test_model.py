@@ -68,7 +68,7 @@ def test_unmapped_request_is_dropped_and_counted(unit):
 def test_stamped_header_fields(unit):
     original = m.header(0x1A, 0xFED, 1, 5, 3, 0x12_3456_789A)
     stamped = unit.device_request(1, 1, original)[0]
-    assert m.bits(stamped.header, 16, 5) == stamped.tag == 256
+    assert m.bits(stamped.header, 16, 5) == stamped.tag == 1 << m.INDEX_BITS
     assert m.bits(stamped.header, 21, 18) == 1
     assert m.bits(stamped.header, 23, 22) == 0
     assert m.bits(stamped.header, 4, 0) == 0x1A
@@ -83,7 +83,14 @@ def test_never_used_tags_in_ascending_order_per_half(unit):
     lane0 = [stamp(unit, 0, 0, 1, 4).tag for _ in range(3)]
     lane1 = [stamp(unit, 0, 1, 1, 4).tag for _ in range(3)]
     assert lane0 == [0, 1, 2]
-    assert lane1 == [256, 257, 258]
+    assert lane1 == [m.make_tag(1, index) for index in range(3)]
+
+
+def test_half_range_fills_the_tag_width(unit):
+    tags = [stamp(unit, 0, 1, 1, 4).tag for _ in range(m.HALF_TAGS)]
+    assert tags[-1] == m.make_tag(1, m.HALF_TAGS - 1) < 1 << m.TAG_BITS
+    assert send(unit, 0, 1, 1, 4) == []
+    assert counter(unit, 1, m.WORD_FREE[1]) == 0
 
 
 def test_freed_tags_reused_oldest_first(unit):
@@ -110,7 +117,7 @@ def test_free_and_outstanding_add_up(unit):
     answer(unit, 3, 1, tags[1], local_id=2)
     free = counter(unit, 3, m.WORD_FREE[1])
     outstanding = counter(unit, 3, m.WORD_OUTSTANDING[1])
-    assert (free, outstanding) == (247, 9)
+    assert (free, outstanding) == (m.HALF_TAGS - 9, 9)
 
 
 # ----------------------------------------------------------------------------
@@ -157,6 +164,15 @@ def test_wrong_lane_and_above_range(unit):
     assert counter(unit, 1, m.WORD_SPURIOUS) == 1
     delivered, _ = answer(unit, 1, 0, tag)
     assert isinstance(delivered, m.Delivered)
+
+
+@pytest.mark.skipif(m.HALF_TAGS == 1 << m.INDEX_BITS, reason="every index of the half is in range")
+@pytest.mark.parametrize("lane, index", [(0, m.HALF_TAGS), (1, m.INDEX_MASK)])
+def test_index_above_the_half_is_spurious(unit, lane, index):
+    dropped, _ = answer(unit, 0, lane, m.make_tag(lane, index))
+    assert dropped.reason == "spurious"
+    assert counter(unit, 0, m.WORD_SPURIOUS) == 1
+    assert counter(unit, 0, m.WORD_WRONG_LANE) == 0
 
 
 def test_response_in_the_drain_window_is_counted_without_event():
@@ -252,11 +268,25 @@ def test_irq_status_is_write_one_to_clear(unit):
 
 def test_global_registers(unit):
     assert unit.read(m.REG_ID) == 0x43494452
-    assert unit.read(m.REG_PARAMS) == 512
+    assert unit.read(m.REG_PARAMS) == m.TAGS_PER_HOST
     assert unit.read(m.REG_STATUS) == 0b11
     unit.run_bist()
     assert unit.read(m.REG_STATUS) == 0b10111
     assert send(unit, 0, 0, 0, 4)[0].reason == "overflow"
+
+
+# ----------------------------------------------------------------------------
+# Sizes from the package
+# ----------------------------------------------------------------------------
+def test_sizes_follow_the_package():
+    assert m.TAGS_PER_HOST in (512, 768)
+    assert 1 << (m.INDEX_BITS - 1) < m.HALF_TAGS <= 1 << m.INDEX_BITS
+    assert m.TAG_BITS <= 12
+
+
+def test_package_constant_missing_is_an_error():
+    with pytest.raises(ValueError):
+        m.package_constant("localparam int HALF_TAGS = 384;", "TAGS_PER_HOST")
 
 
 # ----------------------------------------------------------------------------

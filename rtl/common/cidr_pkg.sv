@@ -13,7 +13,7 @@ package cidr_pkg;
   localparam int LOCAL_IDS      = 16;
 
   // 512 or 768; the tag, FIFO and remap layouts follow from it
-  localparam int TAGS_PER_HOST  = 512;
+  localparam int TAGS_PER_HOST  = 768;
   localparam int HALF_TAGS      = TAGS_PER_HOST / 2;
   localparam int INDEX_BITS     = $clog2(HALF_TAGS);
   localparam int TAG_BITS       = INDEX_BITS + 1;
