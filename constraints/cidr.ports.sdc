@@ -18,7 +18,11 @@ port_budget clk {irq}    489
 # The tester drives and samples these with a fifth of the period. Bits 0 to
 # 19 of the scan ports are clk chains, bit 20 the tck chain.
 set test_budget [expr {0.2 * $clk_period}]
-port_budget clk {scan_*[?] scan_*[1?]}  $test_budget
+set clk_chains {}
+for {set bit 0} {$bit < 20} {incr bit} {
+    lappend clk_chains scan_in\[$bit\] scan_out\[$bit\]
+}
+port_budget clk $clk_chains  $test_budget
 port_budget clk {scan_en}    $test_budget
 port_budget clk {test_mode}  $test_budget
 
@@ -29,7 +33,7 @@ port_budget clk {test_mode}  $test_budget
 port_budget tck {tms}           10000
 port_budget tck {tdi}           10000
 port_budget tck {tdo}           10000
-port_budget tck {scan_*[20]}    10000
+port_budget tck {scan_in[20] scan_out[20]}  10000
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets

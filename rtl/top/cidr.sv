@@ -155,11 +155,25 @@ module cidr
   // --------------------------------------------------------------------------
   // Reset tree
   // --------------------------------------------------------------------------
-  // One register stage for the top's own logic and one more at each
-  // partition boundary, so a partition leaves reset a cycle after the top.
-  logic             rst_sync_n;
-  logic             rst_top_n;
-  logic [HOSTS-1:0] rst_host_n;
+  // A root register, then one register for each unit of the top and one at
+  // each partition boundary, so every unit and partition leaves reset in the
+  // same cycle. The unit registers are placed by their loads, which keeps the
+  // reset wires short across the strip.
+  localparam int RESET_PORT_CTRL = 0;
+  localparam int RESET_INGRESS   = 1;
+  localparam int RESET_REQ_XBAR  = 9;
+  localparam int RESET_RSP_XBAR  = 11;
+  localparam int RESET_RELEASE   = 13;
+  localparam int RESET_REGS      = 15;
+  localparam int RESET_BIST      = 16;
+  localparam int RESET_CFG       = 17;
+  localparam int RESET_EVENTS    = 21;
+  localparam int RESET_UNITS     = 22;
+
+  logic                   rst_sync_n;
+  logic                   rst_top_n;
+  logic [RESET_UNITS-1:0] rst_unit_n;
+  logic [HOSTS-1:0]       rst_host_n;
 
   cidr_reset_sync u_reset_sync (
     .clk       (clk),
@@ -169,6 +183,7 @@ module cidr
 
   always_ff @(posedge clk) begin
     rst_top_n  <= rst_sync_n;
+    rst_unit_n <= {RESET_UNITS{rst_top_n}};
     rst_host_n <= {HOSTS{rst_top_n}};
   end
 
@@ -230,7 +245,7 @@ module cidr
 
   cidr_port_ctrl u_port_ctrl (
     .clk             (clk),
-    .rst_n           (rst_top_n),
+    .rst_n           (rst_unit_n[RESET_PORT_CTRL]),
     .traffic_en      (traffic_en),
     .bist_en         (bist_en),
     .credit_start    (credit_start),
@@ -255,7 +270,7 @@ module cidr
 
   cidr_dev_ingress u_dev0_lane0 (
     .clk            (clk),
-    .rst_n          (rst_top_n),
+    .rst_n          (rst_unit_n[RESET_INGRESS + 0]),
     .scan_en        (scan_en),
     .pin_valid      (dev0_req0_valid),
     .pin_hdr        (dev0_req0_hdr),
@@ -279,7 +294,7 @@ module cidr
 
   cidr_dev_ingress u_dev0_lane1 (
     .clk            (clk),
-    .rst_n          (rst_top_n),
+    .rst_n          (rst_unit_n[RESET_INGRESS + 1]),
     .scan_en        (scan_en),
     .pin_valid      (dev0_req1_valid),
     .pin_hdr        (dev0_req1_hdr),
@@ -303,7 +318,7 @@ module cidr
 
   cidr_dev_ingress u_dev1_lane0 (
     .clk            (clk),
-    .rst_n          (rst_top_n),
+    .rst_n          (rst_unit_n[RESET_INGRESS + 2]),
     .scan_en        (scan_en),
     .pin_valid      (dev1_req0_valid),
     .pin_hdr        (dev1_req0_hdr),
@@ -327,7 +342,7 @@ module cidr
 
   cidr_dev_ingress u_dev1_lane1 (
     .clk            (clk),
-    .rst_n          (rst_top_n),
+    .rst_n          (rst_unit_n[RESET_INGRESS + 3]),
     .scan_en        (scan_en),
     .pin_valid      (dev1_req1_valid),
     .pin_hdr        (dev1_req1_hdr),
@@ -351,7 +366,7 @@ module cidr
 
   cidr_dev_ingress u_dev2_lane0 (
     .clk            (clk),
-    .rst_n          (rst_top_n),
+    .rst_n          (rst_unit_n[RESET_INGRESS + 4]),
     .scan_en        (scan_en),
     .pin_valid      (dev2_req0_valid),
     .pin_hdr        (dev2_req0_hdr),
@@ -375,7 +390,7 @@ module cidr
 
   cidr_dev_ingress u_dev2_lane1 (
     .clk            (clk),
-    .rst_n          (rst_top_n),
+    .rst_n          (rst_unit_n[RESET_INGRESS + 5]),
     .scan_en        (scan_en),
     .pin_valid      (dev2_req1_valid),
     .pin_hdr        (dev2_req1_hdr),
@@ -399,7 +414,7 @@ module cidr
 
   cidr_dev_ingress u_dev3_lane0 (
     .clk            (clk),
-    .rst_n          (rst_top_n),
+    .rst_n          (rst_unit_n[RESET_INGRESS + 6]),
     .scan_en        (scan_en),
     .pin_valid      (dev3_req0_valid),
     .pin_hdr        (dev3_req0_hdr),
@@ -423,7 +438,7 @@ module cidr
 
   cidr_dev_ingress u_dev3_lane1 (
     .clk            (clk),
-    .rst_n          (rst_top_n),
+    .rst_n          (rst_unit_n[RESET_INGRESS + 7]),
     .scan_en        (scan_en),
     .pin_valid      (dev3_req1_valid),
     .pin_hdr        (dev3_req1_hdr),
@@ -451,7 +466,7 @@ module cidr
   for (genvar l = 0; l < LANES; l++) begin : g_plane
     cidr_req_xbar u_req_xbar (
       .clk          (clk),
-      .rst_n        (rst_top_n),
+      .rst_n        (rst_unit_n[RESET_REQ_XBAR + l]),
       .scan_en      (scan_en),
       .enable       (!ports_closed),
       .write_event  (write_event[l]),
@@ -468,7 +483,7 @@ module cidr
 
     cidr_rsp_xbar u_rsp_xbar (
       .clk            (clk),
-      .rst_n          (rst_top_n),
+      .rst_n          (rst_unit_n[RESET_RSP_XBAR + l]),
       .scan_en        (scan_en),
       .ports_closed   (ports_closed),
       .xrsp_valid     (xrsp_valid[l]),
@@ -488,7 +503,7 @@ module cidr
       .HALF (1'(l))
     ) u_release_merge (
       .clk            (clk),
-      .rst_n          (rst_top_n),
+      .rst_n          (rst_unit_n[RESET_RELEASE + l]),
       .dev_ready      (dev_rsp_ready[l]),
       .release_final  (release_final[l]),
       .release_index  (release_index[l]),
@@ -781,7 +796,7 @@ module cidr
   logic [HOSTS-1:0][3:0]   err_event;
 
   always_ff @(posedge clk) begin
-    if (!rst_top_n) begin
+    if (!rst_unit_n[RESET_EVENTS]) begin
       cfg_req_host <= '0;
       cfg_ack      <= '0;
       err_event    <= '0;
@@ -802,13 +817,13 @@ module cidr
 
     cidr_clock_gate u_request_gate (
       .clk         (clk),
-      .enable      (cfg_req[h] || !rst_top_n),
+      .enable      (cfg_req[h] || !rst_unit_n[RESET_CFG + h]),
       .test_enable (scan_en),
       .gated_clk   (request_clk)
     );
 
     always_ff @(posedge request_clk) begin
-      if (!rst_top_n) begin
+      if (!rst_unit_n[RESET_CFG + h]) begin
         write      <= 1'b0;
         address    <= '0;
         write_data <= '0;
@@ -825,13 +840,13 @@ module cidr
 
     cidr_clock_gate u_answer_gate (
       .clk         (clk),
-      .enable      (partition_cfg_ack[h] || !rst_top_n),
+      .enable      (partition_cfg_ack[h] || !rst_unit_n[RESET_CFG + h]),
       .test_enable (scan_en),
       .gated_clk   (answer_clk)
     );
 
     always_ff @(posedge answer_clk) begin
-      if (!rst_top_n) begin
+      if (!rst_unit_n[RESET_CFG + h]) begin
         read_data <= '0;
       end else begin
         read_data <= partition_cfg_rdata[h];
@@ -858,7 +873,7 @@ module cidr
   logic                            run_request;
 
   always_ff @(posedge clk) begin
-    if (!rst_top_n) begin
+    if (!rst_unit_n[RESET_BIST]) begin
       bist_en_stage    <= 1'b0;
       bist_cmd_stage   <= '0;
       bist_en_host     <= '0;
@@ -888,7 +903,7 @@ module cidr
   // --------------------------------------------------------------------------
   cidr_regs u_regs (
     .clk             (clk),
-    .rst_n           (rst_top_n),
+    .rst_n           (rst_unit_n[RESET_REGS]),
     .ahb_hsel        (ahb_hsel),
     .ahb_haddr       (ahb_haddr),
     .ahb_htrans      (ahb_htrans),
@@ -922,7 +937,7 @@ module cidr
 
   cidr_bist_engine u_bist (
     .clk         (clk),
-    .rst_n       (rst_top_n),
+    .rst_n       (rst_unit_n[RESET_BIST]),
     .run_request (run_request),
     .all_done    (all_done),
     .bist_en     (bist_en),
