@@ -145,3 +145,50 @@ figures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/images/3_place.png)
 $(BUILD)/%/images/3_place.png: $(BUILD)/%/3_place.odb $(FLOW_COMMON) flow/picture.tcl
 	LEVEL=$* BUILD_DIR=$(BUILD)/$* STAGE=2_floorplan $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1
 	LEVEL=$* BUILD_DIR=$(BUILD)/$* STAGE=3_place     $(PICTURE_RUN) flow/picture.tcl >> $(BUILD)/$*/picture.log 2>&1
+
+# ============================================================================
+# Verification
+# ============================================================================
+SIGNOFF_CORES ?= 8
+
+# Runs of the testbench in the simulator
+.PHONY: sim
+sim:
+	tb/run_tests.sh
+
+# Reference model's own tests
+.PHONY: model-tests
+model-tests:
+	$(PYTHON) -m pytest -q tests
+
+# Protocol models, outside CI
+.PHONY: model
+model:
+	formal/run_models.sh
+
+# Sign-off of the sources: lock, design description, bench and mutants
+.PHONY: signoff-function-%
+signoff-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function_$*
+
+# Constraints and taps before routing: the partition on its placement, the
+# top on its netlist with the partition's placed timing view
+.PHONY: signoff-early-cidr_host signoff-early-cidr
+signoff-early-cidr_host: $(BUILD)/cidr_host/3_place.def
+	signoff run signoff/cidr_host.toml --early $< -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early_cidr_host
+
+signoff-early-cidr: $(BUILD)/cidr/1_synth.v
+	signoff run signoff/cidr.toml --early $< -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early_cidr \
+	    $(foreach corner,slow typical fast,-D host_lib_$(corner)=$(BUILD)/cidr_host/cidr_host.lib)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+.PHONY: ci
+ci:
+	$(MAKE) model-tests
+	$(MAKE) signoff-function-cidr_host
+	$(MAKE) signoff-function-cidr
+	$(MAKE) ci-flow
+	$(MAKE) signoff-early-cidr_host
+	$(MAKE) signoff-early-cidr

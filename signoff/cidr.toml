@@ -6,6 +6,12 @@ include  = "signoff/cidr.limits.toml"
 design   = "design.json"
 patience = 3
 
+# Timing views of the partition; early checks point them at the placed view
+[vars]
+host_lib_slow    = "build/cidr_host/cidr_host_slow.lib"
+host_lib_typical = "build/cidr_host/cidr_host_typical.lib"
+host_lib_fast    = "build/cidr_host/cidr_host_fast.lib"
+
 [files]
 synth = "build/cidr/1_synth.v"
 def   = "build/cidr/6_final.def"
@@ -42,7 +48,7 @@ lib   = { slow = "build/views/fakeregfile_128x64_3mw.lib", typical = "build/view
 name = "cidr_host"
 lef  = "build/cidr_host/cidr_host.lef"
 gds  = "build/cidr_host/6_final.gds"
-lib  = { slow = "build/cidr_host/cidr_host_slow.lib", typical = "build/cidr_host/cidr_host_typical.lib", fast = "build/cidr_host/cidr_host_fast.lib" }
+lib  = { slow = "$host_lib_slow", typical = "$host_lib_typical", fast = "$host_lib_fast" }
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -56,38 +56,47 @@ load_ff   = 5
 
 [[timing.port]]
 name      = "host_*"
-modes     = ["func", "mbist"]
 input_ns  = [0.0, 0.430]
 output_ns = [0.0, 0.430]
 
 [[timing.port]]
 name      = "xreq*"
-modes     = ["func", "mbist"]
 input_ns  = [0.0, 0.500]
 output_ns = [0.0, 0.500]
 
 [[timing.port]]
 name      = "xrsp*"
-modes     = ["func", "mbist"]
 input_ns  = [0.0, 0.500]
 output_ns = [0.0, 0.500]
 
 [[timing.port]]
 name      = "rel*"
-modes     = ["func", "mbist"]
 input_ns  = [0.0, 0.500]
 
 [[timing.port]]
 name      = "cfg_*"
-modes     = ["func", "mbist"]
 input_ns  = [0.0, 0.500]
 output_ns = [0.0, 0.500]
 
 [[timing.port]]
 name      = "err_event*"
-modes     = ["func", "mbist"]
 output_ns = [0.0, 0.500]
 
 [[timing.port]]
 name      = "rst_n"
 input_ns  = [0.0, 0.200]
+
+[[timing.port]]
+name      = "bist_*"
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+# A quarter of the period in every mode
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0, 25]
+output_pct = [0, 25]
+
+[[timing.port]]
+name       = "test_mode"
+input_pct  = [0, 25]
