@@ -49,10 +49,10 @@ $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-$(BUILD)/%/1_synth.v: $$(RTL_$$*) $(CONSTRAINTS) tools/synth.tcl $$(foreach block,$$(BLOCKS_$$*),$(BUILD)/$$(block)/$$(block).lib)
+$(BUILD)/%/1_synth.v: $$(RTL_$$*) $(CONSTRAINTS) tools/synth.tcl $$(foreach block,$$(BLOCKS_$$*),$(BUILD)/$$(block)/$$(block)_slow.lib)
 	mkdir -p $(@D)
 	SYNTH_BLACKBOXES="$(BLOCKS_$*)" \
-	SYNTH_BLOCK_LIBS="$(foreach block,$(BLOCKS_$*),$(BUILD)/$(block)/$(block).lib)" \
+	SYNTH_BLOCK_LIBS="$(foreach block,$(BLOCKS_$*),$(BUILD)/$(block)/$(block)_slow.lib)" \
 	$(SYNTHESIZE) $* constraints/$*.func.sdc $(@D) $(THREADS) $(RTL_$*) > $(@D)/1_synth.log 2>&1
 
 # ----------------------------------------------------------------------------
@@ -76,8 +76,11 @@ $(BUILD)/%/reports/place_summary.txt: $(BUILD)/%/3_place.odb $(FLOW_COMMON) flow
 # Views of a placed partition for the top's floorplan
 # ----------------------------------------------------------------------------
 define block_views
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).lib &: $(BUILD)/$(1)/3_place.odb flow/common.tcl flow/$(1).settings.tcl flow/views.tcl
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $$(PNR_RUN) flow/views.tcl > $(BUILD)/$(1)/views.log 2>&1
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typical.lib $(BUILD)/$(1)/$(1)_fast.lib &: \
+        $(BUILD)/$(1)/3_place.odb flow/common.tcl flow/$(1).settings.tcl flow/views.tcl constraints/boundary.sdc
+	for corner in slow typical fast; do \
+	    LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) VIEW_CORNER=$$$$corner $$(PNR_RUN) flow/views.tcl > $(BUILD)/$(1)/views_$$$$corner.log 2>&1; \
+	done
 endef
 $(foreach block,$(sort $(foreach level,$(LEVELS),$(BLOCKS_$(level)))),$(eval $(call block_views,$(block))))
 
@@ -179,7 +182,7 @@ signoff-early-cidr_host: $(BUILD)/cidr_host/3_place.def
 
 signoff-early-cidr: $(BUILD)/cidr/1_synth.v
 	signoff run signoff/cidr.toml --early $< -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early_cidr \
-	    $(foreach corner,slow typical fast,-D host_lib_$(corner)=$(BUILD)/cidr_host/cidr_host.lib)
+	    $(foreach corner,slow typical fast,-D host_lib_$(corner)=$(BUILD)/cidr_host/cidr_host_$(corner).lib)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

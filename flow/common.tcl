@@ -33,17 +33,17 @@ proc read_lefs {} {
     }
 }
 
-proc read_libraries {} {
+proc read_libraries {{tag SS}} {
     global lib_dir BLOCKS
     foreach vt {L R SL} {
         foreach group {AO INVBUF OA SIMPLE} {
-            read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib.gz] 0]
+            read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib.gz] 0]
         }
-        read_liberty [lindex [glob $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_*.lib] 0]
+        read_liberty [lindex [glob $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_*.lib] 0]
     }
     read_liberty $lib_dir/fakeregfile_128x64.lib
     foreach block $BLOCKS {
-        read_liberty [file dirname $::build]/$block/$block.lib
+        read_liberty [file dirname $::build]/$block/${block}_slow.lib
     }
 }
 

@@ -33,11 +33,15 @@ The table lists the runs in the order they were made.
    T1     cidr         placement   -130.9   -11,719.7  1.2       28,529           n/a    39,814 of 48,817 (81.6%)
    T2     cidr         placement   -13.7    -28.0      14.9      3,006            n/a    40,064 of 52,999 (75.6%)
    T3     cidr         placement   6.1      0.0        16.0      118              n/a    40,035 of 52,999 (75.5%)
+   P5     cidr_host    placement   1.0      0.0        -3.4      0                n/a    4,439 of 7,345 (60.4%)
+   T4     cidr         placement   -54.7    -140.8     20.9      1,436            n/a    41,481 of 54,748 (75.8%)
+   T5     cidr         placement   28.9     0.0        17.8      205              n/a    41,562 of 54,748 (75.9%)
    =====  ===========  ==========  =======  =========  ========  ===============  =====  ========================
 
 The slack of P1 is synthesis's own estimate of the layout. Each run was
 made with ``make flow-cidr_host`` or ``make flow-cidr`` from the settings of
-its record, and P4 and T3 are what these targets give now.
+its record. P1 to P4 and T1 to T3 were made at 512 tags a host, P5 and T4
+onwards at 768, and P5 and T5 are what these targets give now.
 
 2 Records
 =========
@@ -53,4 +57,5 @@ The records below tell what each run decided.
    P2, P3       ``P3_partition_reset_budget.rst``            partition ``rst_n`` budget 200 ps
    P4           ``P4_partition_sram_rows.rst``               SRAM gaps to fit the FIFO below
    T1 to T3     ``T3_top_strip_height.rst``                  strip 54 um, lane column 18.9 um
+   P5, T4, T5   ``T5_top_reset_tree.rst``                    768 tags; a reset register per unit
    ===========  ===========================================  ==================================

@@ -67,3 +67,53 @@ scheme = "synchroniser"
 from   = ["rst_n"]
 modes  = ["func", "mbist"]
 reason = "the core reset is sampled by a two-flop synchronizer before the reset tree"
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ----------------------------------------------------------------------------
+# The shift mode keeps the interface budgets of the functional mode
+[[timing.port]]
+name      = "host*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = "dev*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.356]
+output_ns = [0.0, 0.356]
+
+[[timing.port]]
+name      = "ahb*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.489]
+output_ns = [0.0, 0.489]
+
+# Read by the AHB-Lite master
+[[timing.port]]
+name      = "irq"
+output_ns = [0.0, 0.489]
+
+# The tester's test pins take a fifth of the clk period, the TAP a quarter
+# of the tck period
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0, 20]
+output_pct = [0, 20]
+
+[[timing.port]]
+name       = "test_mode"
+input_pct  = [0, 20]
+
+[[timing.port]]
+name       = "tms"
+input_pct  = [0, 25]
+
+[[timing.port]]
+name       = "tdi"
+input_pct  = [0, 25]
+
+[[timing.port]]
+name       = "tdo"
+output_pct = [0, 25]
