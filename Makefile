@@ -174,14 +174,24 @@ model:
 signoff-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function_$*
 
+# The SRAM's Liberty view counted at the specified 3 mW a macro, which the
+# sign-off configurations name
+SRAM_VIEW := $(BUILD)/views/fakeregfile_128x64_3mw.lib
+$(SRAM_VIEW): scripts/sram_power_view.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/sram_power_view.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $@
+
+.PHONY: sram-view
+sram-view: $(SRAM_VIEW)
+
 # Constraints and taps before routing: the partition on its placement, the
 # top on its netlist with the partition's placed timing view
 .PHONY: signoff-early-cidr_host signoff-early-cidr
-signoff-early-cidr_host: $(BUILD)/cidr_host/3_place.def
-	signoff run signoff/cidr_host.toml --early $< -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early_cidr_host
+signoff-early-cidr_host: $(BUILD)/cidr_host/3_place.def $(SRAM_VIEW)
+	signoff run signoff/cidr_host.toml --early $(firstword $^) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early_cidr_host
 
-signoff-early-cidr: $(BUILD)/cidr/1_synth.v
-	signoff run signoff/cidr.toml --early $< -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early_cidr \
+signoff-early-cidr: $(BUILD)/cidr/1_synth.v $(SRAM_VIEW)
+	signoff run signoff/cidr.toml --early $(firstword $^) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early_cidr \
 	    $(foreach corner,slow typical fast,-D host_lib_$(corner)=$(BUILD)/cidr_host/cidr_host_$(corner).lib)
 
 # ----------------------------------------------------------------------------
