@@ -48,8 +48,11 @@ module cidr_host_rsp_queue
   logic [DEVICES-1:0][CREDIT_BITS-1:0] credit;
   logic [DEVICES-1:0]                  credit_available;
 
+  // A returned credit counts in the cycle after its pulse, before it reaches
+  // the counter, so that the loop to the top's queue is four cycles and one
+  // device can take a response every cycle on four credits.
   for (genvar device = 0; device < DEVICES; device++) begin : g_credit
-    assign credit_available[device] = credit[device] != '0;
+    assign credit_available[device] = credit[device] != '0 || credit_return[device];
   end
 
   // --------------------------------------------------------------------------
