@@ -21,10 +21,15 @@ the same kind, of the revised plan, found five more cases.
 Severity is high where a case loses or misdelivers traffic, stops the unit
 or a bus, or misses a target by far. It is medium where a case costs some
 throughput, margin or the accuracy of a figure, or leaves software with a
-wrong result. The lesser findings are rated low. Section numbers in the tables refer to the Heimaey-CIDR
-specification. The last column names the bench run (by its ``+test=``
-name), the protocol model or the flow run recorded under ``runs/`` that
-shows each fix.
+wrong result. The lesser findings are rated low. Section numbers in the
+tables refer to the Heimaey-CIDR specification.
+
+The last column names what shows each fix: a bench run by its ``+test=``
+name, a protocol model of the Heimaey-CIDR protocol models, or a flow run by
+its identifier in the Flow runs table (Flow runs, section 1). All twelve
+bench runs pass at 768 tags, and both protocol models pass (Heimaey-CIDR
+protocol models, section 5). The flow stops at placement so far, so a fix
+that needs the routed layout is marked as not yet run.
 
 2 First review
 ==============
@@ -51,8 +56,10 @@ findings, and L1 to L5 the lesser findings taken into the plan.
      - A virtual output queue of four entries for each device in each
        source, with a response credit counter for each device in the
        partition (5.2, 6.3).
-     - ``workload`` with random host turnaround, and ``contention`` (not
-       yet built)
+     - ``workload``, 2.000 requests a cycle in every partition with host
+       turnarounds of 8 to 120 cycles. ``contention``, where responses to
+       device 1 pass four held for a stalled device 0. The pipeline model
+       holds the queues and credits of one plane.
    * - R2
      - Releases into both halves every cycle fill both halves' single push
        words in one cycle, and the free-tag SRAM has one write port. One
@@ -61,9 +68,10 @@ findings, and L1 to L5 the lesser findings taken into the plan.
      - High
      - Two push and two pop staging words for each half, with the SRAM's
        write and read ports serving the halves on alternate cycles (5.3).
-     - Murphi model ``cidr_pipeline.m``, and the bench assertion that each
-       half's free, outstanding and in-flight tags add up to its tag count
-       (not yet built)
+     - The pipeline model, which fails with one word of push staging
+       (``one_push_word``). ``errors``, with releases into one half every
+       cycle. Every bench run checks at its end that each half's ``FREE``
+       and ``OUTSTANDING`` add up to 384 and match the bench's own count.
    * - R3
      - Host responses are steered to lanes regardless of the tag's half.
        Two responses of one half in a cycle leave the other half idle, and
@@ -71,8 +79,9 @@ findings, and L1 to L5 the lesser findings taken into the plan.
      - Medium
      - A host returns each response on the lane of its tag's half. A
        response on the other lane is dropped, counted and reported (5.2).
-     - ``workload``, and ``errors`` with a response on the wrong lane (not
-       yet built)
+     - ``errors``, with a response on the wrong lane and then the right
+       one. ``workload``, where hosts answer on the tag's lane. The message
+       model, which fails without the lane rule (``no_lane_rule``).
    * - R4
      - A freed tag cannot be issued until its word of eight is full,
        written and read back. Near the round-trip limit a half issues only
@@ -81,7 +90,10 @@ findings, and L1 to L5 the lesser findings taken into the plan.
      - Pops come straight from push staging when the half's SRAM queue and
        pop staging are empty, and the free list is counted in the tag
        lifetime (5.3, 7.2).
-     - ``exhaustion`` at the stated limit (not yet built)
+     - ``exhaustion`` with ``+turnaround=372``, 2.000 requests a cycle
+       with the halves nearly out of tags. The pipeline model, which fails
+       when a pop from push staging overtakes a read in flight
+       (``bypass_read``).
    * - R5
      - Each device lane is pinned to one tag half. Two devices that send
        all their host-0 requests on lane 0 offer two a cycle to a half that
@@ -90,8 +102,8 @@ findings, and L1 to L5 the lesser findings taken into the plan.
      - A device port sends each request on either lane that holds a credit
        for the request's host, so a full region moves its traffic to the
        other lane (2.1).
-     - ``random``, with device models that prefer lane 0 until its credits
-       run out (not yet built)
+     - ``random``, where two devices offer two requests a cycle to host 0
+       on lane 0 first and host 0 stamps 2.000 a cycle.
    * - R6
      - A device holding 20 credits for a region keeps them through a reset
        of the unit alone and then receives 32 more. Its 33rd write into the
@@ -100,7 +112,9 @@ findings, and L1 to L5 the lesser findings taken into the plan.
      - ``dev{d}_credit_clear``, high from reset until the port's first new
        credit, during which the device port clears its credits (8.1, 8.3).
      - ``reset`` in mid-traffic, with device models that keep their credits
-       unless cleared (not yet built)
+       until ``dev{d}_credit_clear`` clears them. ``errors``, where requests
+       sent while it is high go to ``OVERFLOW_COUNT``. The message model,
+       which fails when a device keeps its credits (``keep_credits``).
    * - R7
      - A double-bit error frees tag 17 in the cycle in which a release
        brings tag 7 into the same half. One push a cycle loses one of them.
@@ -108,7 +122,8 @@ findings, and L1 to L5 the lesser findings taken into the plan.
      - Push staging takes two tags a cycle in each half, the release first
        (5.3).
      - ``errors``, injecting a double-bit error while the half takes a
-       release every cycle, with the tag-count assertion (not yet built)
+       release every cycle, then reading ``FREE`` and ``OUTSTANDING``. The
+       pipeline model, which fails with one push a cycle (``one_push``).
    * - R8
      - Tag 5 arrives on both host lanes in one cycle, or on one lane in two
        consecutive cycles while test and clear sit in different stages. It
@@ -118,7 +133,8 @@ findings, and L1 to L5 the lesser findings taken into the plan.
      - One host lane for each half, and each half tests and clears the
        outstanding bit in one stage (5.2, 5.5).
      - ``errors``, with one tag on both lanes in a cycle and on one lane in
-       consecutive cycles (not yet built)
+       consecutive cycles, for each half. The pipeline model, which fails
+       with test and clear in two stages (``split_clear``).
    * - R9
      - After BIST the free list and remap words hold zeros, which form a
        valid SEC-DED codeword. Tag 0 is issued again and again, and
@@ -127,8 +143,8 @@ findings, and L1 to L5 the lesser findings taken into the plan.
      - A sticky flag, set when the BIST enable rises and cleared only by
        ``rst_n``, keeps the host and device ports closed (8.5).
      - ``bist``, which tries traffic after BIST, sees it refused and passes
-       traffic after a reset (not yet built), and Murphi model
-       ``cidr_messages.m`` (not yet run)
+       traffic after a reset. The message model, which fails without the
+       sticky flag (``no_sticky``).
    * - R10
      - About 200 tags are at the hosts when ``rst_n`` pulses. Tag 40 is
        issued again about 72 cycles after the reset, and the old response
@@ -137,17 +153,22 @@ findings, and L1 to L5 the lesser findings taken into the plan.
      - A drain window of 1024 cycles after reset, against a host turnaround
        of at most 1000 cycles, in which no credit is returned and all
        host responses are dropped and counted (8.2).
-     - ``reset``, with host models that keep answering across the reset
-       (not yet built)
+     - ``reset``, with hosts that answer across the reset after up to 990
+       cycles and every late answer counted in ``DRAIN_DROPS``. Both models,
+       which fail without the drain window (``no_drain``).
    * - R11
      - Only M2, M4 and M6 run east to west, and upright SRAMs block M1 to
        M4 over 33.6 um of the strip's 40 um. About 1,130 wires would cross
        an SRAM pair that leaves about 640 usable tracks.
      - High
      - The buffer SRAMs stand in two clusters at the strip's ends, and the
-       macro-free middle carries the crossbars (11.4, 12).
-     - First top floorplan and global route, with the congestion map and
-       overflow recorded in ``runs/`` (not yet run)
+       macro-free middle carries the crossbars. The strip was then raised
+       from 40.5 to 54 um and the lane columns widened to 18.9 um, because
+       the top has twice its planned cells (11.2, 11.4, 12).
+     - Flow runs T1 to T3. The strip of 40.5 um overflowed by 28,529
+       tracks (T1). At 54 um and with 18.9 um lane columns 118 tracks were
+       left (T3), and 205 in the placement at 768 tags, which is not yet in
+       the run table. Detailed routing is not yet run.
    * - R12
      - At the die's 2.6 W/mm2, one feed point a bump scales the kit's 2.7%
        at 1.6 W/mm2 to about 4.4%, and feed points spread over each pad to
@@ -156,8 +177,9 @@ findings, and L1 to L5 the lesser findings taken into the plan.
      - Feed points spread over each bump's pad, wider M8 and M9 straps
        first and M7 straps only at hot spots, and the split moved to 1.9%
        at the top and 0.5% in each partition, 2.4% in all (13).
-     - First full sign-off of each level with the power-virus activity, and
-       the hot-spot record (not yet run)
+     - Not yet run: needs the routed layout. The check is the sign-off IR
+       analysis of each level with the power-virus activity, and the
+       hot-spot record.
    * - R13
      - The kit's SRAM view charges 1.345 pJ for each edge of each of its two
        clocks, about 6 mW an SRAM at 1.125 GHz, so 28 SRAMs count 169 mW
@@ -166,15 +188,19 @@ findings, and L1 to L5 the lesser findings taken into the plan.
      - A committed script writes a run-time copy of the view with the
        clock-pin energies scaled to 3 mW, and the sign-off configuration
        names it with its reason (10).
-     - Power report of each level, showing each SRAM at 3 mW (not yet run)
+     - Not yet run: needs the routed layout. The check is the power report
+       of each level, showing each SRAM at 3 mW.
    * - R14
      - A host turnaround of 250 cycles at the pins gives a tag lifetime of
        about 263 cycles and 1.95 requests a cycle at 512 tags.
      - High as first written
      - The requirement's round trip is the tag lifetime. The specification
-       states the turnaround at the pins that it leaves, about 242 cycles
-       at 512 tags and 370 at 768, and excludes 256 tags (7.2, 9).
-     - ``exhaustion`` at the stated limit (not yet built)
+       states the turnaround at the pins that it leaves, and excludes 256
+       tags (7.2, 9). The plan estimated 242 cycles at 512 tags and 370 at
+       768. With the measured share the limits are 244 and 372.
+     - ``exhaustion`` with ``+turnaround=372``, 2.000 requests a cycle at
+       768 tags, and with ``+turnaround=244`` on a build at 512 tags. The
+       unit's share is 12 cycles.
    * - R15
      - With 330 ps to the partitions, 220 ps inside them and their
        tolerances, the latest partition flop sits at 577 ps, 606 ps after
@@ -183,44 +209,48 @@ findings, and L1 to L5 the lesser findings taken into the plan.
      - Medium
      - All sinks are budgeted into one window of 492 to 548 ps, at most
        575 ps derated, with about 55 ps of skew (14).
-     - Project script for flat insertion and skew, after the first clock
-       trees (not yet built)
+     - Not yet run: needs the routed layout. No clock tree has been built,
+       and the check is the project script for flat insertion and skew.
    * - L1
      - TRST must act asynchronously under IEEE 1149.1, and the BIST status
        crossing to ``tck`` must be qualified by a synchronized done flag.
      - Low
      - TAP flops with an asynchronous reset and a scan multiplexer, and the
        status captured from held data under a synchronized done (4, 8.6).
-     - ``trst`` with ``tck`` stopped (not yet built), and the sign-off
-       crossing check (not yet run)
+     - ``trst`` with ``tck`` stopped, and ``bist``, where a TAP reset
+       during the run leaves it going. The sign-off crossing check is not
+       yet run.
    * - L2
      - A write that draws WritePull and GO separately has two responses for
        one tag, and only the final one may release it.
      - Low
      - WritePull is non-final and carries ``final`` = 0 through the
        crossbar (2.3).
-     - ``nonfinal`` (not yet built)
+     - ``nonfinal``, where a tag answered with WritePull is not issued
+       again until its GO has left the unit.
    * - L3
      - The 32 initial credits and the returns of entries read out can fall
        on one region in the same cycle.
      - Low
      - A pending-credit counter for each region, giving one credit pulse a
        cycle (6.1).
-     - ``reset``, with traffic in the first cycle after the first credit
-       (not yet built)
+     - ``reset``, with devices that send in the cycle after their first
+       credit.
    * - L4
      - The SRAM's Liberty view is in ns and pF, and a tool that reads it
        first takes those units for all libraries.
      - Low
      - A standard-cell Liberty is read first wherever units matter (10).
-     - No test of its own. All synthesis and timing runs read the
-       libraries in that order (not yet run)
+     - No test of its own. Synthesis and the flow runs P1 to T3 read a
+       standard-cell Liberty first. Sign-off timing is not yet run.
    * - L5
      - 1,024 tags need 148 free-tag FIFO words, more than the 128 of one
        SRAM.
      - Low
-     - 1,024 tags are excluded, 512 are planned and 768 allowed (9).
-     - None needed, a sizing fact
+     - 1,024 tags are excluded, and 512 or 768 is chosen at the first
+       synthesis (9).
+     - None needed, a sizing fact. The unit is built at 768 tags, whose
+       free queues take 110 words.
 
 3 Second review
 ===============
@@ -246,8 +276,10 @@ The cases found by the second review are listed below.
      - High
      - Each release queue holds 20 entries, takes up to four pushes and
        sends one release a cycle, and cannot overflow (6.4).
-     - ``contention``, with all four devices stalled and resumed together
-       (not yet built)
+     - Fixed. ``contention`` stalls all four devices of lane 0 until host
+       1's response ready falls after 28 responses, resumes them together
+       and finds every tag back. The pipeline model fails with a queue
+       sized for the output registers alone (``release_depth``).
    * - S2
      - A WritePull for tag 12 reads a double-bit error, and the tag is freed
        at once. Its GO later finds tag 12 free and is dropped, or, if the
@@ -259,8 +291,10 @@ The cases found by the second review are listed below.
        and reported, and its tag stays outstanding until its final
        response. Only a final response's double-bit error frees the tag
        (5.2).
-     - ``nonfinal``, injecting a double-bit error into the entry of a
-       WritePull (not yet built)
+     - Fixed. ``nonfinal`` injects a double-bit error into the entry of a
+       WritePull, then sends the GO, and finds the tag outstanding in
+       between and free once after. The pipeline model fails when the
+       non-final's tag is freed (``nonfinal_free``).
    * - S3
      - After a reset the cache ID maps are invalid. With credits returned
        as soon as the drain window ended, devices sent at once, and all
@@ -270,8 +304,10 @@ The cases found by the second review are listed below.
      - ``CTRL.TRAFFIC_EN`` resets to 0, and credits start only when the
        window has ended and software has set it after loading the maps
        (8.3).
-     - ``reset``, which loads the maps in the window and checks that no
-       credit comes before ``TRAFFIC_EN`` (not yet built)
+     - Fixed. ``reset`` loads the maps in the window and sets
+       ``TRAFFIC_EN`` after it, and ``registers`` sets and clears it inside
+       the window and sees no credit. The message model fails without the
+       enable (``no_enable``).
    * - S4
      - The sticky BIST flag closed all ports as reset does, AHB-Lite
        included. The first AHB-Lite access after a BIST run held
@@ -282,8 +318,9 @@ The cases found by the second review are listed below.
        returned, and host request valids, host response readies and device
        response valids are low. The AHB-Lite slave and the BIST status stay
        usable (8.5).
-     - ``bist``, with AHB-Lite reads of ``STATUS`` and ``BIST_FAIL`` during
-       and after the run (not yet built)
+     - Fixed. ``bist`` reads ``STATUS``, ``BIST_FAIL`` and
+       ``OVERFLOW_COUNT`` over AHB-Lite during and after the run. The
+       message model deadlocks when the slave waits (``ahb_sticky``).
    * - S5
      - A write whose address phase the slave takes just before its reset
        has its data phase in reset. The slave lost the transfer with its
@@ -295,5 +332,8 @@ The cases found by the second review are listed below.
        phases in reset and keeps a transfer already taken, and after reset
        it ends that transfer with a two-cycle ERROR response and writes
        nothing (8.4).
-     - ``reset``, with AHB-Lite accesses during the reset and in the first
-       cycle after it (not yet built)
+     - Fixed. ``reset`` takes a write during reset, catches a partition
+       write and a global read in their data phase, and accesses the unit
+       in the first cycles after reset. A transfer caught by the reset must
+       end with the two-cycle ERROR and write nothing. The message model
+       fails when a caught write is applied (``caught_write``).

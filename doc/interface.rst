@@ -13,7 +13,7 @@ selects. Host-to-device (H2D) responses enter on the host ports, get the
 device's CQID and cache ID back and leave on the device port of their
 request. This document gives what is seen at the ports and registers of the
 top ``cidr`` and of the partition ``cidr_host``. Sizes are those of
-``TAGS_PER_HOST`` = 512.
+``TAGS_PER_HOST`` = 768, the value the unit is built with.
 
 1 Conventions
 =============
@@ -72,10 +72,12 @@ A final response clears the tag's outstanding bit, and the tag returns to
 the free list once the response has been accepted by its device. A
 non-final response is restored and delivered but keeps the tag outstanding.
 
-The tag is ``TAG_BITS`` = 9 bits wide. Bit 8 is the *half*; bits [7:0] are
-the index in the half. Request lane ``l`` of a host issues tags of half
-``l`` alone, and the host must return each response on the response lane of
-the tag's half.
+The tag is ``TAG_BITS`` = 10 bits wide. Bit 9 is the *half* and bits [8:0]
+are the index in the half. A half holds 384 tags, indices 0 to 383, so a tag
+is 512 times its half plus its index (0 to 383 in half 0, 512 to 895 in
+half 1). Indices 384 to 511 are never issued. Request lane ``l`` of a host
+issues tags of half ``l`` alone, and the host must return each response on
+the response lane of the tag's half.
 
 3 Top-level ports
 =================
@@ -190,7 +192,7 @@ logic in the same cycle.
 
 The host holds ``host{h}_rsp{l}_valid`` and ``host{h}_rsp{l}_data`` stable
 until the transfer. ``host{h}_rsp{l}_ready`` comes from a register. A host
-must return each response on the lane of its tag's half (tag bit 8) and
+must return each response on the lane of its tag's half (tag bit 9) and
 within ``MAX_TURNAROUND`` = 1000 cycles of the transfer of its request.
 
 4.4 Device response ports
@@ -247,11 +249,11 @@ its host. All ports are in the ``clk`` domain.
    ``xrsp{l}_valid``                out    1           restored response to the crossbar
    ``xrsp{l}_data``                 out    34          restored response
    ``xrsp{l}_dev``                  out    2           destination device
-   ``xrsp{l}_tag``                  out    9           the response's tag
+   ``xrsp{l}_tag``                  out    10          the response's tag
    ``xrsp{l}_final``                out    1           the response is final
    ``xrsp{l}_credit``               in     4           pulse on bit ``d``: a queue entry for device ``d`` left
    ``rel{l}_valid``                 in     1           release of a tag of half ``l``
-   ``rel{l}_tag``                   in     9           released tag
+   ``rel{l}_tag``                   in     10          released tag
    ``cfg_req``                      in     1           register access, a pulse
    ``cfg_write``                    in     1           write
    ``cfg_addr``                     in     8           word address
@@ -279,7 +281,7 @@ The partition holds four credits for each device on each lane, the depth of
 the top's queue for that partition lane and device, spends one for each
 ``xrsp{l}_valid`` to device ``d`` and gets one back for each pulse on
 ``xrsp{l}_credit[d]``. Releases need no credit: a partition takes one
-release on each lane in every cycle. ``rel{l}_tag`` always has bit 8 equal
+release on each lane in every cycle. ``rel{l}_tag`` always has bit 9 equal
 to ``l``.
 
 Register accesses are single: the top raises ``cfg_req`` for one cycle and
@@ -310,11 +312,16 @@ address ``cfg_addr`` at byte offset ``4*cfg_addr``.
    0x014    ``BIST_FAIL``       RO      [5h+m] SRAM ``m`` of host ``h``, [20+2d+l] buffer of device
                                         ``d`` lane ``l``
    0x018    ``OVERFLOW_COUNT``  RO      [15:0] device requests dropped at ingress
-   0x01C    ``PARAMS``          RO      [15:0] ``TAGS_PER_HOST``
+   0x01C    ``PARAMS``          RO      [15:0] ``TAGS_PER_HOST``, 768
    =======  ==================  ======  ===========================================================
 
 In a partition, SRAM ``m`` is remap bank ``m`` for ``m`` = 0 to 3 and the
-free-tag FIFO for ``m`` = 4.
+free-tag FIFO for ``m`` = 4. The remap entry of a tag lies in the bank
+numbered by tag bits [9:8], in the word numbered by tag bits [7:1], and tag
+bit 0 selects one of the two entries of the word (bits [28:0] for 0, bits
+[60:32] for 1). Half 0 therefore uses banks 0 and 1 and half 1 banks 2 and
+3. The lower bank of a half holds indices 0 to 255 in all 128 words, and the
+upper bank indices 256 to 383 in words 0 to 63.
 
 6.2 Partition registers
 -----------------------
@@ -349,14 +356,16 @@ A tag that has been issued is outstanding until its final response passes
 the outstanding test, or until a double-bit error drops its final response.
 From then until its release arrives, the tag is in flight and counted in
 neither ``FREE`` nor ``OUTSTANDING``. When traffic has stopped and every
-response has left, ``FREEl + OUTSTANDINGl`` = 256 in each half.
+response has left, ``FREEl + OUTSTANDINGl`` = 384 in each half. After
+reset each ``FREEl`` reads 384 and each ``OUTSTANDINGl`` reads 0.
 
 7 Reset
 =======
 
 ``rst_n`` resets the whole ``clk`` domain of both levels through a two-flop
-synchronizer and a pipelined tree, so a partition leaves reset a few cycles
-after the top. The clock must run while ``rst_n`` is asserted. While it is
+synchronizer and a pipelined tree. Every unit of the top and every
+partition leaves reset in the same cycle, a few cycles after ``rst_n`` rises
+at the pin. The clock must run while ``rst_n`` is asserted. While it is
 asserted no port accepts a transfer: no credits are returned, every valid
 and ready output is low, ``dev{d}_credit_clear`` is high and
 ``ahb_hreadyout`` is low. Everything in flight in the unit is lost, every
@@ -399,8 +408,9 @@ A final response with a double-bit error is dropped, its outstanding bit is
 cleared and its tag is freed inside the partition at once. A non-final
 response with a double-bit error is dropped and its tag stays outstanding
 until its final response comes. A response whose tag is above the half's
-range or not outstanding is dropped and counted in ``SPURIOUS``; a
-response on the other half's lane in ``WRONG_LANE``.
+range (a CQID with a bit set above bit 9, or an index of 384 or more) or not
+outstanding is dropped and counted in ``SPURIOUS``; a response on the other
+half's lane in ``WRONG_LANE``.
 
 9 Memory BIST and TAP
 =====================

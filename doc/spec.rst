@@ -21,26 +21,29 @@ its life has left the unit.
 
 The unit is built in the ASAP7 kit and runs at 1.125 GHz. What is seen at
 its ports and registers is given in the Heimaey-CIDR interface
-specification. The main figures are listed below. Figures marked as
-estimates are the plan's and will be replaced by those of the first
-synthesis and layout.
+specification. The main figures are listed below. Each measured figure
+names the run that gave it: a bench run by its ``+test=`` name, or a flow
+run by its identifier in the Flow runs table (Flow runs, section 1). The
+kit's SRAM view is typical only, so every timing, power and IR figure that
+rests on it is marked as an estimate.
 
 .. table:: Main figures
 
-   ==============================  =============================================
-   Item                            Value
-   ==============================  =============================================
+   ==============================  ============================================  ==========================
+   Item                            Value                                         Source
+   ==============================  ============================================  ==========================
    Kit                             ASAP7, signal layers M1 to M7
    Clock                           1.125 GHz (889 ps)
    Ports                           4 host and 4 device ports, 2 lanes each way
-   Throughput, each host           2 requests and 2 responses a cycle
-   H2D latency                     6 cycles (limit 8)
-   Tags per host                   512
-   Cells (estimate)                106,000 (4 x 22,000 + 18,000)
+   Throughput, each host           2 requests and 2 responses a cycle, 2.000     ``workload``
+                                   requests measured
+   H2D latency                     6 cycles (limit 8)                            ``latency``
+   Tags per host                   768                                           section 9
+   Cells                           16,712 a partition, 39,004 in the top         synthesis at 768 tags
    SRAMs                           28 of 128 words x 64 bits
-   Die (estimate)                  326 x 178 um
-   Power virus (estimate)          150 mW
-   ==============================  =============================================
+   Die                             313.1 x 183.3 um, 0.0574 mm2                  placement at 768 tags
+   Power virus (estimate)          150 mW                                        section 13
+   ==============================  ============================================  ==========================
 
 2 Data flow
 ===========
@@ -113,13 +116,15 @@ names are fixed because the sign-off limits are kept under them.
 
    ==========  =============  ======  ==============================  =======  ======  ========
    Level       Module         Copies  Instances                       Cells    SRAMs   Signal
-                                                                      (est.)           layers
+                                                                                       layers
    ==========  =============  ======  ==============================  =======  ======  ========
-   Top         ``cidr``       1                                       18,000   8       M1 to M7
-   Partition   ``cidr_host``  4       ``u_host0`` to ``u_host3``      22,000   5 each  M1 to M6
+   Top         ``cidr``       1                                       39,004   8       M1 to M7
+   Partition   ``cidr_host``  4       ``u_host0`` to ``u_host3``      16,712   5 each  M1 to M6
    ==========  =============  ======  ==============================  =======  ======  ========
 
-Partition ``u_host{h}`` serves host ``h``. M8 and M9 carry power only. The
+The cell counts are those of synthesis at 768 tags, SRAMs and the top's four
+partition instances included (section 11). Partition ``u_host{h}`` serves
+host ``h``. M8 and M9 carry power only. The
 units of each level and the zone of the floorplan that holds them are
 listed below.
 
@@ -141,7 +146,7 @@ listed below.
    Partition  Free-tag FIFO                      below the remap banks, near the request input
    Partition  Remap table, 4 banks               west (half 0) and east (half 1) edges
    Partition  Outstanding bitmap                 centre
-   Partition  Response path                      centre, from the north edge southward
+   Partition  Response path and wait queues      centre, from the north edge southward
    Partition  Registers and BIST collars         placed freely
    =========  =================================  ==========================================
 
@@ -212,30 +217,34 @@ output in the top. The case analysis has these reasons:
 5.1 Request path
 ----------------
 
-Each request lane ``l`` of a partition owns half ``l`` of the tags. At 512
-tags, tag bit 8 is the half, the remap bank is tag bits [8:7] and the bank
-word is tag bits [6:0]. A half issues at most one tag a cycle and writes
-only into its two banks, so the two halves share no bank. The planned
-stages follow.
+Each request lane ``l`` of a partition owns half ``l`` of the tags. At 768
+tags, tag bit 9 is the half and bits [8:0] are the index, 0 to 383. A half
+issues at most one tag a cycle and writes only into its two banks (section
+5.4), so the two halves share no bank. The stages as built are listed
+below.
 
 .. table:: Request path, without stalls
 
    =====  ========================================================================
    Cycle  Stage
    =====  ========================================================================
-   0      request from the crossbar written into the lane's 8-entry input queue
-   1      cache ID map lookup, local ID registered, credit pulse on ``xreq{l}_credit``
-   2      tag popped from the half's pop staging (tag issue), outstanding bit set,
-          remap entry encoded and written into its bank
-   3      header stamped into the host output register
-   4      request valid at the host pins
+   0      request from the crossbar taken into the lookup register, or into the
+          lane's 8-entry input queue when the queue holds older requests or the
+          lookup stage is stalled
+   1      credit pulse on ``xreq{l}_credit``, cache ID map lookup, remap entry
+          encoded, local ID and codeword registered
+   2      tag popped from the half (tag issue), outstanding bit set, remap entry
+          written into its bank, header stamped into the host output register
+   3      request valid at the host pins
    =====  ========================================================================
 
-The remap write ends in cycle 2, before the request reaches the host, so a
-response cannot read an entry older than its request. A request with no
-matching local ID is dropped before a tag is popped. A host that holds its
-ready low stops the output register and a skid register behind it, the
-stall reaches the input queue, and the top stops sending when its eight
+The credit pulse leaves when the request enters the lookup stage, from the
+queue or straight from the crossbar. The remap write ends in cycle 2,
+before the request reaches the host, so a response cannot read an entry
+older than its request. A request with no matching local ID is dropped in
+cycle 1, before a tag is popped. A host that holds its ready low stops the
+output register and a skid register behind it. The stall then reaches the
+lookup stage and the input queue, and the top stops sending when its eight
 credits for the lane are spent.
 
 5.2 Response path
@@ -243,11 +252,14 @@ credits for the lane are spent.
 
 Host response lane ``l`` serves half ``l`` alone. The partition's stages
 are cycles 0 to 3 of the H2D latency table in section 7.3. In cycle 1 the
-lane is checked and the tag's outstanding bit is read. A final response
-tests and clears the bit in that one stage, so a duplicate in the next
-cycle finds it clear. A non-final response tests the bit and leaves it set.
-A response on the other half's lane, or whose tag is not outstanding, is
-dropped and counted and raises a protocol event.
+tag's range and lane are checked and its outstanding bit is read. A tag
+whose CQID field has a bit set above bit 9, or whose index is 384 or more,
+is dropped as spurious. A tag of the other half is dropped as arriving on
+the wrong lane. A final response tests and clears the bit in that one
+stage, so a duplicate in the next cycle finds it clear. A non-final
+response tests the bit and leaves it set. A response whose tag is not
+outstanding is dropped as spurious. Each of these drops is counted and
+raises a protocol event.
 
 In cycle 2 the bank is read. In cycle 3 the (29,23) SEC-DED code is checked
 and the original CQID and cache ID are put back. A single-bit error is
@@ -257,40 +269,56 @@ response was final, its outstanding bit is already clear and its tag is
 pushed to the free list inside the partition at once. If it was a
 WritePull, the tag stays outstanding until its final response arrives.
 
-A response enters the ``xrsp`` output register only with a credit of its
-device. The partition holds four credits for each device on each lane. When
-a stalled device's four credits are spent, the next response for it waits
-in cycle 3, the lane stops, the host response ready falls, and responses
-for other devices on that lane wait too.
+Also in cycle 3 the restored response goes to the ``xrsp`` output register
+if its device holds a credit and no waiting response can be sent in that
+cycle, and otherwise into the lane's wait queue of eight entries. In each
+cycle the oldest waiting response whose device holds a credit is sent
+first, so the responses of one device keep their order while a stalled
+device does not hold up the others. The partition holds four credits for each device on
+each lane. The host response ready is a register. It falls when the
+responses in the wait queue and in cycles 0 to 3, with those the ready can
+still take, could fill the queue. With every device of a lane stalled, the
+lane takes 28 responses before its ready falls (``contention``). Twenty
+stand in the top, one in each device output register and four on the
+credits of each device (section 6.3), and eight in the wait queue.
 
 5.3 Free-tag FIFO
 -----------------
 
-One SRAM holds the free queues of both halves. At 512 tags a word holds
-eight 8-bit in-half tags, half 0 uses words 0 to 31 and half 1 words 32 to
-63. The write port serves half 0 on even cycles and half 1 on odd cycles,
-and so does the read port.
+One SRAM holds the free queues of both halves. At 768 tags a word holds
+seven 9-bit indices in bits [62:0], and bit 63 is unused. A half needs
+384 / 7 = 55 words: half 0 uses words 0 to 54, half 1 words 55 to 109, and
+words 110 to 127 are unused. The write port serves half 0 on even cycles
+and half 1 on odd cycles, and so does the read port. Word addresses follow
+the queue positions, so every word is aligned to seven tags.
 
-Each half has two words of push staging and two of pop staging, the second
-pop word being prefetched. A half pushes at most two tags a cycle (a
-release and a tag freed by a double-bit error, the release first), so a
-staging word fills in four cycles at the least, and the half's write slot
-comes every second cycle. A half pops at most one tag a cycle, so a pop
-word lasts eight cycles, against a read slot every second cycle. One
-staging word can therefore wait for its slot while the other fills, and no
-tag waits for a free word. When a half's queue in the SRAM and its pop
-staging are both empty, pops are taken straight from its push staging. A
-freed tag can then be issued again in the cycle after it is pushed.
+Each half has two words of push staging (the tail word being filled and a
+write register that holds a full word until its slot) and two of pop
+staging (the head word and a prefetched word). A half pushes at most two
+tags a cycle (a release and a tag freed by a double-bit error, the release
+first), so a full word follows the previous one by three cycles at the
+least, and the write register empties at the half's next write slot, within
+two cycles. A full word therefore always finds the write register free, and
+no tag waits for a free word. A half pops at most one tag a cycle, so a pop
+word lasts seven cycles, against a read slot every second cycle.
+
+A full word that is next in line goes straight from push staging into pop
+staging and skips the SRAM. When the half's queue in the SRAM, its write
+register and its pop staging are all empty and no read is in flight, pops
+are taken straight from the tail word. A released tag reaches the
+partition's release register, is pushed into the tail word in the next
+cycle and can be issued again in the cycle after that.
 
 After reset a fresh-tag counter issues never-used tags in ascending order
 before any freed tag, so the SRAM needs no initialization. A popped tag is
-always the oldest free tag of its half.
+always the oldest free tag of its half. Each half keeps its count of free
+tags for ``FREE0`` and ``FREE1``.
 
 5.4 Remap table
 ---------------
 
 The remap table is four banks, one SRAM each. An entry holds 23 bits of
-data, protected by 6 check bits in bits [28:0] of the word.
+data, protected by 6 check bits, 29 bits in all.
 
 .. table:: Remap entry
 
@@ -304,20 +332,26 @@ data, protected by 6 check bits in bits [28:0] of the word.
    Check bits        6
    ================  =====
 
-The write mask leaves bits [63:29] unwritten. Each bank takes at most one
-write (from the request path of its half) and one read (from the response
-path of its half) a cycle. A tag is not written again while it is
-outstanding, so a response always reads the entry of its request. The
-error-injection registers flip the chosen bits of the next write of an
-armed half.
+At 768 tags two entries share a word, in bits [28:0] and [60:32]. The bank
+is numbered by tag bits [9:8], the word by tag bits [7:1], and tag bit 0
+selects the entry in the word. Half 0 uses banks 0 and 1 and half 1 banks 2
+and 3. The lower bank of a half holds indices 0 to 255 in all 128 words,
+and the upper bank indices 256 to 383 in words 0 to 63. The write mask
+leaves the other entry of the word and the unused bits unwritten. Each bank
+takes at most one write (from the request path of its half) and one read
+(from the response path of its half) a cycle. A tag is not written again
+while it is outstanding, so a response always reads the entry of its
+request. The error-injection registers flip the chosen bits of the next
+write of an armed half.
 
 5.5 Outstanding bitmap
 ----------------------
 
-The bitmap holds one register bit a tag, 256 a half. The request path sets
+The bitmap holds one register bit a tag, 384 a half. The request path sets
 a bit at tag issue and the response path of the same half tests and clears
 it. A tag cannot be issued and cleared in the same cycle, because a tag
-that is outstanding is not in the free list.
+that is outstanding is not in the free list. Each half keeps its count of
+outstanding tags for ``OUTSTANDING0`` and ``OUTSTANDING1``.
 
 6 Top pipeline
 ==============
@@ -338,35 +372,68 @@ returns of entries read out, and gives at most one credit pulse a cycle.
 
 The request crossbar has two independent 4 by 4 planes. Plane ``l`` joins
 request lane ``l`` of all four device ports to request lane ``l`` of all
-four partitions. In each cycle each device lane reads one entry from one
-of its regions, and each partition lane takes one request if the top holds a
+four partitions. In each cycle each device lane reads one entry from one of
+its regions, and each partition lane takes one request if the top holds a
 credit for it. The four regions of a device lane act as its virtual output
-queues, and the allocator serves each lane's oldest waiting request first,
-then round-robin. The entry is read from the SRAM and carried across the
-strip in two register stages to the partition's input queue.
+queues. Each partition lane that holds a credit offers its slot round-robin
+to the device lanes with an entry waiting for it, and each device lane
+takes the offer of its oldest region. An entry written into the SRAM in
+cycle t can be granted in cycle t + 2.
 
-The top holds eight credits for each partition lane. A lane sustains one
-request a cycle while its credit loop (allocation, SRAM read, two strip
-stages, the queue, the credit pulse and the counter update) closes within
-eight cycles. The planned stages close it in about six.
+The stages from the grant are listed below.
+
+.. table:: Request crossbar, without stalls
+
+   =====  ========================================================================
+   Cycle  Stage
+   =====  ========================================================================
+   0      grant, partition credit spent, SRAM read address registered
+   1      buffer SRAM read
+   2      read data registered in the device lane
+   3      strip register at the partition lane
+   4      request at the partition (cycle 0 of section 5.1)
+   =====  ========================================================================
+
+The top holds eight credits for each partition lane. A credit returned by
+the partition's pulse is usable in the cycle after the pulse, and the loop
+from one grant to the next on the same credit closes in seven cycles at
+most, within the eight credits, so a partition lane can take one request
+every cycle. The ``workload`` run stamps 2.000 requests a cycle in every
+partition, and the ``random`` run 2.000 in host 0 with two devices that
+prefer lane 0.
 
 6.3 Response crossbar
 ---------------------
 
 The response crossbar has two planes. Plane ``l`` joins response lane
 ``l`` of all four partitions to response lane ``l`` of all four devices.
-Each partition lane has a virtual output queue of four entries for each device,
-entered through the top's strip register, so a response waiting for a busy
-device does not block one for an idle device while credits remain. Each
-device lane grants one source a cycle, round-robin, and registers its
-output. An entry that leaves its queue returns a credit to the partition on
-``xrsp{l}_credit[d]``.
+Each partition lane has a virtual output queue of four entries for each
+device, entered through the top's strip register, so a response waiting
+for a busy device does not block one for an idle device while credits
+remain. Each device lane grants one source a cycle, round-robin, into its
+output register. A skid register beside the output register takes the
+granted response while the device holds its ready low, and no new grant is
+made while the skid register is full, so the device's ready reaches only
+the load enables of these two registers. An entry goes straight from the
+strip register to the device lane when its queue is empty and the lane
+grants it.
 
-One partition lane sends to a single device at one response a cycle only
-if that credit loop closes within four cycles. In the planned stages the
-credit is spent in cycle 3, the entry leaves its queue at the grant in
-cycle 5, the pulse is registered and the partition's counter can spend it
-again in cycle 7, a loop of four cycles with none to spare.
+A credit returns to the partition on ``xrsp{l}_credit[d]`` when its
+response enters the device output register. A partition therefore has at
+most five responses for one device lane in the top: four in the queue,
+strip and skid registers, and one in the output register. The release queue
+depth of section 6.4 rests on this.
+
+The loop of one credit, counted on the RTL with the cycles of section 7.3,
+is four cycles. The credit is spent when the response enters the ``xrsp``
+register at the end of cycle 3. The response passes the strip register in
+cycle 4 and enters the device output register at the end of cycle 5. The
+pulse is at the partition in cycle 6 and is registered there; the
+registered pulse counts as an available credit in cycle 7, in the same
+cycle in which it is added to the counter, so the credit can be spent
+again in cycle 7. With four credits and a loop of four cycles, one
+partition lane sends to a single device one response a cycle, as it does
+to two or more devices.
 
 6.4 Release merge
 -----------------
@@ -375,7 +442,27 @@ A response leaves the unit when its device takes it. If it is final, its
 tag is pushed into the release queue of its partition and half. There are
 eight queues, one for each partition and half. Each takes up to four pushes
 a cycle (one from each device lane of the plane) and sends one release a
-cycle on ``rel{l}``, which the partition always accepts.
+cycle on ``rel{l}``, which the partition always accepts. A queue is four
+columns of five entries. The pushes of one cycle go to consecutive columns
+and the columns are read in the same rotation, so the queue is first in,
+first out.
+
+The release path is listed below, counted from the cycle in which the
+device takes the response.
+
+.. table:: Release path
+
+   =====  ======  ===========================================================
+   Cycle  Level   Stage
+   =====  ======  ===========================================================
+   0      Top     final response taken at the device pins
+   1      Top     device ready and final flag registered beside the queue,
+                  tag pushed
+   2      Top     queue gives its head into the release register
+   3      Host    release at the partition, registered by the free-tag FIFO
+   4      Host    tag pushed into the tail word of its half
+   5      Host    tag can be issued again
+   =====  ======  ===========================================================
 
 A queue holds 20 entries and cannot overflow. Consider a cycle in which
 a queue is empty. The responses of that partition and half that a device
@@ -395,17 +482,24 @@ other and pushes nothing.
 
 Each partition takes two requests and two responses a cycle. Two 64-byte
 lines a cycle at 1.125 GHz are 144 GB/s, above the 128 GB/s of a x16 link at
-64 GT/s. The figures that the bench measures are listed below with their
-limits.
+64 GT/s. The figures that the bench measures at 768 tags are listed below
+with their limits.
 
 .. table:: Performance figures
 
-   ==============================================  =============  ======  ============
-   Figure                                          Limit          Plan    Measured
-   ==============================================  =============  ======  ============
-   Requests stamped a cycle, lowest partition      at least 2.0   2.0     not yet run
-   H2D latency without contention, cycles          at most 8      6       not yet run
-   ==============================================  =============  ======  ============
+   ==============================================  =============  ======  ========  ==============
+   Figure                                          Limit          Plan    Measured  Bench run
+   ==============================================  =============  ======  ========  ==============
+   Requests stamped a cycle, lowest partition      at least 2.0   2.0     2.000     ``workload``
+   Requests a cycle at host turnaround 372         at least 2.0   2.0     2.000     ``exhaustion``
+   H2D latency without contention, cycles          at most 8      6       6         ``latency``
+   ==============================================  =============  ======  ========  ==============
+
+The ``workload`` run drives every lane at full rate with the power-virus
+headers and host turnarounds of 8 to 120 cycles. The ``exhaustion`` run
+sets every host turnaround to 372 cycles (``+turnaround=372``), so the
+halves run nearly out of tags. Host 0's half 0 held one free tag when it
+was read in the measuring window.
 
 7.2 Round trip
 --------------
@@ -413,41 +507,43 @@ limits.
 A tag's lifetime runs from the cycle it is issued to the first cycle in
 which it can be issued again. Each half issues one tag a cycle and holds
 ``TAGS_PER_HOST``/2 tags, so a partition stamps two requests a cycle while
-the lifetime stays below ``TAGS_PER_HOST``/2 cycles, which is 256 at 512
-tags. The requirement's round trip of 256 cycles at 512 tags is this
-lifetime.
+the lifetime stays at or below ``TAGS_PER_HOST``/2 cycles, which is 384 at
+768 tags and 256 at 512. The requirement's round trip of 256 cycles at 512
+tags is this lifetime.
 
 The host turnaround is counted at the unit's pins, from the transfer of a
 request on ``host{h}_req{l}`` to the transfer of its final response on
 ``host{h}_rsp{l}``. The lifetime is the host turnaround plus the unit's own
-share. The share is the plan's estimate, from the stages of sections 5 to
-7.3, and will be replaced by the figure measured on the RTL.
+share, which the stages of sections 5 to 7.3 give as below. The plan
+estimated 14 cycles.
 
-.. table:: Unit's share of the tag lifetime (estimate)
+.. table:: Unit's share of the tag lifetime
 
    =============================================  ======
    Part                                           Cycles
    =============================================  ======
-   Tag issue to request at the host pins          3
+   Tag issue to request at the host pins          1
    Response at the host pins to the device pins   6
-   Device acceptance to the half's push staging   4
-   Push staging to the next issue                 1
-   Total                                          14
+   Device acceptance to release at the partition  3
+   Release to the next issue of the tag           2
+   Total                                          12
    =============================================  ======
 
-At 512 tags the host turnaround must therefore stay below about
-256 - 14 = 242 cycles. At 768 tags a half holds 384 tags, and the
-turnaround may reach about 384 - 14 = 370 cycles, which also covers 256
-cycles counted at the pins. The share holds without contention. A device
-that delays taking a response adds its delay to the lifetime. The bench's
-exhaustion run works at the stated limit.
+The bench confirms the share. The ``exhaustion`` run holds 2.000 requests a
+cycle up to a host turnaround of 384 - 12 = 372 cycles at 768 tags, and a
+build at 512 tags holds it up to 256 - 12 = 244 cycles (``exhaustion`` with
+``+turnaround=244``). At 768 tags the turnaround limit of 372 cycles also
+covers a round trip of 256 cycles counted at the pins. The share holds
+without contention. A device that delays taking a response adds its delay
+to the lifetime.
 
 7.3 H2D latency
 ---------------
 
 The H2D latency is counted from the cycle a response is valid at the host
 pins to the cycle it is valid at the device pins. Without contention it is
-six cycles, against a limit of eight.
+six cycles, against a limit of eight, as measured by the ``latency`` run on
+45 responses of every host, lane and device.
 
 .. table:: H2D latency without contention
 
@@ -455,12 +551,12 @@ six cycles, against a limit of eight.
    Cycle  Level   Stage
    =====  ======  ===========================================================
    0      Host    response valid at the host pins, captured by the input register
-   1      Host    lane check, outstanding bit tested and cleared, bank read address
-                  registered
+   1      Host    range and lane check, outstanding bit tested and cleared, bank
+                  read address
    2      Host    bank read, data registered
    3      Host    SEC-DED correction, CQID and cache ID restored, ``xrsp`` output
-                  register
-   4      Top     strip register, entry of the virtual output queue
+                  register or wait queue
+   4      Top     strip register
    5      Top     device lane grant, device output register
    6      Top     response valid at the device pins
    =====  ======  ===========================================================
@@ -475,10 +571,16 @@ six cycles, against a limit of eight.
 west edge through a two-flop synchronizer, so both its assertion and its
 release reach the registers on clock edges, and the clock must run while it
 is asserted. Every register of the ``clk`` domain has a synchronous reset,
-because the kit's scan flops have no asynchronous reset. The reset is
-distributed as a pipelined tree with one register stage at each partition
-boundary, so a partition enters and leaves reset a cycle or more after the
-top.
+because the kit's scan flops have no asynchronous reset.
+
+Behind the synchronizer the reset is distributed by two register stages.
+One root register drives one register for each unit of the top (22 in all,
+each placed by its loads) and one at each partition boundary, beside the
+partition's reset pin. Every unit of the top and every partition therefore
+enters and leaves reset in the same cycle. Inside a partition ``rst_n``
+reaches about 4,600 flops through a buffer tree, so the partition's reset
+input has a budget of 200 ps, and the top's boundary register may take only
+its clock-to-output and a short wire (run P3).
 
 The neighbours of the unit need not share its reset. A reset of the ``clk``
 domain alone does the following to traffic in flight:
@@ -520,12 +622,12 @@ all responses from before the reset are presented by cycle A + 1000. The
 window ends no earlier than cycle B + 1024, which leaves at least
 (B - A) + 24 cycles of margin. Responses held back by the low ready during
 reset are taken one a cycle on each lane once the window opens. A lane has
-at most 256 tags outstanding, each with at most one WritePull and one final
-response, so the backlog takes at most 512 cycles, also inside the window.
-Each partition counts the window from the release of its reset. The top's
-count, which gates the credits, ends no earlier than the partitions'
-counts, so a response to a request issued after the reset cannot arrive
-inside a window.
+at most 384 tags outstanding, each with at most one WritePull and one final
+response, so the backlog takes at most 768 cycles, also inside the window.
+Each partition counts the window from the release of its reset, and the
+top's count, which gates the credits, starts in the same cycle. The top's
+count therefore ends no earlier than the partitions' counts, so a response
+to a request issued after the reset cannot arrive inside a window.
 
 8.3 Credits and traffic enable
 ------------------------------
@@ -580,9 +682,10 @@ capture.
 9 Design parameters
 ===================
 
-``TAGS_PER_HOST`` is the parameter that moves the size most. It is planned
-at 512, and the RTL also supports 768. The values considered are compared
-below.
+``TAGS_PER_HOST`` is the parameter that moves the size most. It is set to
+768. The values considered are compared below. The turnaround column
+applies the unit's share of 12 cycles (section 7.2). It was measured at 512
+and 768 tags and is derived for the other two.
 
 .. table:: Tags per host
 
@@ -590,36 +693,39 @@ below.
    Tags    TAG_BITS  Tags a     Remap entries  FIFO tags a word  FIFO words a  Host
                      half       a word                           half (total)  turnaround
    ======  ========  =========  =============  ================  ============  ==============
-   256     8         128        1              9 of 7 bits       15 (30)       below 114
-   512     9         256        1              8 of 8 bits       32 (64)       below 242
-   768     10        384        2              7 of 9 bits       55 (110)      below 370
-   1024    10        512        2              7 of 9 bits       74 (148)      below 498
+   256     8         128        1              9 of 7 bits       15 (30)       up to 116
+   512     9         256        1              8 of 8 bits       32 (64)       up to 244
+   768     10        384        2              7 of 9 bits       55 (110)      up to 372
+   1024    10        512        2              7 of 9 bits       74 (148)      up to 500
    ======  ========  =========  =============  ================  ============  ==============
 
-512 is the planned value. 768 is allowed and fits the same macros, with two
-29-bit remap entries packed in a word. 256 is excluded because the
-throughput target would then hold only for lifetimes below 128 cycles,
-which fails the round trip of 256 cycles. 1024 is excluded because its free
-queues need 148 words, more than the 128 of the one FIFO SRAM. The cells
-are counted at the first synthesis and the parameter is set to whichever of
-512 and 768 is nearer 22,000 cells a partition. If the count is still far
-off, the planned size is corrected here, and no logic is added or cut to
-meet it.
+The rule was to count the cells at the first synthesis and to take
+whichever of 512 and 768 is nearer the planned 22,000 cells a partition.
+Run P1 gave 15,436 cells at 512 tags and 16,940 at 768, SRAMs included, so
+768 was taken. Both counts are well below the plan, so the planned sizes
+are corrected in section 11, and no logic was added or cut to meet them.
+768 tags fit the same macros, with two 29-bit remap entries packed in a
+word and seven tags in a FIFO word. 256 is excluded because the throughput
+target would then hold only for lifetimes up to 128 cycles, which fails
+the round trip of 256 cycles. 1024 is excluded because its free queues
+need 148 words, more than the 128 of the one FIFO SRAM.
 
 The other sizes are fixed. They are listed below with their reasons.
 
 .. table:: Fixed parameters
 
-   ==================  =====  ==================================================
+   ==================  =====  =========================================================
    Parameter           Value  Reason
-   ==================  =====  ==================================================
+   ==================  =====  =========================================================
    ``REGION_DEPTH``    32     four regions fill one 128-word buffer SRAM
-   ``XREQ_CREDITS``    8      partition input queue depth, above the credit loop
-   ``XRSP_CREDITS``    4      virtual output queue depth, equal to the credit loop
+   ``XREQ_CREDITS``    8      partition input queue depth, above the credit loop of
+                              seven cycles
+   ``XRSP_CREDITS``    4      virtual output queue depth, equal to the credit loop of
+                              four cycles (section 6.3)
    ``RELEASE_DEPTH``   20     16 queue entries and 4 device output registers
    ``MAX_TURNAROUND``  1000   longest host turnaround allowed across a reset
    ``DRAIN_CYCLES``    1024   above ``MAX_TURNAROUND`` by 24 cycles
-   ==================  =====  ==================================================
+   ==================  =====  =========================================================
 
 10 Memories
 ===========
@@ -630,16 +736,19 @@ They are listed below.
 
 .. table:: SRAMs
 
-   ===============  =========  ======  ==================  ============  ======================
-   Memory           Level      Copies  Contents            Orientation   Place
-   ===============  =========  ======  ==================  ============  ======================
-   Request buffer   Top        8       4 regions of 32     MY and R0     two clusters at the
-                                       headers                           strip's ends
-   Remap bank       Partition  16      128 entries         MY west,      two columns of two
-                                                           R0 east
-   Free-tag FIFO    Partition  4       free queues of      R0 or MY      below the banks
-                                       both halves
-   ===============  =========  ======  ==================  ============  ======================
+   ===============  =========  ======  ====================  ============  ======================
+   Memory           Level      Copies  Contents              Orientation   Place
+   ===============  =========  ======  ====================  ============  ======================
+   Request buffer   Top        8       4 regions of 32       MY and R0     two clusters at the
+                                       headers                             strip's ends
+   Remap bank       Partition  16      256 entries (lower    MY west,      two columns of two
+                                       bank of a half) or    R0 east
+                                       128 (upper bank),
+                                       two a word
+   Free-tag FIFO    Partition  4       free queues of both   R0 or MY      below the banks
+                                       halves, 110 of 128
+                                       words
+   ===============  =========  ======  ====================  ============  ======================
 
 The kit's Liberty view of the SRAM is in ns and pF and typical only.
 Sign-off derates it by 10% and reads a standard-cell Liberty first to set
@@ -652,93 +761,193 @@ charges 1.345 pJ for each edge of each of its two clocks, about 6 mW at
 11 Sizes and margins
 ====================
 
-The sizes below are the plan's estimates. The first synthesis will give the
-cell areas and replace them.
+The sizes below are those of the unit as built at 768 tags. Cell counts
+come from synthesis, and areas and slacks from placement. Two builds are
+cited: the flow runs P1 to T3 of the Flow runs table, all made at 512 tags
+except the scratch build of P1 at 768, and the synthesis and placement of
+both levels at 768 tags with the committed settings, made after run T3 with
+the same make targets. The latter are called the 768-tag placement below
+and have no identifier in the Flow runs table yet. Slacks at placement are
+read with ideal clocks, and those of paths through an SRAM are estimates.
+
+The cell counts of both levels are compared with the plan below. A count
+includes the level's SRAMs, and the top's count its four partition
+instances. The placed counts are standard cells alone, with tap cells and
+repair buffers.
+
+.. table:: Cells of each level
+
+   ==========  ======  ==============  ==============  ===============  ===============
+   Level       Plan    P1, 512 tags    P1, 768 tags    Synthesis,       Placed, 768
+                                                       768 tags         tags
+   ==========  ======  ==============  ==============  ===============  ===============
+   Partition   22,000  15,436          16,940          16,712           19,397
+   Top         18,000  37,956          not built       39,004           48,519
+   ==========  ======  ==============  ==============  ===============  ===============
+
+The committed design synthesizes to a little fewer cells at 768 tags than
+the scratch build of P1. The partition is about a quarter below its plan.
+The top is more than twice
+its plan, and above the sign-off ceiling of 36,000 cells, which was set at
+twice the plan. Of the top's 12,901 registers, about 7,000 are the
+response crossbar's queues of four entries for each source and device with
+their strip, skid and output registers, and about 1,900 the release
+queues. Both are built of flip-flops. The unit as a whole has about 105,800
+cells, close to the plan's 106,000. These counts replace the plan's sizes.
 
 11.1 Partition
 --------------
 
-A partition holds about 3,400 um2 of cells (22,000 cells at about
-0.155 um2) and 5 x 8.36 x 33.6 = 1,405 um2 of SRAM, 4,805 um2 in all. At
-the starting utilization of 54% it needs 4,805 / 0.54 = 8,898 um2, which at
-1:2 is 66.7 by 133.4 um. The core is set to 67 by 134 um (8,978 um2).
+The partition's floorplan is sized from its synthesized area at a starting
+utilization of 54% and an aspect of 1:2. At 768 tags its cells and SRAMs
+take 3,936 um2, 1,405 um2 of it the five SRAMs (5 x 8.36 x 33.6 um). The
+core is 60.59 by 121.23 um (7,345 um2), which starts at 53.6%, and with
+margins of 1.35 um the outline is 63.29 by 123.93 um. The placement figures
+follow.
+
+.. table:: Partition placement
+
+   ===============================  ==============  ==============
+   Figure                           P4, 512 tags    768 tags
+   ===============================  ==============  ==============
+   Outline (um)                     61.9 x 121.2    63.29 x 123.93
+   Cells and SRAMs (um2)            4,243           4,439
+   Utilization of the core          60.4%           60.4%
+   Setup WNS (ps, estimate)         5.8             1.0
+   Hold WNS before repair (ps)      -6.2            -3.4
+   SLVT share                       not recorded    12.3%
+   Overflow (tracks)                0               0
+   ===============================  ==============  ==============
+
+The remap banks stand 2.7 um below the north edge and the free-tag FIFO
+8.1 um above the south edge, so the FIFO stays below the lower banks
+(run P4). The hold slack is left to the clock tree stage.
 
 11.2 Die
 --------
 
-The die dimensions are built up below.
+The die dimensions are built up below. The partitions stand on a grid of
+0.432 um, a common multiple of the site width and the M5 pitch, so that
+their M5 pins lie on the top's tracks, and the west zone and channels grow
+to that grid.
 
 .. table:: Die dimensions
 
-   ===========  ==============================================  ======
-   Direction    Parts                                           um
-   ===========  ==============================================  ======
-   Width        2 + 24 (west zone) + 4 x 67 + 3 x 10 + 2        326
-   Height       2 + 134 (partitions) + 40 (strip) + 2           178
-   ===========  ==============================================  ======
+   ===========  =======================================================  ======
+   Direction    Parts                                                    um
+   ===========  =======================================================  ======
+   Width        2.7 + 24.08 (west zone) + 4 x 63.29 + 3 x 10.15 + 2.7    313.09
+   Height       2.7 + 54 (strip) + 123.93 (partitions) + 2.7             183.33
+   ===========  =======================================================  ======
 
-The outline is 1.83:1, close to the 2:1 target, and 0.058 mm2. The strip's
-height is set by the SRAMs, which stand upright at 33.6 um, with 6.4 um for
-rows above them. The channels between partitions are 10 um, below the
-12 um limit. They carry only the top's power straps and are kept free of
-cells. The west zone is 24 um wide over the full height, 4,176 um2 for the
-AHB-Lite slave, the TAP and the BIST engine.
+The outline is 1.71:1, close to the 2:1 target, and 0.0574 mm2. The
+channels between partitions are 10.15 um, below the 12 um limit. They
+carry only the top's power straps and are kept free of cells. The west zone
+is 24.08 um wide over the full height of the core, for the AHB-Lite slave,
+the TAP and the BIST engine.
 
-The top's 18,000 cells take about 2,790 um2. The strip offers
-298 x 40 - 8 x 281 = 9,670 um2 outside its SRAMs, and with the west zone
-the top's own area is about 13,850 um2, so the top sits near 20%
-utilization. The strip's width follows the partitions and its middle is
-kept for routing (section 11.4).
+The strip is 54 um high. The plan set 40 um from the height of the upright
+SRAMs, 33.6 um, with 6.4 um for rows above them. That strip overflowed in
+global routing (run T1, section 11.4), because the top has more than twice
+its planned cells. At 54 um about 17 um of strip remain above the SRAM
+clusters. After the 768-tag placement the top's own cells take about
+7,940 um2, about 46% of the strip and west zone left free of SRAMs and
+channels, and the core is 75.9% full with the partitions and SRAMs counted.
+The top's placement figures follow.
+
+.. table:: Top placement
+
+   ==================================  ===============  ===============
+   Figure                              T3, 512 tags     768 tags
+   ==================================  ===============  ===============
+   Outline (um)                        307.9 x 180.6    313.09 x 183.33
+   Cells, SRAMs and partitions (um2)   40,035           41,562
+   Utilization of the core             75.5%            75.9%
+   Setup WNS (ps, estimate)            6.1              28.9
+   Hold WNS before repair (ps)         16.0             17.8
+   SLVT share                          not recorded     4.1%
+   Overflow (tracks)                   118              205
+   Congested routing cells             103              166
+   ==================================  ===============  ===============
+
+The 768-tag placement has the reset tree of section 8.1, with one register
+for each unit of the top. The runs T1 to T3 had one reset register for all
+of the top's units.
 
 11.3 Pins
 ---------
 
-The pin counts of each edge are checked against its length below.
+The pins of each edge, as placed at 768 tags, are checked against the span
+they occupy below.
 
 .. table:: Pins on each edge
 
    ==========================  ======  ========  ==================
    Edge                        Pins    Span, um  Average pitch, um
    ==========================  ======  ========  ==================
-   Top north, each host        204     67        0.33
-   Top south, four devices     844     300       0.36
-   Top west                    149     174       1.17
-   Partition north             204     67        0.33
-   Partition south             368     67        0.18
+   Top north, each host        204     53.4      0.26
+   Top south, four devices     844     274.6     0.33
+   Top west                    149     176.2     1.18
+   Partition north             204     53.4      0.26
+   Partition south             372     54.8      0.15
    ==========================  ======  ========  ==================
 
-A device port has 139 request pins and 72 response pins. The partition's
-south edge is the densest. Its 368 pins need 35 um of edge at a pitch of
-two M5 tracks (0.096 um), and the two devices' 278 request pins under a
-cluster need 27 um at the same pitch.
+A device port has 139 request pins and 72 response pins. The requests of
+each device lie in 26.4 um under its SRAM pair, and the responses of all
+four devices in the middle of the south edge. The partition's south edge
+is the densest. At 768 tags it has four more pins than at 512, since
+``xrsp{l}_tag`` and ``rel{l}_tag`` are 10 bits wide, and its 372 pins need
+35.7 um of edge at a pitch of two M5 tracks (0.096 um).
 
 11.4 Strip routing
 ------------------
 
 Only M2, M4 and M6 run east to west, and an upright SRAM blocks M1 to M4
-over 33.6 um of the strip's 40 um. Across the full height the strip has
-1,111 M2, 833 M4 and 625 M6 tracks, 2,569 in all. Above an SRAM only
-177 M2, 133 M4 and the 625 M6 tracks remain, 935 in all, or about 640 that
-can be used. About 1,100 wires (both request planes, both response planes,
-the releases, and the register, BIST and scan buses) cross the middle of
-the strip. They fit only where the strip is free of macros, where they use
-43% of the tracks. The buffer SRAMs therefore stand at the strip's ends and
+over 33.6 um of the strip's height. About 1,100 wires (both request planes,
+both response planes, the releases, and the register, BIST and scan buses)
+cross the middle of the strip. They fit only where the strip is free of
+macros, so the buffer SRAMs stand in two clusters at the strip's ends and
 its middle holds no macro. This is finding R11 of the Heimaey-CIDR design
 review.
+
+The height of the strip and the lane column between the two SRAMs of each
+device were then set by global-route overflow, as below (T3 Strip height of
+the top, section 2).
+
+.. table:: Strip against overflow
+
+   ===========================  ===========  ===========  ===========  ===========
+   Figure                       T1           T2           T3           768 tags
+   ===========================  ===========  ===========  ===========  ===========
+   Strip height (um)            40.5         54.0         54.0         54.0
+   Lane column (um)             14.04        14.04        18.9         18.9
+   Overflow (tracks)            28,529       3,006        118          205
+   Congested routing cells      8,095        1,640        103          166
+   Setup WNS (ps, estimate)     -130.9       -13.7        6.1          28.9
+   ===========================  ===========  ===========  ===========  ===========
+
+In T1 the tightest spot lay at the west cluster, between the pin edge of
+device 1's lane 1 SRAM and the south edge of partition 0, where the SRAMs
+left about 3.6 um of strip above them. Raising the strip to 54 um and
+widening every lane column from 14.04 to 18.9 um brought the overflow down
+by two orders of magnitude. The overflow left at 768 tags lies at the west
+cluster, above the SRAMs of devices 0 and 1 and in device 1's lane column.
+Detailed routing has not been run, so whether it clears this overflow is
+not yet known.
 
 12 Floorplan
 ============
 
-The die is about 2:1. The four partitions stand in a row along the north
-edge, the strip runs under them and the west zone holds the AHB-Lite slave,
-the TAP, the BIST engine and the clock and reset entry.
+The die is 1.71:1. The four partitions stand in a row along the north
+edge, the 54 um strip runs under them and the west zone holds the AHB-Lite
+slave, the TAP, the BIST engine and the clock and reset entry.
 
 ::
 
      north:   host0 pins     host1 pins     host2 pins     host3 pins
     +------+-------------+--+-------------+--+-------------+--+-------------+
     | west |   u_host0   |ch|   u_host1   |ch|   u_host2   |ch|   u_host3   |
-    | zone |  67 x 134   |10|             |  |             |  |             |
+    | zone | 63.3x123.9  |10|             |  |             |  |             |
     | AHB  |             |  |             |  |             |  |             |
     | TAP  |             |  |             |  |             |  |             |
     | BIST +-------------+--+-------------+--+-------------+--+-------------+
@@ -750,33 +959,39 @@ the TAP, the BIST engine and the clock and reset entry.
 The floorplan follows these rules:
 
 - Each device's two buffer SRAMs are mirrored (MY and R0) so that their pin
-  edges face a shared column of lane logic. Devices 0 and 1 stand at the
-  west end of the strip and devices 2 and 3 at the east end.
+  edges face a shared column of lane logic, 18.9 um wide. Devices 0 and 1
+  stand at the west end of the strip and devices 2 and 3 at the east end.
+  The SRAMs stand 3.24 um above the south edge of the core.
 - The middle of the strip carries the crossbars on M2, M4 and M6, with M5
   and M7 for the drops into the partitions and to the device pins.
 - The SRAMs are not laid flat (R90). That would save strip height, but
   their M4 pins would then lie on a horizontal edge that only a via from M5
   could reach.
 - Devices 0 and 1 place their request pins under the west cluster and
-  devices 2 and 3 under the east cluster. The device response pins spread
-  along the south edge.
+  devices 2 and 3 under the east cluster. The device response pins lie in
+  the middle of the south edge.
 - In a partition the four remap banks stand in two columns of two against
-  the west and east edges, pins facing the centre, half 0 on the west. The
-  free-tag FIFO stands below them, near the request input.
+  the west and east edges, pins facing the centre, half 0 on the west, the
+  upper pair 2.7 um below the north edge. The free-tag FIFO stands below
+  them, 8.1 um above the south edge, near the request input.
 - In a partition the request path runs north from the south edge and the
   response path south from the north edge, through the centre.
 - The SRAMs are R0 or MY, on the placement grid, with a halo that leaves
   room for about five hold buffers at each pin.
 - Pins are placed by script, each interface spread over the span of its
   partition or device port.
-- The first top floorplan checks the strip's height against global-route
-  overflow.
+- The strip's height and the lane columns were set against global-route
+  overflow in runs T1 to T3 (section 11.4).
+
+A project script checks these rules on the placed layout of each level. At
+768 tags it passes on both, with 5,855 items checked in the partition and
+17,255 in the top.
 
 13 Power grid and IR drop
 =========================
 
 Bumps stand at a 50 um pitch over the die, with VDD and VSS alternating in
-a checkerboard. The die takes about 6 by 3 bump sites. The grid's layers
+a checkerboard. The die takes 6 by 4 bump sites, 24 bumps. The grid's layers
 are listed below.
 
 .. table:: Power grid
@@ -809,17 +1024,20 @@ drops of the two levels add, so the limit is shared between them as below.
 
 The power virus drives all lanes at full rate, with all header bits and
 remap banks toggling each cycle, in all four partitions at once. Its power
-is estimated below. Each SRAM counts 3 mW (section 10), and the cells' share
-is spread in proportion to the cell counts.
+is estimated below. Each SRAM counts 3 mW (section 10). The cells' 66 mW
+were estimated for the planned 106,000 cells, and the unit as built has
+about as many (section 11), so they are kept and spread in proportion to the
+standard-cell counts at 768 tags (16,707 a partition, 38,992 in the top).
+Every figure of the table is an estimate.
 
 .. table:: Power-virus estimate
 
    ===============  ==========  ==========  =======  ===========  ============
    Part             SRAMs, mW   Cells, mW   mW       Area, mm2    W/mm2
    ===============  ==========  ==========  =======  ===========  ============
-   Each partition   15          13.7        28.7     0.0090       3.2
-   Top's own area   24          11.2        35.2     0.0221       1.6
-   Unit             84          66          150      0.058        2.6
+   Each partition   15          10.4        25.4     0.0078       3.2
+   Top's own area   24          24.3        48.3     0.0260       1.9
+   Unit             84          66          150      0.0574       2.6
    ===============  ==========  ==========  =======  ===========  ============
 
 The kit's experience at 1.6 W/mm2 is a drop of 1.3% with the feed points
@@ -832,10 +1050,15 @@ added only where a hot spot remains. The remap banks, the crossbars and
 clock buffers beside SRAM rows are the expected hot spots, and the
 partitions are the densest part of the die. Each hot spot is recorded with
 its place, its drop before and after, and the fix. No fix may cost setup,
-hold or the clock targets.
+hold or the clock targets. The IR analysis has not been run yet, because it
+needs the routed layout.
 
 14 Clock tree and threshold voltages
 ====================================
+
+No clock tree has been built yet, and every placement so far is timed with
+ideal clocks. The plan below stands until the first clock trees are
+measured.
 
 ``clk`` enters on the west edge at the strip's height. The top's trunk runs
 east along the top of the strip, just under the partitions, on M6 with
@@ -870,7 +1093,8 @@ and skew flat.
 
 The share of SLVT cells must stay at or below 32%. LVT is the default and
 SLVT is used only where a path needs it. A project script counts the share
-at each level and over the unit.
+at each level and over the unit. After the 768-tag placement the share is
+12.3% in the partition and 4.1% in the top.
 
 15 Test
 =======
@@ -894,7 +1118,9 @@ to the scan pins as below.
    ``scan_in/out[20]``         1       tck     TAP and its data registers
    ==========================  ======  ======  ======================================
 
-No chain ends on the first stage of a synchronizer. ``scan_en`` gets a
+At 768 tags each partition chain holds 1,157 or 1,158 flops, each top
+``clk`` chain 3,213 or 3,214 and the ``tck`` chain 48. No chain ends on the
+first stage of a synchronizer. ``scan_en`` gets a
 buffer tree. The ``clk`` chains shift at 100 MHz and the ``tck`` chain at
 25 MHz. A project script shifts a pattern
 through each chain in simulation.
@@ -922,3 +1148,57 @@ A run is started and read over the TAP and can also be read over AHB-Lite.
 The TAP follows IEEE 1149.1, with IDCODE, BYPASS and the BIST control and
 status registers. It sits in the west zone and runs on ``tck`` at 25 MHz.
 ``tdo`` changes on the falling edge of ``tck``.
+
+16 Protocol models
+==================
+
+The tag life cycle and the credit loops are checked by two explicit-state
+models, described in the Heimaey-CIDR protocol models. The message model
+holds every transfer between the units as one rule, fired in any order,
+and the pipeline model holds one half of a partition cycle by cycle with
+the top's response plane and release queue of that half. Both pass,
+liveness included (Heimaey-CIDR protocol models, section 5). Planted faults
+made the checkers fail (section 8 of that document), and each
+counterexample became a directed case of a bench run (section 9).
+
+The models settle the five cases of the second review (section 7 of that
+document). A release queue of 20 entries cannot overflow, and at the
+model's size one entry is left to spare. Freeing a tag on the double-bit
+error of a non-final response breaks the ownership invariant. Credits
+returned before ``CTRL.TRAFFIC_EN`` let a request meet an empty cache ID
+map. A slave that waits while the BIST flag is set deadlocks the system,
+and a caught write applied after reset enables traffic with an empty map.
+
+Writing the models forced the decisions below, which this specification
+had not stated (section 6 of that document).
+
+- A word read from the free-tag SRAM counts as queued until it lands in pop
+  staging, so pops come from push staging only while no read is in flight.
+- A read is issued in the half's slot when pop staging has room for the
+  word beside any word in flight.
+- When a pop from push staging and the half's write slot fall in one cycle,
+  the pop takes the oldest tag and the write takes the next full word.
+- A response that fails the drain, lane or outstanding test is dropped in
+  cycle 1 even while the next stage is stalled, and a passing response
+  clears its bit as it moves on.
+- A release queue gives its head before it takes the pushes of the same
+  cycle.
+- A host must not repeat a final response, nor a WritePull. A repeat that
+  reaches the pins within three cycles of the original is always dropped,
+  but a later one cannot be told from a response to the tag's next request.
+- A final response dropped for a double-bit error is lost to its device,
+  which recovers it by its own time-out.
+- A device treats the rise of ``dev{d}_credit_clear`` as the loss of every
+  request it has in the unit.
+- Software repeats its whole bring-up after a reset of the unit, including
+  after a transfer that ended with ERROR.
+
+The models are abstract in size and were written against the 512-tag
+layout, and three points differ from the design as built. The models have
+no counterpart of the partition's response wait queue (section 5.2), so a
+response without a credit waits in its correction stage instead. Their
+sizing argument for push staging counts eight-tag words, while at seven
+tags a word a full word follows the previous one by three cycles at the
+least, against a write slot every second cycle (section 5.3). A response
+credit returns one cycle after its entry leaves the queue, not after the
+five-cycle loop of section 6.3, which costs throughput alone.
