@@ -22,9 +22,12 @@ rtl_files      = $(sort $(wildcard $(1)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort 
 RTL_cidr_host := $(call rtl_files,rtl/common) $(call rtl_files,rtl/host)
 RTL_cidr      := $(RTL_cidr_host) $(call rtl_files,rtl/top)
 
-# The top takes each partition as a hardened block
+# The top takes each partition as a hardened block, by the views of its
+# routed build (_route) or, in CI, of its placement (empty)
 BLOCKS_cidr_host :=
 BLOCKS_cidr      := cidr_host
+BLOCK_VIEWS      ?= _route
+export BLOCK_VIEWS
 
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/common.tcl flow/$$*.settings.tcl
@@ -49,10 +52,10 @@ $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-$(BUILD)/%/1_synth.v: $$(RTL_$$*) $(CONSTRAINTS) tools/synth.tcl $$(foreach block,$$(BLOCKS_$$*),$(BUILD)/$$(block)/$$(block)_slow.lib)
+$(BUILD)/%/1_synth.v: $$(RTL_$$*) $(CONSTRAINTS) tools/synth.tcl $$(foreach block,$$(BLOCKS_$$*),$(BUILD)/$$(block)$(BLOCK_VIEWS)/$$(block)_slow.lib)
 	mkdir -p $(@D)
 	SYNTH_BLACKBOXES="$(BLOCKS_$*)" \
-	SYNTH_BLOCK_LIBS="$(foreach block,$(BLOCKS_$*),$(BUILD)/$(block)/$(block)_slow.lib)" \
+	SYNTH_BLOCK_LIBS="$(foreach block,$(BLOCKS_$*),$(BUILD)/$(block)$(BLOCK_VIEWS)/$(block)_slow.lib)" \
 	$(SYNTHESIZE) $* constraints/$*.func.sdc $(@D) $(THREADS) $(RTL_$*) > $(@D)/1_synth.log 2>&1
 
 # ----------------------------------------------------------------------------
@@ -60,7 +63,7 @@ $(BUILD)/%/1_synth.v: $$(RTL_$$*) $(CONSTRAINTS) tools/synth.tcl $$(foreach bloc
 # ----------------------------------------------------------------------------
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
                             flow/$$*.floorplan.tcl flow/$$*.pins.tcl flow/$$*.pdn.tcl \
-                            $$(foreach block,$$(BLOCKS_$$*),$(BUILD)/$$(block)/$$(block).lef)
+                            $$(foreach block,$$(BLOCKS_$$*),$(BUILD)/$$(block)$(BLOCK_VIEWS)/$$(block).lef)
 	LEVEL=$* BUILD_DIR=$(@D) $(PNR_RUN) flow/floorplan.tcl > $(@D)/2_floorplan.log 2>&1
 
 # ----------------------------------------------------------------------------
@@ -90,6 +93,11 @@ $(foreach block,$(sort $(foreach level,$(LEVELS),$(BLOCKS_$(level)))),$(eval $(c
 $(BUILD)/%/3_place.v $(BUILD)/%/3_place.functional.v &: $(BUILD)/%/3_place.odb flow/common.tcl flow/netlist.tcl
 	LEVEL=$* BUILD_DIR=$(BUILD)/$* $(PNR_RUN) flow/netlist.tcl > $(BUILD)/$*/netlist.log 2>&1
 
+# ----------------------------------------------------------------------------
+# Clock tree, routing, GDS and routed views
+# ----------------------------------------------------------------------------
+include flow/stages.mk
+
 # ============================================================================
 # Checks of the flow
 # ============================================================================
@@ -116,7 +124,7 @@ $(BUILD)/%/reports/check_floorplan.txt: $(BUILD)/%/3_place.odb scripts/check_flo
 	    --synth-counts $(BUILD)/$*/reports/synth_counts.txt \
 	    $(foreach vt,L R SL,--lef $(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    --lef $(PLATFORM_LEF)/fakeregfile_128x64.lef \
-	    $(foreach block,$(BLOCKS_$*),--lef $(BUILD)/$(block)/$(block).lef) | tee $@.part
+	    $(foreach block,$(BLOCKS_$*),--lef $(BUILD)/$(block)$(BLOCK_VIEWS)/$(block).lef) | tee $@.part
 	mv $@.part $@
 
 # Equivalence of the placed netlist with the RTL
@@ -192,7 +200,8 @@ signoff-early-cidr_host: $(BUILD)/cidr_host/3_place.def $(SRAM_VIEW)
 
 signoff-early-cidr: $(BUILD)/cidr/1_synth.v $(SRAM_VIEW)
 	signoff run signoff/cidr.toml --early $(firstword $^) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early_cidr \
-	    $(foreach corner,slow typical fast,-D host_lib_$(corner)=$(BUILD)/cidr_host/cidr_host_$(corner).lib)
+	    -D host_views=$(BUILD)/cidr_host$(BLOCK_VIEWS) \
+	    $(foreach corner,slow typical fast,-D host_lib_$(corner)=$(BUILD)/cidr_host$(BLOCK_VIEWS)/cidr_host_$(corner).lib)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -204,4 +213,4 @@ ci:
 	$(MAKE) signoff-function-cidr
 	$(MAKE) ci-flow
 	$(MAKE) signoff-early-cidr_host
-	$(MAKE) signoff-early-cidr
+	$(MAKE) signoff-early-cidr BLOCK_VIEWS=

@@ -10,6 +10,10 @@ set lef_dir  $platform/lef
 
 source flow/$level.settings.tcl
 
+# Folder suffix of the hardened blocks' views: _route for the routed
+# partition, empty for its placement
+set block_views [expr {[info exists ::env(BLOCK_VIEWS)] ? $::env(BLOCK_VIEWS) : "_route"}]
+
 # Options of the router's own for a step, given by the make include
 proc step_options {name} {
     if {[info exists ::env($name)]} { return $::env($name) }
@@ -22,19 +26,19 @@ proc step_options {name} {
 # Slow corner only up to placement. The standard cells come first, as the
 # SRAM view is in ns and pF. Hardened blocks are read from their own build.
 proc read_lefs {} {
-    global lef_dir BLOCKS
+    global lef_dir BLOCKS block_views
     read_lef $lef_dir/asap7_tech_1x_201209.lef
     foreach vt {L R SL} {
         read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
     read_lef $lef_dir/fakeregfile_128x64.lef
     foreach block $BLOCKS {
-        read_lef [file dirname $::build]/$block/$block.lef
+        read_lef [file dirname $::build]/$block$block_views/$block.lef
     }
 }
 
 proc read_libraries {{tag SS}} {
-    global lib_dir BLOCKS
+    global lib_dir BLOCKS block_views
     foreach vt {L R SL} {
         foreach group {AO INVBUF OA SIMPLE} {
             read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib.gz] 0]
@@ -43,7 +47,7 @@ proc read_libraries {{tag SS}} {
     }
     read_liberty $lib_dir/fakeregfile_128x64.lib
     foreach block $BLOCKS {
-        read_liberty [file dirname $::build]/$block/${block}_slow.lib
+        read_liberty [file dirname $::build]/$block$block_views/${block}_slow.lib
     }
 }
 

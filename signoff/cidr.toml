@@ -6,16 +6,18 @@ include  = "signoff/cidr.limits.toml"
 design   = "design.json"
 patience = 3
 
-# Timing views of the partition; early checks point them at the placed view
+# Views of the routed partition; early checks in CI point them at the placed
+# views
 [vars]
-host_lib_slow    = "build/cidr_host/cidr_host_slow.lib"
-host_lib_typical = "build/cidr_host/cidr_host_typical.lib"
-host_lib_fast    = "build/cidr_host/cidr_host_fast.lib"
+host_views       = "build/cidr_host_route"
+host_lib_slow    = "build/cidr_host_route/cidr_host_slow.lib"
+host_lib_typical = "build/cidr_host_route/cidr_host_typical.lib"
+host_lib_fast    = "build/cidr_host_route/cidr_host_fast.lib"
 
 [files]
 synth = "build/cidr/1_synth.v"
-def   = "build/cidr/6_final.def"
-gds   = "build/cidr/6_final.gds"
+def   = "build/cidr_route/6_final.def"
+gds   = "build/cidr_route/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -46,8 +48,8 @@ lib   = { slow = "build/views/fakeregfile_128x64_3mw.lib", typical = "build/view
 # The host partition, hardened on its own
 [[macro]]
 name = "cidr_host"
-lef  = "build/cidr_host/cidr_host.lef"
-gds  = "build/cidr_host/6_final.gds"
+lef  = "$host_views/cidr_host.lef"
+gds  = "$host_views/6_final.gds"
 lib  = { slow = "$host_lib_slow", typical = "$host_lib_typical", fast = "$host_lib_fast" }
 
 # ----------------------------------------------------------------------------

@@ -7,8 +7,8 @@ design  = "designs/cidr_host.json"
 
 [files]
 synth = "build/cidr_host/1_synth.v"
-def   = "build/cidr_host/6_final.def"
-gds   = "build/cidr_host/6_final.gds"
+def   = "build/cidr_host_route/6_final.def"
+gds   = "build/cidr_host_route/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

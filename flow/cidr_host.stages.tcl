@@ -1,0 +1,46 @@
+# ============================================================================
+# cidr_host.stages.tcl  Partition settings after placement, by stage
+# ============================================================================
+
+set CORNERS               {slow fast}
+set VIEW_CORNERS          {slow typical fast}
+
+# Test ports under case analysis in the functional constraints, left free
+# during repair so that one pass covers the shift and BIST modes too
+set FREE_TEST_PORTS       {test_mode scan_en bist_en}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Budget inside the partition, from its clock pin to every register and SRAM
+# clock pin at the slow corner with the late derate
+set CLOCK_INSERTION       220
+set CLOCK_INSERTION_BAND  17.5
+set CLOCK_WIRE_LAYER      M5
+set CLOCK_BUFFERS         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set CLOCK_ROOT_BUFFER     BUFx12f_ASAP7_75t_L
+set CLOCK_ROOT_DELAY      {BUFx4_ASAP7_75t_L}
+set SRAM_CLOCK_PINS       {wclk rclk}
+set SRAM_CLOCK_BUFFER     BUFx12f_ASAP7_75t_L
+set SRAM_FEED_CANDIDATES  4
+set CLOCK_GATE_CELL       ICGx1_ASAP7_75t_*
+
+# Hold is met with margin here, as the flat timing of the top reads a
+# partition's hold 4 to 6 ps worse than the partition alone
+set HOLD_MARGIN           10
+set SETUP_MARGIN          0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Global routes that overflow stop the stage before detailed routing
+set MAX_OVERFLOW          0
+
+# Layer kept off the SRAMs' M4 pins, out to the M4 obstruction inside
+set SRAM_PIN_COVER_LAYER  M5
+set SRAM_PIN_COVER_REACH  0.096
+
+# Fill of every flavour: the router fills each row's gaps to match the
+# threshold voltage of the cells beside them
+set FILL_CELLS            {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+                           DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
