@@ -1077,15 +1077,15 @@ the 5% late derate. All sinks are budgeted into one window, as below.
    ===========================================  ===================  ============
    Segment                                      Budget               Tolerance
    ===========================================  ===================  ============
-   ``clk`` pin to the partition clock pins      300 ps               10 ps
-   Partition clock pin to its sinks             220 ps               17.5 ps
+   ``clk`` pin to the partition clock pins      295 ps               10 ps
+   Partition clock pin to its sinks             225 ps               17.5 ps
    All sinks of the unit                        492 to 548 ps
    Latest sink with the 5% late derate          575 ps (limit 595)
    Skew, with the derate                        58 ps (limit 100)
    ===========================================  ===================  ============
 
-The window's ends are 300 - 10 + 220 - 17.5 = 492.5 ps and
-300 + 10 + 220 + 17.5 = 547.5 ps, 55 ps apart. With the late derate the
+The window's ends are 295 - 10 + 225 - 17.5 = 492.5 ps and
+295 + 10 + 225 + 17.5 = 547.5 ps, 55 ps apart. With the late derate the
 latest sink is at 548 x 1.05 = 575 ps, 20 ps inside the limit. The top's
 registers and SRAMs are balanced into the same window. Sign-off counts
 only the registers of each level, so a project script measures insertion

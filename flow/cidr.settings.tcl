@@ -84,6 +84,12 @@ set SCAN_MUX_SUFFIX       _scan_mux
 # Placement
 # ----------------------------------------------------------------------------
 set PLACE_DENSITY         0.65
+
+# Port buffers at the top crowded the channels and the strip, and global
+# routing overflowed by 26,524 tracks, so the top's ports have none
+set BUFFER_PORTS          0
+set CASE_PORT_BUFFERS     {}
+set PORT_BUFFER_CELL      BUFx4_ASAP7_75t_R
 set MAX_FANOUT            24
 
 # Cells barred from repair, as in synthesis

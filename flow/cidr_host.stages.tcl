@@ -14,14 +14,19 @@ set FREE_TEST_PORTS       {test_mode scan_en bist_en}
 # ----------------------------------------------------------------------------
 # Budget inside the partition, from its clock pin to every register and SRAM
 # clock pin at the slow corner with the late derate
-set CLOCK_INSERTION       220
+set CLOCK_NAME            clk
+set CLOCK_INSERTION       225
 set CLOCK_INSERTION_BAND  17.5
+set CLOCK_WINDOW_ENFORCED 1
 set CLOCK_WIRE_LAYER      M5
 set CLOCK_BUFFERS         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set CLOCK_ROOT_BUFFER     BUFx12f_ASAP7_75t_L
 set CLOCK_ROOT_DELAY      {BUFx4_ASAP7_75t_L}
+set SRAM_MASTER           fakeregfile_128x64
 set SRAM_CLOCK_PINS       {wclk rclk}
-set SRAM_CLOCK_BUFFER     BUFx12f_ASAP7_75t_L
+# Each SRAM clock buffer drives one 25 fF pin. A BUFx12f there was the
+# partition's IR-drop hot spot.
+set SRAM_CLOCK_BUFFER     BUFx6f_ASAP7_75t_L
 set SRAM_FEED_CANDIDATES  4
 set CLOCK_GATE_CELL       ICGx1_ASAP7_75t_*
 

@@ -13,7 +13,7 @@ set CORNER_TAGS {slow SS typical TT fast FF}
 # ----------------------------------------------------------------------------
 # The register file has a typical view only, and it serves every corner
 proc read_corner_libraries {corners} {
-    global lib_dir CORNER_TAGS
+    global lib_dir CORNER_TAGS BLOCKS block_views
     define_corners {*}$corners
     foreach corner $corners {
         set tag [dict get $CORNER_TAGS $corner]
@@ -24,6 +24,9 @@ proc read_corner_libraries {corners} {
             read_liberty -corner $corner [lindex [glob $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_*.lib] 0]
         }
         read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
+        foreach block $BLOCKS {
+            read_liberty -corner $corner [file dirname $::build]/$block$block_views/${block}_$corner.lib
+        }
     }
 }
 
@@ -68,16 +71,17 @@ proc corner_slack {corner} {
 # ps: least, mean and most, for registers alone and with the SRAMs. Clock
 # gates are left out, as they are no sinks.
 proc clock_insertion {corner} {
-    global CLOCK_GATE_CELL SRAM_CLOCK_PINS
+    global CLOCK_GATE_CELL SRAM_CLOCK_PINS SRAM_MASTER CLOCK_NAME
     set blocks {}
     set sram_pins {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         dict set blocks [$inst getName] 1
+        if {![string match $SRAM_MASTER [[$inst getMaster] getName]]} continue
         foreach name $SRAM_CLOCK_PINS { lappend sram_pins [get_pins [$inst getName]/$name] }
     }
     set register_pins {}
-    foreach pin [all_registers -edge_triggered -clock_pins] {
+    foreach pin [all_registers -clock [get_clocks $CLOCK_NAME] -edge_triggered -clock_pins] {
         set cell [get_cells -of_objects $pin]
         if {[dict exists $blocks [get_full_name $cell]]} continue
         if {[string match $CLOCK_GATE_CELL [get_property $cell ref_name]]} continue

@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 set sram_pins  {}
 set sram_roots {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    if {![string match $SRAM_MASTER [[$inst getMaster] getName]]} continue
     foreach name $SRAM_CLOCK_PINS {
         set iterm [$inst findITerm $name]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
@@ -245,7 +245,7 @@ lassign [clock_insertion slow] least mean most
 set insertion_line [format "clock insertion at the slow corner %.1f to %.1f ps, window %s +/- %s ps" \
                         $least $most $CLOCK_INSERTION $CLOCK_INSERTION_BAND]
 puts $insertion_line
-if {abs($least - $CLOCK_INSERTION) > 2 * $CLOCK_INSERTION_BAND || abs($most - $CLOCK_INSERTION) > 2 * $CLOCK_INSERTION_BAND} {
+if {$CLOCK_WINDOW_ENFORCED && (abs($least - $CLOCK_INSERTION) > 2 * $CLOCK_INSERTION_BAND || abs($most - $CLOCK_INSERTION) > 2 * $CLOCK_INSERTION_BAND)} {
     error "$insertion_line: more than twice the band away"
 }
 save_stage 4_cts

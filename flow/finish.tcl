@@ -78,7 +78,7 @@ stage_summary 6_final [list \
     [format "utilization without fill: %.1f%% of %.1f um2" [expr {100.0 * $used / $core_area}] $core_area]]
 
 lassign [clock_insertion slow] least mean most
-if {abs($least - $CLOCK_INSERTION) > $CLOCK_INSERTION_BAND || abs($most - $CLOCK_INSERTION) > $CLOCK_INSERTION_BAND} {
+if {$CLOCK_WINDOW_ENFORCED && (abs($least - $CLOCK_INSERTION) > $CLOCK_INSERTION_BAND || abs($most - $CLOCK_INSERTION) > $CLOCK_INSERTION_BAND)} {
     error [format "clock insertion %.1f to %.1f ps leaves the window of %s ps within %s ps" \
                $least $most $CLOCK_INSERTION $CLOCK_INSERTION_BAND]
 }

@@ -20,7 +20,17 @@ save_stage 3_1_global_place
 # ----------------------------------------------------------------------------
 # Electrical repair and detailed placement
 # ----------------------------------------------------------------------------
-# The fanout limit also gives scan_en and the reset their buffer trees
+# Every port gets a buffer of its own where the level asks for it, so that
+# a port meets one known input or drive. The fanout limit also gives scan_en
+# and the reset their buffer trees.
+if {$BUFFER_PORTS} {
+    buffer_ports
+    # Inputs under case analysis are left out by buffer_ports
+    foreach port $CASE_PORT_BUFFERS {
+        insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell $PORT_BUFFER_CELL \
+            -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+    }
+}
 set_max_fanout $MAX_FANOUT [current_design]
 estimate_parasitics -placement
 repair_design {*}[step_options REPAIR_DESIGN_OPTIONS]

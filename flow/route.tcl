@@ -26,7 +26,7 @@ set dbu   [$tech getDbUnitsPerMicron]
 set over_layer [$tech findLayer $SRAM_PIN_COVER_LAYER]
 set reach [expr {round($SRAM_PIN_COVER_REACH * $dbu)}]
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    if {![string match $SRAM_MASTER [[$inst getMaster] getName]]} continue
     set box {}
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] ne "SIGNAL"} continue

@@ -5,7 +5,7 @@
 # The stages after placement run in a folder of their own, LEVEL_route,
 # from a copy of the level's placement, so that a new placement or netlist
 # never lands under a routing run that is going on.
-STAGE_LEVELS := cidr_host
+STAGE_LEVELS := cidr_host cidr
 STAGE_COMMON  = flow/common.tcl flow/corners.tcl flow/$(1).settings.tcl flow/$(1).stages.tcl
 
 KLAYOUT      ?= klayout

@@ -1,0 +1,43 @@
+# ============================================================================
+# cidr.stages.tcl  Top settings after placement, by stage
+# ============================================================================
+
+set CORNERS               {slow fast}
+set VIEW_CORNERS          {slow typical fast}
+set FREE_TEST_PORTS       {test_mode scan_en bist_en}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The unit's window for every register and SRAM clock pin at the slow
+# corner. The top's figure is recorded here; the flat clock script judges
+# the whole unit, partitions included, against the limits.
+set CLOCK_NAME            clk
+set CLOCK_INSERTION       520
+set CLOCK_INSERTION_BAND  27.5
+set CLOCK_WINDOW_ENFORCED 0
+set CLOCK_WIRE_LAYER      M5
+set CLOCK_BUFFERS         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set CLOCK_ROOT_BUFFER     BUFx12f_ASAP7_75t_L
+set CLOCK_ROOT_DELAY      {}
+set SRAM_MASTER           fakeregfile_128x64
+set SRAM_CLOCK_PINS       {wclk rclk}
+set SRAM_CLOCK_BUFFER     BUFx6f_ASAP7_75t_L
+set SRAM_FEED_CANDIDATES  4
+set CLOCK_GATE_CELL       ICGx1_ASAP7_75t_*
+
+set HOLD_MARGIN           10
+set SETUP_MARGIN          0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# The first pass goes on to detailed routing with the overflow that the
+# placement left in the strip, so that the router's result can be read
+set MAX_OVERFLOW          2000
+
+set SRAM_PIN_COVER_LAYER  M5
+set SRAM_PIN_COVER_REACH  0.096
+
+set FILL_CELLS            {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+                           DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
