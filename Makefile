@@ -203,6 +203,9 @@ signoff-early-cidr: $(BUILD)/cidr/1_synth.v $(SRAM_VIEW)
 	    -D host_views=$(BUILD)/cidr_host$(BLOCK_VIEWS) \
 	    $(foreach corner,slow typical fast,-D host_lib_$(corner)=$(BUILD)/cidr_host$(BLOCK_VIEWS)/cidr_host_$(corner).lib)
 
+# Coverage of the bench's runs at each level
+include tb/coverage.mk
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -211,6 +214,8 @@ ci:
 	$(MAKE) model-tests
 	$(MAKE) signoff-function-cidr_host
 	$(MAKE) signoff-function-cidr
+	$(MAKE) coverage-cidr_host
+	$(MAKE) coverage-cidr
 	$(MAKE) ci-flow
 	$(MAKE) signoff-early-cidr_host
 	$(MAKE) signoff-early-cidr BLOCK_VIEWS=

@@ -119,3 +119,34 @@ input_pct  = [0, 25]
 [[timing.port]]
 name       = "tdo"
 output_pct = [0, 25]
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "cidr_bist_collar"
+text   = ["if (mismatch) begin"]
+reason = "a fail needs a read that differs from the March data written before it, which only a faulty SRAM gives; the model has no faults and the ports cannot reach an SRAM while bist_en selects the BIST commands"
+
+[[coverage.exclude]]
+module = "cidr_bist_engine"
+text   = ["default: begin"]
+reason = "the phase register holds five states in three bits and every assignment names one of them, so codes 5 to 7 never occur"
+
+[[coverage.exclude]]
+module = "cidr_regs"
+text   = ["default: begin"]
+reason = "the transfer state holds six states in three bits and every assignment names one of them, so codes 6 and 7 never occur"
+
+# ----------------------------------------------------------------------------
+# Inputs that the top does not read
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_hburst", "ahb_hprot"]
+reason = "every access is taken as a 32-bit word at ahb_haddr[15:2], and the size, burst and protection are not used"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ are taken alike, so only htrans[1] tells a transfer from IDLE and BUSY"

@@ -100,3 +100,40 @@ output_pct = [0, 25]
 [[timing.port]]
 name       = "test_mode"
 input_pct  = [0, 25]
+
+# ----------------------------------------------------------------------------
+# Inputs that the partition does not read
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the partition's registers are at most 29 bits wide, and the upper bits of a write are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["host_rsp0_data[30]", "host_rsp0_data[31]", "host_rsp0_data[32]", "host_rsp0_data[33]",
+          "host_rsp1_data[30]", "host_rsp1_data[31]", "host_rsp1_data[32]", "host_rsp1_data[33]"]
+reason = "a response's cache ID field is replaced by the device's cache ID from the remap table"
+
+[[allow]]
+what   = "unread_input"
+names  = ["rel0_tag[9]", "rel1_tag[9]"]
+reason = "bit 9 of a released tag is the half, which the lane already gives"
+
+[[allow]]
+what   = "unread_input"
+names  = ["xreq0_hdr[22]", "xreq0_hdr[23]", "xreq1_hdr[22]", "xreq1_hdr[23]"]
+reason = "the host select field is decoded by the top's request crossbar and always names this partition"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition's resets are synchronous, so scan needs no reset bypass here; the port keeps the test interface the same at both levels"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "cidr_bist_collar"
+text   = ["if (mismatch) begin"]
+reason = "a fail needs a read that differs from the March data written before it, which only a faulty SRAM gives; the model has no faults and the ports cannot reach an SRAM while bist_en selects the BIST commands"
