@@ -8,6 +8,7 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include tools/netlist_sim.mk
 
 BUILD  := build
 LEVELS := cidr_host cidr
@@ -205,6 +206,9 @@ signoff-early-cidr: $(BUILD)/cidr/1_synth.v $(SRAM_VIEW)
 
 # Coverage of the bench's runs at each level
 include tb/coverage.mk
+
+# Scan shift and four-state reset runs of the final netlists
+include scripts/netlist_checks.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
