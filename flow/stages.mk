@@ -15,6 +15,10 @@ GDS_LEFS      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                 $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
+# Views of a level's hardened blocks, from their routed builds
+BLOCK_LEFS = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)_route/$(block).lef)
+BLOCK_GDS  = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)_route/6_final.gds)
+
 # The register file has no layout: its cell stays empty in the GDS
 GDS_ALLOW_EMPTY := fake.*
 
@@ -54,17 +58,19 @@ $(2)/6_final.odb: $(2)/5_route.odb $(call STAGE_COMMON,$(1)) flow/finish.tcl
 # A run-time copy of the kit's layer technology with absolute LEF paths:
 # the kit's paths count from the DEF's folder, and a DEF streamed from
 # elsewhere loses its vias with warnings only.
-$(2)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+$(2)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(call BLOCK_LEFS,$(1))
 	mkdir -p $$(@D)
 	sed -e 's,<base-path>.*</base-path>,<base-path>$(PLATFORM_DIR)/KLayout/</base-path>,' \
-	    -e 's,<lef-files>.*</lef-files>,$(foreach lef,$(GDS_LEFS),<lef-files>$(lef)</lef-files>),' $$< > $$@
-	test $$$$(grep -o '<lef-files>' $$@ | wc -l) -eq $(words $(GDS_LEFS))
+	    -e 's,<lef-files>.*</lef-files>,$(foreach lef,$(GDS_LEFS) $(abspath $(call BLOCK_LEFS,$(1))),<lef-files>$(lef)</lef-files>),' $$< > $$@
+	test $$$$(grep -o '<lef-files>' $$@ | wc -l) -eq $(words $(GDS_LEFS) $(call BLOCK_LEFS,$(1)))
 
-$(2)/6_final.gds: $(2)/6_final.odb $(2)/klayout.lyt
+# The hardened partitions are merged from their own GDS
+$(2)/6_final.gds: $(2)/6_final.odb $(2)/klayout.lyt $(call BLOCK_GDS,$(1))
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz \
-	    -rd design_name=$(1) -rd in_def=$(2)/6_final.def -rd in_files="$(CELL_GDS)" \
+	    -rd design_name=$(1) -rd in_def=$(2)/6_final.def -rd in_files="$(CELL_GDS) $(call BLOCK_GDS,$(1))" \
 	    -rd tech_file=$(2)/klayout.lyt -rd layer_map= -rd seal_file= -rd out_file=$$@ \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(2)/6_final_gds.log 2>&1
+	! grep -q '^\[ERROR\]' $(2)/6_final_gds.log
 
 # ----------------------------------------------------------------------------
 # Views for the top, one session a corner
