@@ -11,8 +11,7 @@ record of its own where the cause and the fix are told. All runs stop at
 placement: timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV,
 27 ps of setup uncertainty and ideal clocks, and hold is read before any
 hold repair. Overflow is the global route's, with a 0.25 capacity
-adjustment on every layer. Nothing is routed yet, so no run has a DRC
-count. Area counts cells and macros (the partitions too, at the top) over
+adjustment on every layer. Area counts cells and macros (the partitions too, at the top) over
 the core. Every SRAM figure rests on the kit's typical-only view and is an
 estimate.
 
@@ -36,12 +35,24 @@ The table lists the runs in the order they were made.
    P5     cidr_host    placement   1.0      0.0        -3.4      0                n/a    4,439 of 7,345 (60.4%)
    T4     cidr         placement   -54.7    -140.8     20.9      1,436            n/a    41,481 of 54,748 (75.8%)
    T5     cidr         placement   28.9     0.0        17.8      205              n/a    41,562 of 54,748 (75.9%)
+   P6     cidr_host    GDS         18.5     0.0        10.5      0                0      62.6% without fill
+   P7     cidr_host    GDS         24.9     0.0        7.9       0                0      62.8% without fill
+   P8     cidr_host    GDS         27.3     0.0        10.1      0                0      63.0% without fill
+   T6     cidr         fill        n/a      n/a        n/a       150              0      77.2% without fill
+   T7     cidr         placement   -299.3   -1,872.6   22.1      26,524           n/a    76.1%
+   T8     cidr         route       -372.1   -4,169.9   -6.8      1,953            466    n/a
+   T9     cidr         GDS         29.9     0.0        -0.2      606              1      77.8% without fill
    =====  ===========  ==========  =======  =========  ========  ===============  =====  ========================
 
 The slack of P1 is synthesis's own estimate of the layout. Each run was
-made with ``make flow-cidr_host`` or ``make flow-cidr`` from the settings of
-its record. P1 to P4 and T1 to T3 were made at 512 tags a host, P5 and T4
-onwards at 768, and P5 and T5 are what these targets give now.
+made with ``make flow-cidr_host`` or ``make flow-cidr``, and from P6 and T6
+on with ``make routed-cidr_host`` and ``make finish-cidr gds-cidr``, from
+the settings of its record. P1 to P4 and T1 to T3 were made at 512 tags a
+host, P5 and T4 onwards at 768. T6 timed no path through the partitions
+after placement, so its slack is left out, and T8 was stopped after
+detailed routing. P8 and T9 are what these targets give now.
+``signoff.csv`` holds the figures of P8's sign-off run, written by the
+sign-off command's ``--record``.
 
 2 Records
 =========
@@ -58,4 +69,6 @@ The records below tell what each run decided.
    P4           ``P4_partition_sram_rows.rst``               SRAM gaps to fit the FIFO below
    T1 to T3     ``T3_top_strip_height.rst``                  strip 54 um, lane column 18.9 um
    P5, T4, T5   ``T5_top_reset_tree.rst``                    768 tags; a reset register per unit
+   P6 to P8     ``P8_partition_first_signoff.rst``           port buffers, SRAM clock buffers
+   T6 to T9     ``T9_top_first_route.rst``                   views by corner, no top buffers
    ===========  ===========================================  ==================================
