@@ -22,8 +22,10 @@ commit `32bbd1e` with the partition of run P8.
 The partition `cidr_host` is **signed off**: the whole sign-off run of
 P8 gives SIGNOFF PASS (excerpt in `runs/P8_partition_first_signoff.rst`).
 The unit as a whole is **not signed off**. The top `cidr` is routed to a
-GDS with the partitions merged (run T9), and its first whole sign-off run
-and its misses are listed in `signoff/pending`. The RTL is not frozen.
+GDS with the partitions merged (run T9). Its first whole sign-off run
+passes bench, coverage, mutants, constraints and most of timing, and its
+misses are listed with their figures in `signoff/pending` and
+`runs/T9_top_first_route.rst`. The RTL is not frozen.
 
 The table below lists the targets against what has been measured. Every
 figure names the run that made it. Routed figures are after extraction,
@@ -53,7 +55,7 @@ kit's typical-only view and are estimates.
 | Partition starting utilization | 54% | 53.6% (63.3 x 123.9 um) | P5, `dc7bbbf` |
 | Outline about 2:1, channels at most 12 um | 2:1, 12 um | 313.1 x 183.3 um (1.71:1), 10 um | T5, `dc7bbbf` |
 | Cells, partition / top (synthesis) | planned 22,000 / 18,000 | 16,635 / about 39,000 | P8 sign-off / T9 |
-| Sign-off | SIGNOFF PASS at every level | partition PASS; top FAIL or OPEN, see `signoff/pending` | P8 / T9 |
+| Sign-off | SIGNOFF PASS at every level | partition PASS (28 passed); top FAIL, 9 passed in its first whole run, misses in `signoff/pending` | P8 / T9 |
 
 What is closed:
 
