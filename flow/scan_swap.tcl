@@ -52,7 +52,8 @@ foreach flop $cleared {
     lassign $flop inst vt
     set data [[$inst findITerm D] getNet]
     set mux  [odb::dbInst_create $block [[ord::get_db] findMaster AO22x1_ASAP7_75t_$vt] "[$inst getName]$SCAN_MUX_SUFFIX"]
-    set muxed [odb::dbNet_create $block "[$inst getName]$SCAN_MUX_SUFFIX"]
+    # The output net must not share the cell's name: a netlist names both
+    set muxed [odb::dbNet_create $block "[$inst getName]${SCAN_MUX_SUFFIX}_y"]
     [$mux findITerm A1] connect $scan_enable_n
     [$mux findITerm A2] connect $data
     [$mux findITerm B1] connect $scan_enable
