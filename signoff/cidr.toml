@@ -2,7 +2,7 @@
 # cidr.toml  Sign-off configuration of the top level
 # ============================================================================
 
-include  = "signoff/cidr.limits.toml"
+include  = ["signoff/cidr.limits.toml", "signoff/cidr.bumps.toml"]
 design   = "design.json"
 patience = 3
 
