@@ -13,6 +13,12 @@ file mkdir $build/reports
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
+# The hold buffer strips beside the SRAMs are partial blockages, which fill
+# leaves empty. Their rows then break the n-well between the taps at a
+# segment's ends and the cells inside it, so the strips go first.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
+}
 filler_placement $FILL_CELLS
 global_connect
 check_placement -verbose
