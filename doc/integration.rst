@@ -139,7 +139,9 @@ is on an AHB-Lite bus held in reset.
 ----------
 
 ``trst_n`` resets the TAP alone, asynchronously. It may be asserted at any
-time without effect on traffic or on a BIST run in progress.
+time without effect on traffic or on a BIST run in progress. It must be
+released while ``tms`` is high, so that the controller stays in
+Test-Logic-Reset whichever ``tck`` edge sees the release first.
 
 6 Power
 =======

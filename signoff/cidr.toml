@@ -70,6 +70,29 @@ from   = ["rst_n"]
 modes  = ["func", "mbist"]
 reason = "the core reset is sampled by a two-flop synchronizer before the reset tree"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bist.done", "u_tap.run_request"]
+reason = "the BIST done flag is synchronized to tck for the status capture, and the TAP's run request to clk for the BIST engine, two flops each"
+
+[[crossing]]
+scheme = "reset"
+from   = ["trst_n"]
+to     = ["u_tap.u_done_sync.stage1", "u_tap.u_done_sync.stage2"]
+reason = "the TAP reset clears the done flag's synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+to     = ["u_tap.data_shift", "u_tap.instruction", "u_tap.instruction_shift", "u_tap.run_request", "u_tap.state", "u_tap.tdo"]
+reason = "IEEE 1149.1 test reset, asynchronous by the standard: it is released with tms high, so the controller stays in Test-Logic-Reset whichever tck edge sees the release first, and the data registers load nothing until a shift state is reached"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["bist_fail_host", "u_dev*_lane*.u_buffer.fail"]
+to     = ["u_tap.data_shift"]
+reason = "BIST fail flags are held while the BIST done flag is set, and the TAP captures them only when the synchronized done flag selects them"
+
 # ----------------------------------------------------------------------------
 # Port budgets beyond the locked ones
 # ----------------------------------------------------------------------------
