@@ -217,6 +217,7 @@ include tb/coverage.mk
 
 # Scan shift and four-state reset runs of the final netlists
 include scripts/netlist_checks.mk
+include scripts/unit_checks.mk
 include scripts/flat_checks.mk
 
 # ----------------------------------------------------------------------------
