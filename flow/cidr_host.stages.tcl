@@ -28,6 +28,9 @@ set SRAM_CLOCK_PINS       {wclk rclk}
 # partition's IR-drop hot spot.
 set SRAM_CLOCK_BUFFER     BUFx6f_ASAP7_75t_L
 set SRAM_FEED_CANDIDATES  4
+set SRAM_CLOCK_BAND       15
+set SRAM_DELAY_BUFFER     BUFx2_ASAP7_75t_L
+set SRAM_DELAY_LIMIT      6
 set CLOCK_GATE_CELL       ICGx1_ASAP7_75t_*
 
 # Hold is met with margin here, as the flat timing of the top reads a

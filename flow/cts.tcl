@@ -189,6 +189,30 @@ dict for {name entry} $sram_buffers {
               $name [$best getName] $SRAM_CLOCK_BUFFER $best_error]
 }
 
+# An SRAM beside the clock's entry can find no feed late enough, as every
+# net above its nearest leaves is shallow there (one came 75 ps early).
+# Such a pin gets delay buffers ahead of its own buffer until it reaches
+# the band around the registers' mean.
+set delay_buffers 0
+dict for {name entry} $sram_buffers {
+    lassign $entry buffer candidates
+    set input [lindex [lmap iterm [$buffer getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+    set stem [string map {/ _} $name]
+    for {set step 0} {$step < $SRAM_DELAY_LIMIT} {incr step} {
+        set arrival [latest_arrival [list $name]]
+        if {$register_mean - $arrival <= $SRAM_CLOCK_BAND} break
+        lassign [location $input] x y
+        insert_buffer -buffer_cell $SRAM_DELAY_BUFFER -load_pins [list [$buffer getName]/[[$input getMTerm] getName]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name ${stem}_delay$step -net_name ${stem}_delay$step
+        estimate_parasitics -placement
+        incr delay_buffers
+    }
+    puts [format "%s at %.1f ps after %d delay buffers, registers' mean %.1f ps" \
+              $name [latest_arrival [list $name]] $step $register_mean]
+}
+puts "SRAM clock delay buffers: $delay_buffers"
+
 # ----------------------------------------------------------------------------
 # Constraints behind the tree
 # ----------------------------------------------------------------------------
