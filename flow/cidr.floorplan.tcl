@@ -41,7 +41,7 @@ set block_pitch [up_to [expr {$block_width + $CHANNEL}] $grid]
 
 set strip_height [up_to $STRIP_HEIGHT $row_height]
 set core_width   [up_to [expr {$first_block - $CORE_MARGIN + ([llength $partitions] - 1) * $block_pitch + $block_width}] $site_width]
-set core_height  [up_to [expr {$strip_height + $block_height}] $row_height]
+set core_height  [up_to [expr {$strip_height + $block_height + $NORTH_BAND}] $row_height]
 set die_width    [expr {$core_width + 2 * $CORE_MARGIN}]
 set die_height   [expr {$core_height + 2 * $CORE_MARGIN}]
 
@@ -64,11 +64,12 @@ proc snap_y {y} { expr {$::core_bottom + floor(($y - $::core_bottom) / $::row_he
 # ----------------------------------------------------------------------------
 # Partitions
 # ----------------------------------------------------------------------------
-# Against the north edge, so that each host's pins sit right above it
+# Below the north band, so that each host's pins sit right above it. The
+# band holds the buffers between the host ports and the partitions' pins.
 set halo [expr {round($BLOCK_HALO * $dbu)}]
 set x $first_block
 foreach inst $partitions {
-    place_macro -macro_name [$inst getName] -location [list $x [snap_y [expr {$core_top - $block_height}]]] -orientation R0 -exact
+    place_macro -macro_name [$inst getName] -location [list $x [snap_y [expr {$core_top - $NORTH_BAND - $block_height}]]] -orientation R0 -exact
     $inst setPlacementStatus FIRM
     odb::dbBox_create $inst $halo $halo $halo $halo
     set x [expr {$x + $block_pitch}]
@@ -80,8 +81,9 @@ foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
     set left  [microns [[$west getBBox] xMax]]
     set right [microns [[$east getBBox] xMin]]
     set lower [microns [[$west getBBox] yMin]]
-    lappend channels [list $left $lower $right $core_top]
-    create_blockage -region [list $left [expr {$lower - $BLOCK_HALO}] $right $core_top]
+    set upper [microns [[$west getBBox] yMax]]
+    lappend channels [list $left $lower $right $upper]
+    create_blockage -region [list $left [expr {$lower - $BLOCK_HALO}] $right [expr {$upper + $BLOCK_HALO}]]
 }
 
 # ----------------------------------------------------------------------------

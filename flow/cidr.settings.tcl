@@ -12,6 +12,7 @@ set CORE_MARGIN           2.7
 set WEST_ZONE             24.0
 set CHANNEL               10.0
 set STRIP_HEIGHT          54.0
+set NORTH_BAND            3.24
 set BLOCK_INDEX           {u_host(\d+)}
 set BLOCK_HALO            1.08
 
@@ -87,7 +88,7 @@ set PLACE_DENSITY         0.65
 
 # Port buffers at the top crowded the channels and the strip, and global
 # routing overflowed by 26,524 tracks, so the top's ports have none
-set BUFFER_PORTS          0
+set BUFFER_PORTS          1
 set CASE_PORT_BUFFERS     {}
 set PORT_BUFFER_CELL      BUFx4_ASAP7_75t_R
 set MAX_FANOUT            24

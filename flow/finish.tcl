@@ -7,7 +7,7 @@ source flow/corners.tcl
 # Final timing reads the functional constraints as sign-off does, with the
 # test ports under case analysis
 set ::clock_tree_built 1
-load_stage_at_corners 5_route $CORNERS constraints/$level.func.sdc
+load_stage_at_corners 5_eco $CORNERS constraints/$level.func.sdc
 file mkdir $build/reports
 
 # ----------------------------------------------------------------------------

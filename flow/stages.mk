@@ -24,9 +24,10 @@ GDS_ALLOW_EMPTY := fake.*
 
 # $(call stage_targets,LEVEL,FOLDER)
 define stage_targets
-.PHONY: cts-$(1) route-$(1) finish-$(1) gds-$(1) routed-views-$(1) routed-$(1)
+.PHONY: cts-$(1) route-$(1) eco-$(1) finish-$(1) gds-$(1) routed-views-$(1) routed-$(1)
 cts-$(1):          $(2)/4_cts.odb
 route-$(1):        $(2)/5_route.odb
+eco-$(1):          $(2)/5_eco.odb
 finish-$(1):       $(2)/6_final.odb
 gds-$(1):          $(2)/6_final.gds
 routed-views-$(1): $(2)/$(1)_slow.lib
@@ -49,7 +50,11 @@ $(2)/4_cts.odb: $(2)/3_place.odb $(call STAGE_COMMON,$(1)) flow/cts.tcl $(CONSTR
 $(2)/5_route.odb: $(2)/4_cts.odb $(call STAGE_COMMON,$(1)) flow/route.tcl
 	LEVEL=$(1) BUILD_DIR=$(2) $$(PNR_RUN) flow/route.tcl > $(2)/5_route.log 2>&1
 
-$(2)/6_final.odb: $(2)/5_route.odb $(call STAGE_COMMON,$(1)) flow/finish.tcl
+# The last timing and clock misses are mended on the routed database
+$(2)/5_eco.odb: $(2)/5_route.odb $(call STAGE_COMMON,$(1)) flow/eco.tcl
+	LEVEL=$(1) BUILD_DIR=$(2) $$(PNR_RUN) flow/eco.tcl > $(2)/5_eco.log 2>&1
+
+$(2)/6_final.odb: $(2)/5_eco.odb $(call STAGE_COMMON,$(1)) flow/finish.tcl
 	LEVEL=$(1) BUILD_DIR=$(2) $$(PNR_RUN) flow/finish.tcl > $(2)/6_final.log 2>&1
 
 # ----------------------------------------------------------------------------

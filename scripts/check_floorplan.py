@@ -344,7 +344,8 @@ def check_top(design, settings, sizes, pin_x, macros, boxes, check):
     partitions = sorted((boxes[n][0], n) for n, c in macros.items() if c["master"] in blocks)
     check.expect(len(partitions) == 4, f"{len(partitions)} partitions")
     tops = {round(boxes[n][3], 3) for _, n in partitions}
-    check.expect(len(tops) == 1 and abs(die[3] - max(tops)) < 5.0, "partitions not in a row along the north edge")
+    band = float(settings.get("NORTH_BAND", "0"))
+    check.expect(len(tops) == 1 and abs(die[3] - max(tops)) < 5.0 + band, "partitions not in a row along the north edge")
 
     # Channels: narrow and empty
     cells = {n: c for n, c in design["components"].items() if c["master"] in sizes and n not in macros}

@@ -1,0 +1,148 @@
+# ============================================================================
+# eco.tcl  Timing ECO on the routed database
+# ============================================================================
+
+source flow/corners.tcl
+
+set ::clock_tree_built 1
+set sdc constraints/$level.func.sdc
+load_stage_at_corners 5_route $CORNERS $sdc
+free_test_ports
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_LAYER-$MAX_ROUTING_LAYER
+set_dont_use $DONT_USE
+file mkdir $build/reports
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics, each corner read on its own
+# ----------------------------------------------------------------------------
+proc extract_for_corners {} {
+    global build platform CORNERS
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/5_eco_extracted.spef
+    foreach corner $CORNERS {
+        read_spef -corner $corner $build/5_eco_extracted.spef
+    }
+}
+extract_for_corners
+stage_summary 5_2_eco_before
+
+# ----------------------------------------------------------------------------
+# Cells before the ECO
+# ----------------------------------------------------------------------------
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# ----------------------------------------------------------------------------
+# Clock leaves over the slew limit
+# ----------------------------------------------------------------------------
+# A leaf buffer whose slowest sink sees a slew above the ECO's limit at the
+# slow corner takes the next drive strength up. Resizing keeps the pins in
+# place, so only the leaf's own wires are routed again.
+proc worst_sink_slew {inst} {
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+            foreach property {slew_max_rise slew_max_fall} {
+                set worst [expr {max($worst, [get_property $pin $property])}]
+            }
+        }
+    }
+    return $worst
+}
+set resized_clock {}
+foreach inst [$block getInsts] {
+    if {![string match $ECO_CLOCK_LEAF [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {![dict exists $ECO_CLOCK_UPSIZE $master]} continue
+    set slew [worst_sink_slew $inst]
+    if {$slew > $ECO_CLOCK_SLEW} {
+        replace_cell [get_cells [$inst getName]] [dict get $ECO_CLOCK_UPSIZE $master]
+        lappend resized_clock [$inst getName]
+        puts [format "ECO: %s %s to %s, sink slew %.1f ps" [$inst getName] $master [dict get $ECO_CLOCK_UPSIZE $master] $slew]
+    }
+}
+puts "ECO: [llength $resized_clock] clock leaf buffers resized"
+
+# ----------------------------------------------------------------------------
+# Hold and setup repair on the extracted wires
+# ----------------------------------------------------------------------------
+# Cells stay where they stand, and hold buffers are capped, so that an end
+# that no buffer can mend does not draw thousands of them
+repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -max_buffer_percent $ECO_HOLD_BUFFER_PERCENT \
+    -skip_cell_moves -skip_placing_again {*}[step_options REPAIR_TIMING_OPTIONS]
+repair_timing -setup -setup_margin $SETUP_MARGIN -skip_cell_moves -skip_placing_again {*}[step_options REPAIR_TIMING_OPTIONS]
+
+# ----------------------------------------------------------------------------
+# Legalization of new and resized cells only
+# ----------------------------------------------------------------------------
+# Every cell that the ECO left alone is locked while the placer legalizes,
+# so that only new and resized cells move and the rest keep their wires.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+        if {$inst ni $changed} { lappend changed $inst }
+        incr moved
+    }
+}
+puts "ECO: [llength $changed] cells new, resized or moved ($moved moved)"
+
+# ----------------------------------------------------------------------------
+# Routing of the touched nets
+# ----------------------------------------------------------------------------
+# Nets on a new, resized or moved cell lose their wires and are routed
+# again, global then detailed; every other wire stays as it was.
+set touched {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+global_route -start_incremental
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+puts "ECO: [dict size $touched] nets routed again"
+
+detailed_route -bottom_routing_layer M1 -top_routing_layer $MAX_ROUTING_LAYER \
+    -output_drc $build/reports/eco_drc.rpt {*}[step_options DETAILED_ROUTE_OPTIONS]
+
+set in [open $build/reports/eco_drc.rpt]
+set drc_line "router DRC markers after the ECO: [regexp -all -line {^\s*violation type:} [read $in]]"
+close $in
+
+save_stage 5_eco
+extract_for_corners
+foreach corner $CORNERS {
+    report_checks -corner $corner -path_delay min -group_path_count 10 -format full_clock_expanded > $build/reports/eco_hold_$corner.txt
+    report_checks -corner $corner -path_delay max -group_path_count 10 -format full_clock_expanded > $build/reports/eco_setup_$corner.txt
+}
+stage_summary 5_2_eco [list $drc_line "clock leaves resized: [llength $resized_clock]"]
+file delete $build/5_eco_extracted.spef
