@@ -90,7 +90,7 @@ findings, and L1 to L5 the lesser findings taken into the plan.
      - Pops come straight from push staging when the half's SRAM queue and
        pop staging are empty, and the free list is counted in the tag
        lifetime (5.3, 7.2).
-     - ``exhaustion`` with ``+turnaround=372``, 2.000 requests a cycle
+     - ``exhaustion`` with ``+turnaround=371``, 2.000 requests a cycle
        with the halves nearly out of tags. The pipeline model, which fails
        when a pop from push staging overtakes a read in flight
        (``bypass_read``).
@@ -197,10 +197,11 @@ findings, and L1 to L5 the lesser findings taken into the plan.
      - The requirement's round trip is the tag lifetime. The specification
        states the turnaround at the pins that it leaves, and excludes 256
        tags (7.2, 9). The plan estimated 242 cycles at 512 tags and 370 at
-       768. With the measured share the limits are 244 and 372.
-     - ``exhaustion`` with ``+turnaround=372``, 2.000 requests a cycle at
-       768 tags, and with ``+turnaround=244`` on a build at 512 tags. The
-       unit's share is 12 cycles.
+       768. With the measured share the limits are 243 and 371.
+     - ``exhaustion`` with ``+turnaround=371``, 2.000 requests a cycle at
+       768 tags, and with ``+turnaround=243`` on a build at 512 tags. The
+       unit's share is 13 cycles, since the release path has a register
+       beside each queue and one at the partition.
    * - R15
      - With 330 ps to the partitions, 220 ps inside them and their
        tolerances, the latest partition flop sits at 577 ps, 606 ps after

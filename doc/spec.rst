@@ -306,7 +306,7 @@ A full word that is next in line goes straight from push staging into pop
 staging and skips the SRAM. When the half's queue in the SRAM, its write
 register and its pop staging are all empty and no read is in flight, pops
 are taken straight from the tail word. A released tag reaches the
-partition's release register, is pushed into the tail word in the next
+partition's release input, is pushed into the tail word in the next
 cycle and can be issued again in the cycle after that.
 
 After reset a fresh-tag counter issues never-used tags in ascending order
@@ -458,10 +458,11 @@ device takes the response.
    0      Top     final response taken at the device pins
    1      Top     device ready and final flag registered beside the queue,
                   tag pushed
-   2      Top     queue gives its head into the release register
-   3      Host    release at the partition, registered by the free-tag FIFO
-   4      Host    tag pushed into the tail word of its half
-   5      Host    tag can be issued again
+   2      Top     queue gives its head into the head register beside it
+   3      Top     head carried to the release register at the partition
+   4      Host    release at the partition, registered by the free-tag FIFO
+   5      Host    tag pushed into the tail word of its half
+   6      Host    tag can be issued again
    =====  ======  ===========================================================
 
 A queue holds 20 entries and cannot overflow. Consider a cycle in which
@@ -491,13 +492,13 @@ with their limits.
    Figure                                          Limit          Plan    Measured  Bench run
    ==============================================  =============  ======  ========  ==============
    Requests stamped a cycle, lowest partition      at least 2.0   2.0     2.000     ``workload``
-   Requests a cycle at host turnaround 372         at least 2.0   2.0     2.000     ``exhaustion``
+   Requests a cycle at host turnaround 371         at least 2.0   2.0     2.000     ``exhaustion``
    H2D latency without contention, cycles          at most 8      6       6         ``latency``
    ==============================================  =============  ======  ========  ==============
 
 The ``workload`` run drives every lane at full rate with the power-virus
 headers and host turnarounds of 8 to 120 cycles. The ``exhaustion`` run
-sets every host turnaround to 372 cycles (``+turnaround=372``), so the
+sets every host turnaround to 371 cycles (``+turnaround=371``), so the
 halves run nearly out of tags. Host 0's half 0 held one free tag when it
 was read in the measuring window.
 
@@ -524,15 +525,15 @@ estimated 14 cycles.
    =============================================  ======
    Tag issue to request at the host pins          1
    Response at the host pins to the device pins   6
-   Device acceptance to release at the partition  3
+   Device acceptance to release at the partition  4
    Release to the next issue of the tag           2
-   Total                                          12
+   Total                                          13
    =============================================  ======
 
 The bench confirms the share. The ``exhaustion`` run holds 2.000 requests a
-cycle up to a host turnaround of 384 - 12 = 372 cycles at 768 tags, and a
-build at 512 tags holds it up to 256 - 12 = 244 cycles (``exhaustion`` with
-``+turnaround=244``). At 768 tags the turnaround limit of 372 cycles also
+cycle up to a host turnaround of 384 - 13 = 371 cycles at 768 tags, and a
+build at 512 tags holds it up to 256 - 13 = 243 cycles (``exhaustion`` with
+``+turnaround=243``). At 768 tags the turnaround limit of 371 cycles also
 covers a round trip of 256 cycles counted at the pins. The share holds
 without contention. A device that delays taking a response adds its delay
 to the lifetime.
@@ -694,8 +695,8 @@ and 768 tags and is derived for the other two.
                      half       a word                           half (total)  turnaround
    ======  ========  =========  =============  ================  ============  ==============
    256     8         128        1              9 of 7 bits       15 (30)       up to 116
-   512     9         256        1              8 of 8 bits       32 (64)       up to 244
-   768     10        384        2              7 of 9 bits       55 (110)      up to 372
+   512     9         256        1              8 of 8 bits       32 (64)       up to 243
+   768     10        384        2              7 of 9 bits       55 (110)      up to 371
    1024    10        512        2              7 of 9 bits       74 (148)      up to 500
    ======  ========  =========  =============  ================  ============  ==============
 

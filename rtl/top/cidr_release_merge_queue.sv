@@ -169,16 +169,29 @@ module cidr_release_merge_queue
   end
 
   // --------------------------------------------------------------------------
-  // Release register at the partition
+  // Release registers
   // --------------------------------------------------------------------------
+  // The head is registered beside the queue and again at the partition, so
+  // that the wire between them has a cycle of its own. With one register,
+  // placement pulled the queue and that register apart, and the pop path
+  // missed setup by 227 to 299 ps in three of five top placements.
+  logic                  head_valid;
+  logic [INDEX_BITS-1:0] head_index;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      head_valid    <= 1'b0;
+      head_index    <= '0;
       release_valid <= 1'b0;
       release_index <= '0;
     end else begin
-      release_valid <= pop;
+      head_valid    <= pop;
+      release_valid <= head_valid;
       if (pop) begin
-        release_index <= head;
+        head_index <= head;
+      end
+      if (head_valid) begin
+        release_index <= head_index;
       end
     end
   end
