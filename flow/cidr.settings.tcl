@@ -89,6 +89,7 @@ set PLACE_DENSITY         0.65
 # Port buffers at the top crowded the channels and the strip, and global
 # routing overflowed by 26,524 tracks, so the top's ports have none
 set BUFFER_PORTS          1
+set PORT_BUFFERS_PLACED   1
 set CASE_PORT_BUFFERS     {}
 set PORT_BUFFER_CELL      BUFx4_ASAP7_75t_R
 set MAX_FANOUT            24

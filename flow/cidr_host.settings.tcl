@@ -64,6 +64,7 @@ set SCAN_MUX_SUFFIX       _scan_mux
 # ----------------------------------------------------------------------------
 set PLACE_DENSITY         0.65
 set BUFFER_PORTS          1
+set PORT_BUFFERS_PLACED   0
 set CASE_PORT_BUFFERS     {bist_en}
 set PORT_BUFFER_CELL      BUFx4_ASAP7_75t_R
 set MAX_FANOUT            24

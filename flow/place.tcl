@@ -10,6 +10,27 @@ set_dont_use $DONT_USE
 file mkdir $build/reports
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every port gets a buffer of its own where the level asks for it, so that
+# a port meets one known input or drive. Where ports stand over SRAMs, the
+# buffers go in ahead of global placement: added after it, they were
+# legalized into the rows under the SRAMs, and their wires overflowed
+# global routing there by 2,435 tracks at the top.
+proc buffer_level_ports {} {
+    global CASE_PORT_BUFFERS PORT_BUFFER_CELL
+    buffer_ports
+    # Inputs under case analysis are left out by buffer_ports
+    foreach port $CASE_PORT_BUFFERS {
+        insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell $PORT_BUFFER_CELL \
+            -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+    }
+}
+if {$BUFFER_PORTS && $PORT_BUFFERS_PLACED} {
+    buffer_level_ports
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $PLACE_DENSITY
@@ -20,16 +41,9 @@ save_stage 3_1_global_place
 # ----------------------------------------------------------------------------
 # Electrical repair and detailed placement
 # ----------------------------------------------------------------------------
-# Every port gets a buffer of its own where the level asks for it, so that
-# a port meets one known input or drive. The fanout limit also gives scan_en
-# and the reset their buffer trees.
-if {$BUFFER_PORTS} {
-    buffer_ports
-    # Inputs under case analysis are left out by buffer_ports
-    foreach port $CASE_PORT_BUFFERS {
-        insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell $PORT_BUFFER_CELL \
-            -buffer_name ${port}_port_buffer -net_name ${port}_buffered
-    }
+# The fanout limit also gives scan_en and the reset their buffer trees
+if {$BUFFER_PORTS && !$PORT_BUFFERS_PLACED} {
+    buffer_level_ports
 }
 set_max_fanout $MAX_FANOUT [current_design]
 estimate_parasitics -placement
