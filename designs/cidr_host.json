@@ -72,7 +72,7 @@
       "+test=trst",
       "+test=errors",
       "+test=nonfinal",
-      "+test=exhaustion +turnaround=372",
+      "+test=exhaustion +turnaround=371",
       "+test=contention",
       "+test=registers",
       "+test=bist",
