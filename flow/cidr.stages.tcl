@@ -35,11 +35,11 @@ set SETUP_MARGIN          0
 # ----------------------------------------------------------------------------
 # ECO on the routed database
 # ----------------------------------------------------------------------------
-# Hold is mended on extracted wires with a margin for the 4 to 6 ps that
-# flat timing and sign-off read worse. A clock leaf over the slew limit
-# moves one size up.
-set ECO_HOLD_MARGIN       6
-set ECO_HOLD_BUFFER_PERCENT 2
+# Hold is mended on extracted wires where a corner reads under a margin
+# for the few ps that sign-off reads worse. A clock leaf over the slew
+# limit moves one size up.
+set ECO_HOLD_MARGIN       1
+set ECO_HOLD_BUFFER_PERCENT 0.5
 set ECO_CLOCK_LEAF        clkbuf_leaf_*
 set ECO_CLOCK_SLEW        75
 set ECO_CLOCK_UPSIZE      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

@@ -72,11 +72,20 @@ puts "ECO: [llength $resized_clock] clock leaf buffers resized"
 # ----------------------------------------------------------------------------
 # Hold and setup repair on the extracted wires
 # ----------------------------------------------------------------------------
-# Cells stay where they stand, and hold buffers are capped, so that an end
-# that no buffer can mend does not draw thousands of them
-repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -max_buffer_percent $ECO_HOLD_BUFFER_PERCENT \
-    -skip_cell_moves -skip_placing_again {*}[step_options REPAIR_TIMING_OPTIONS]
-repair_timing -setup -setup_margin $SETUP_MARGIN -skip_cell_moves -skip_placing_again {*}[step_options REPAIR_TIMING_OPTIONS]
+# Only a corner that misses the ECO's margin is repaired. Asked to keep a
+# 6 ps margin everywhere, the repair padded every end near it with 1,243
+# buffers for 6 ends that missed, and the router then left shorts among
+# them. Hold buffers are capped.
+set hold_worst [tcl::mathfunc::min {*}[lmap corner $CORNERS { worst_slack -corner $corner -min }]]
+set setup_worst [tcl::mathfunc::min {*}[lmap corner $CORNERS { worst_slack -corner $corner -max }]]
+puts [format "ECO: worst hold %.1f ps, worst setup %.1f ps before repair" $hold_worst $setup_worst]
+if {$hold_worst < $ECO_HOLD_MARGIN} {
+    repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -max_buffer_percent $ECO_HOLD_BUFFER_PERCENT \
+        {*}[step_options REPAIR_TIMING_OPTIONS]
+}
+if {$setup_worst < $SETUP_MARGIN} {
+    repair_timing -setup -setup_margin $SETUP_MARGIN {*}[step_options REPAIR_TIMING_OPTIONS]
+}
 
 # ----------------------------------------------------------------------------
 # Legalization of new and resized cells only
@@ -109,6 +118,14 @@ foreach inst [$block getInsts] {
     }
 }
 puts "ECO: [llength $changed] cells new, resized or moved ($moved moved)"
+
+# A routed database that needs nothing is kept as it is
+if {![llength $changed]} {
+    save_stage 5_eco
+    file delete $build/5_eco_extracted.spef
+    stage_summary 5_2_eco [list "router DRC markers after the ECO: unchanged" "clock leaves resized: 0"]
+    exit
+}
 
 # ----------------------------------------------------------------------------
 # Routing of the touched nets
