@@ -838,10 +838,14 @@ to that grid.
    Direction    Parts                                                    um
    ===========  =======================================================  ======
    Width        2.7 + 24.08 (west zone) + 4 x 63.29 + 3 x 10.15 + 2.7    313.09
-   Height       2.7 + 54 (strip) + 123.93 (partitions) + 2.7             183.33
+   Height       2.7 + 54 (strip) + 123.93 (partitions) + 3.24 (north     186.57
+                band) + 2.7
    ===========  =======================================================  ======
 
-The outline is 1.71:1, close to the 2:1 target, and 0.0574 mm2. The
+The outline is 1.68:1, close to the 2:1 target, and 0.0584 mm2. The north
+band above the partitions holds the buffers between the host ports and the
+partitions' host pins (section 11.3), since no other row lies near those
+ports. The
 channels between partitions are 10.15 um, below the 12 um limit. They
 carry only the top's power straps and are kept free of cells. The west zone
 is 24.08 um wide over the full height of the core, for the AHB-Lite slave,
@@ -899,6 +903,12 @@ four devices in the middle of the south edge. The partition's south edge
 is the densest. At 768 tags it has four more pins than at 512, since
 ``xrsp{l}_tag`` and ``rel{l}_tag`` are 10 bits wide, and its 372 pins need
 35.7 um of edge at a pitch of two M5 tracks (0.096 um).
+
+Every port of both levels has a buffer of its own. At the top, the host
+ports' buffers stand in the north band, and the device and west ports'
+buffers are placed with the logic, ahead of global placement. Added after
+it, the device ports' buffers were legalized into the rows under the SRAMs
+and global routing overflowed there.
 
 11.4 Strip routing
 ------------------
@@ -1203,3 +1213,29 @@ tags a word a full word follows the previous one by three cycles at the
 least, against a write slot every second cycle (section 5.3). A response
 credit returns one cycle after its entry leaves the queue, not after the
 five-cycle loop of section 6.3, which costs throughput alone.
+
+17 RTL freeze
+=============
+
+The RTL is frozen at commit ``ecdebd0``, the last commit that changed
+``rtl/``. After the freeze, an RTL change needs a reason from a report, a
+review or a failing test, written in its commit message.
+
+The die outline at the freeze follows from the requirements' utilization
+and the sizes of section 11. Each partition is 63.288 x 123.930 um
+(7,843 um2), which gives the partition's cells and SRAMs a starting
+utilization of 53.6%, against the 54% target. The top is built up as
+below.
+
+.. table:: Die outline at RTL freeze
+
+   ======================  ==========================================  ==========
+   Part                    Derivation                                  Size
+   ======================  ==========================================  ==========
+   West zone               AHB-Lite slave, TAP and BIST engine         24.08 um
+   Channels                between partitions, limit 12 um             10.15 um
+   Strip                   upright SRAMs, both crossbars (11.4)        54 um
+   North band              host port buffers (11.3)                    3.24 um
+   Margin                  core to die edge, each side                 2.7 um
+   Die                     313.092 x 186.570 um, 1.68:1                0.0584 mm2
+   ======================  ==========================================  ==========
