@@ -1067,17 +1067,20 @@ needs the routed layout.
 14 Clock tree and threshold voltages
 ====================================
 
-No clock tree has been built yet, and every placement so far is timed with
-ideal clocks. The plan below stands until the first clock trees are
-measured.
+``clk`` enters on the west edge at the strip's height. Each level's tree is
+built by the tree builder of the layout flow, with the partitions' clock
+pins as sinks of the top's tree. SRAM clock pins are taken off the tree
+while it is built and joined to the register tree afterwards, each through
+a buffer of its own fed from the net whose arrival comes nearest the
+registers' mean. An SRAM that no such net brings within 15 ps of the mean
+gets delay buffers ahead of its buffer, as the one beside the clock's entry
+does.
 
-``clk`` enters on the west edge at the strip's height. The top's trunk runs
-east along the top of the strip, just under the partitions, on M6 with
-double width and double spacing. It taps each partition's clock pin at the
-middle of the partition's south edge, and each partition builds its own
-tree from that pin. SRAM clock pins are taken off the tree while it is
-built and joined to the register tree afterwards. Clock buffers are spread
-along the trunk, not bunched beside the SRAM rows.
+The plan was a trunk east along the top of the strip on M6, with double
+width and double spacing, tapping each partition's clock pin. It has not
+been built. The builder's tree meets the limits below with a lower
+insertion than the plan's window, since the partitions' clock pins are
+reached at about 137 ps rather than 295 ps.
 
 Insertion delay must be at most 595 ps and skew at most 100 ps, counted flat
 over all register and SRAM clock pins of the unit at the slow corner with
@@ -1097,15 +1100,31 @@ the 5% late derate. All sinks are budgeted into one window, as below.
 
 The window's ends are 295 - 10 + 225 - 17.5 = 492.5 ps and
 295 + 10 + 225 + 17.5 = 547.5 ps, 55 ps apart. With the late derate the
-latest sink is at 548 x 1.05 = 575 ps, 20 ps inside the limit. The top's
-registers and SRAMs are balanced into the same window. Sign-off counts
-only the registers of each level, so a project script measures insertion
-and skew flat.
+latest sink is at 548 x 1.05 = 575 ps, 20 ps inside the limit. Sign-off
+counts only the registers of each level, so a project script
+(``make flat-clock``) measures insertion and skew flat over every register
+and SRAM clock pin of the unit. The routed unit of run T13 gives the
+figures below at the slow corner.
+
+.. table:: Flat clock arrival, run T13
+
+   ==========================  ===========  ===========  ========
+   Sinks                       Earliest ps  Latest ps    Spread
+   ==========================  ===========  ===========  ========
+   Top registers (12,933)      344.0        408.2        64.2
+   Partition registers (each)  338.8        377.0        20.1
+   SRAM clock pins (56)        341.0        373.4        32.5
+   Whole unit (31,505)         338.8        408.2        69.4
+   ==========================  ===========  ===========  ========
+
+The partitions' own trees stay within 219 to 239 ps of their clock pin,
+inside the budget of 225 +/- 17.5 ps.
 
 The share of SLVT cells must stay at or below 32%. LVT is the default and
 SLVT is used only where a path needs it. A project script counts the share
-at each level and over the unit. After the 768-tag placement the share is
-12.3% in the partition and 4.1% in the top.
+at each level and over the unit (``make slvt-share``). On the routed unit
+of run T13 the share of logic cells is 3.4% in the partition, 4.6% in the
+top and 3.9% over the unit.
 
 15 Test
 =======
