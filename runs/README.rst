@@ -7,10 +7,11 @@ Flow runs
 ==========
 
 Each run of the layout flow that decided something is listed below, with a
-record of its own where the cause and the fix are told. All runs stop at
-placement: timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV,
-27 ps of setup uncertainty and ideal clocks, and hold is read before any
-hold repair. Overflow is the global route's, with a 0.25 capacity
+record of its own where the cause and the fix are told. Setup is at the
+slow corner (SS, 0.63 V, 100 C) and hold at the fast corner, with 5% OCV
+and 27 ps of setup uncertainty. A run that stops at placement is timed
+with ideal clocks and its hold is read before any hold repair. Later
+stages are timed on the built tree, and a routed run after extraction. Overflow is the global route's, with a 0.25 capacity
 adjustment on every layer. Area counts cells and macros (the partitions too, at the top) over
 the core. Every SRAM figure rests on the kit's typical-only view and is an
 estimate.
@@ -42,6 +43,11 @@ The table lists the runs in the order they were made.
    T7     cidr         placement   -299.3   -1,872.6   22.1      26,524           n/a    76.1%
    T8     cidr         route       -372.1   -4,169.9   -6.8      1,953            466    n/a
    T9     cidr         GDS         29.9     0.0        -0.2      606              1      77.8% without fill
+   T10    cidr         GDS         29.9     0.0        -0.2      606              1      77.8% without fill
+   T11    cidr         GR          -124.7   -1,472.6   -34.2     2,435            n/a    n/a
+   T12    cidr         placement   -240.7   -240.7     20.1      573              n/a    74.7%
+   P9     cidr_host    GDS         27.3     0.0        10.5      0                0      63.3% without fill
+   T13    cidr         GDS         15.3     0.0        2.7       1,885            0      76.8% without fill
    =====  ===========  ==========  =======  =========  ========  ===============  =====  ========================
 
 The slack of P1 is synthesis's own estimate of the layout. Each run was
@@ -50,9 +56,12 @@ on with ``make routed-cidr_host`` and ``make finish-cidr gds-cidr``, from
 the settings of its record. P1 to P4 and T1 to T3 were made at 512 tags a
 host, P5 and T4 onwards at 768. T6 timed no path through the partitions
 after placement, so its slack is left out, and T8 was stopped after
-detailed routing. P8 and T9 are what these targets give now.
-``signoff.csv`` holds the figures of P8's sign-off run, written by the
-sign-off command's ``--record``.
+detailed routing. T11 stopped at global route on its overflow, and its
+slack is the global route's before repair. P9 and T13 are what these
+targets give now, with the ECO stage (``make routed-cidr_host`` and ``make
+finish-cidr gds-cidr``), and ``make signoff`` rebuilds both.
+``signoff.csv`` holds the figures of the last whole sign-off runs, written
+by the sign-off command's ``--record``.
 
 2 Records
 =========
@@ -71,4 +80,5 @@ The records below tell what each run decided.
    P5, T4, T5   ``T5_top_reset_tree.rst``                    768 tags; a reset register per unit
    P6 to P8     ``P8_partition_first_signoff.rst``           port buffers, SRAM clock buffers
    T6 to T9     ``T9_top_first_route.rst``                   views by corner, no top buffers
+   T10 to T13   ``T13_top_port_buffers.rst``                 port buffers, release register
    ===========  ===========================================  ==================================
