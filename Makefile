@@ -193,13 +193,17 @@ $(SRAM_VIEW): scripts/sram_power_view.py
 .PHONY: sram-view
 sram-view: $(SRAM_VIEW)
 
-# Feed points of the top's bumps, from the bump list of its power grid
-.PHONY: bump-sources check-bump-sources
-bump-sources: $(BUILD)/cidr/2_floorplan.odb
-	$(PYTHON) scripts/bump_sources.py --bumps $(BUILD)/cidr/bumps.tsv --out signoff/cidr.bumps.toml
+# Feed points of the top's bumps, from the bump list of its power grid and
+# the M9 straps of its final layout
+BUMP_SOURCES = $(PYTHON) scripts/bump_sources.py --bumps $(BUILD)/cidr/bumps.tsv \
+               --def $(BUILD)/cidr_route/6_final.def --out signoff/cidr.bumps.toml
 
-check-bump-sources: $(BUILD)/cidr/2_floorplan.odb
-	$(PYTHON) scripts/bump_sources.py --bumps $(BUILD)/cidr/bumps.tsv --out signoff/cidr.bumps.toml --check
+.PHONY: bump-sources check-bump-sources
+bump-sources: $(BUILD)/cidr_route/6_final.odb
+	$(BUMP_SOURCES)
+
+check-bump-sources: $(BUILD)/cidr_route/6_final.odb
+	$(BUMP_SOURCES) --check
 
 # Constraints and taps before routing: the partition on its placement, the
 # top on its netlist with the partition's placed timing view

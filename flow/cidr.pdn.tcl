@@ -12,8 +12,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Bumps
 # ----------------------------------------------------------------------------
 # As many columns and rows as fit with whole pads on the die, centred. A
-# pair of straps, VDD first, is centred under each column (M9) and each
-# row (M8).
+# pair of straps, one of each net, is centred under each column (M9) and
+# each row (M8).
 set die      [$block getDieArea]
 set columns  [expr {int(floor(([microns [$die dx]] - $BUMP_PAD) / $BUMP_PITCH)) + 1}]
 set rows     [expr {int(floor(([microns [$die dy]] - $BUMP_PAD) / $BUMP_PITCH)) + 1}]
@@ -22,7 +22,6 @@ set first_y  [expr {([microns [$die dy]] - ($rows - 1) * $BUMP_PITCH) / 2}]
 set pair     [expr {2 * $TOP_STRAP_WIDTH + $TOP_STRAP_SPACING}]
 set offset_x [expr {$first_x - $core_left - $pair / 2}]
 set offset_y [expr {$first_y - $core_bottom - $pair / 2}]
-set strap_shift [expr {($TOP_STRAP_WIDTH + $TOP_STRAP_SPACING) / 2}]
 
 # ----------------------------------------------------------------------------
 # Standard cells and straps over the whole die
@@ -64,20 +63,18 @@ add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
 
 # ----------------------------------------------------------------------------
-# Feed points for sign-off
+# Bumps for sign-off
 # ----------------------------------------------------------------------------
-# Points on each bump's own M9 strap, every 2 um across its pad
+# Each bump's centre and net, VDD and VSS in a checkerboard. The feed points
+# are put on the bump's own M9 strap by scripts/bump_sources.py, which reads
+# the straps from the final layout.
 set out [open $build/bumps.tsv w]
-puts $out "net\tlayer\tx_um\ty_um"
+puts $out "net\tx_um\ty_um\tpad_um"
 for {set i 0} {$i < $columns} {incr i} {
     for {set j 0} {$j < $rows} {incr j} {
         set net [expr {($i + $j) % 2 ? "VSS" : "VDD"}]
-        set x [expr {$first_x + $i * $BUMP_PITCH + ($net eq "VDD" ? -$strap_shift : $strap_shift)}]
-        set y0 [expr {$first_y + $j * $BUMP_PITCH}]
-        for {set dy [expr {-$BUMP_PAD / 2}]} {$dy <= $BUMP_PAD / 2} {set dy [expr {$dy + 2.0}]} {
-            puts $out [format "%s\tM9\t%.3f\t%.3f" $net $x [expr {$y0 + $dy}]]
-        }
+        puts $out [format "%s\t%.3f\t%.3f\t%.3f" $net [expr {$first_x + $i * $BUMP_PITCH}] [expr {$first_y + $j * $BUMP_PITCH}] $BUMP_PAD]
     }
 }
 close $out
-puts "Power grid: $columns x $rows bumps, feed points in $build/bumps.tsv"
+puts "Power grid: $columns x $rows bumps, listed in $build/bumps.tsv"
