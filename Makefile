@@ -146,12 +146,13 @@ ci-flow:
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
-# Small pictures of the placement density and the top's congestion for the
-# documents
+# Small pictures of the placement density, the top's congestion and the
+# routed levels for the documents
 .PHONY: figures
-figures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/images/3_place.png)
+figures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/images/3_place.png $(BUILD)/$(level)_route/images/6_final.png)
 	mkdir -p doc/figures
 	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/images/3_place_density_small.png doc/figures/$(level)_placed.png;)
+	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)_route/images/6_final_density_small.png doc/figures/$(level)_routed.png;)
 	cp $(BUILD)/cidr/images/3_place_congestion_small.png doc/figures/cidr_congestion.png
 
 $(BUILD)/%/images/3_place.png: $(BUILD)/%/3_place.odb $(FLOW_COMMON) flow/picture.tcl

@@ -11,17 +11,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Bumps
 # ----------------------------------------------------------------------------
-# As many columns and rows as fit with whole pads on the die, centred. A
-# pair of straps, one of each net, is centred under each column (M9) and
-# each row (M8).
+# As many columns and rows as fit with whole pads on the die, centred, with
+# a strap centred under each column (M9) and each row (M8)
 set die      [$block getDieArea]
 set columns  [expr {int(floor(([microns [$die dx]] - $BUMP_PAD) / $BUMP_PITCH)) + 1}]
 set rows     [expr {int(floor(([microns [$die dy]] - $BUMP_PAD) / $BUMP_PITCH)) + 1}]
 set first_x  [expr {([microns [$die dx]] - ($columns - 1) * $BUMP_PITCH) / 2}]
 set first_y  [expr {([microns [$die dy]] - ($rows - 1) * $BUMP_PITCH) / 2}]
-set pair     [expr {2 * $TOP_STRAP_WIDTH + $TOP_STRAP_SPACING}]
-set offset_x [expr {$first_x - $core_left - $pair / 2}]
-set offset_y [expr {$first_y - $core_bottom - $pair / 2}]
+set offset_x [expr {$first_x - $core_left - $TOP_STRAP_WIDTH / 2}]
+set offset_y [expr {$first_y - $core_bottom - $TOP_STRAP_WIDTH / 2}]
 
 # ----------------------------------------------------------------------------
 # Standard cells and straps over the whole die
@@ -33,10 +31,17 @@ add_pdn_stripe -grid core -layer M2 -width $RAIL_WIDTH -followpins
 add_pdn_stripe -grid core -layer M5 {*}$M5_STRAP
 add_pdn_stripe -grid core -layer M6 {*}$M6_STRAP
 add_pdn_stripe -grid core -layer M7 {*}$M7_STRAP
-add_pdn_stripe -grid core -layer M8 -width $TOP_STRAP_WIDTH -spacing $TOP_STRAP_SPACING \
-    -pitch [expr {$BUMP_PITCH / 2}] -offset [expr {fmod($offset_y, $BUMP_PITCH / 2)}]
-add_pdn_stripe -grid core -layer M9 -width $TOP_STRAP_WIDTH -spacing $TOP_STRAP_SPACING \
-    -pitch $BUMP_PITCH -offset $offset_x
+
+# M8 and M9 carry no signal, so they take as many straps as the deck's 2 um
+# width limit allows to spread the bumps' current. With one pair of 1.6 um
+# straps a bump column and two a row, stopping at the outer bumps, the
+# drop reached 6.4% of VDD at the east SRAMs against 1.9%. The straps now
+# run to the die's edges, VDD and VSS by turns.
+foreach {layer straps offset} [list M8 $M8_STRAPS_PER_BUMP $offset_y M9 $M9_STRAPS_PER_BUMP $offset_x] {
+    set pitch [expr {$BUMP_PITCH / $straps}]
+    add_pdn_stripe -grid core -layer $layer -width $TOP_STRAP_WIDTH -spacing [expr {$pitch / 2 - $TOP_STRAP_WIDTH}] \
+        -pitch $pitch -offset [expr {fmod($offset, $pitch)}] -extend_to_boundary
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

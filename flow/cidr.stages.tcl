@@ -30,7 +30,9 @@ set SRAM_DELAY_LIMIT      6
 set CLOCK_GATE_CELL       ICGx1_ASAP7_75t_*
 
 set HOLD_MARGIN           10
-set SETUP_MARGIN          0
+# Routed setup came out 0 to 15 ps at the top, and flat timing reads it
+# 2 ps worse, so the repairs before routing keep 10 ps in hand
+set SETUP_MARGIN          10
 
 # ----------------------------------------------------------------------------
 # ECO on the routed database
@@ -40,6 +42,7 @@ set SETUP_MARGIN          0
 # limit moves one size up.
 set ECO_HOLD_MARGIN       1
 set ECO_HOLD_BUFFER_PERCENT 0.5
+set ECO_SETUP_MARGIN      0
 set ECO_CLOCK_LEAF        clkbuf_leaf_*
 set ECO_CLOCK_SLEW        75
 set ECO_CLOCK_UPSIZE      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -50,6 +53,11 @@ set ECO_CLOCK_UPSIZE      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L
 # The first pass goes on to detailed routing with the overflow that the
 # placement left in the strip, so that the router's result can be read
 set MAX_OVERFLOW          2000
+
+# The router stays off M1 at the top: its patches there met an OR2x2's
+# contacts and broke the deck's V0.M1.AUX.3 rule twice in run T13, which
+# no stock block breaks.
+set DETAILED_ROUTE_BOTTOM_LAYER M2
 
 set SRAM_PIN_COVER_LAYER  M5
 set SRAM_PIN_COVER_REACH  0.096

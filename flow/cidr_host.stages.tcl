@@ -46,6 +46,7 @@ set SETUP_MARGIN          0
 # moves one size up.
 set ECO_HOLD_MARGIN       6
 set ECO_HOLD_BUFFER_PERCENT 2
+set ECO_SETUP_MARGIN      0
 set ECO_CLOCK_LEAF        clkbuf_leaf_*
 set ECO_CLOCK_SLEW        75
 set ECO_CLOCK_UPSIZE      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -55,6 +56,8 @@ set ECO_CLOCK_UPSIZE      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L
 # ----------------------------------------------------------------------------
 # Global routes that overflow stop the stage before detailed routing
 set MAX_OVERFLOW          0
+
+set DETAILED_ROUTE_BOTTOM_LAYER M1
 
 # Layer kept off the SRAMs' M4 pins, out to the M4 obstruction inside
 set SRAM_PIN_COVER_LAYER  M5

@@ -83,8 +83,8 @@ if {$hold_worst < $ECO_HOLD_MARGIN} {
     repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -max_buffer_percent $ECO_HOLD_BUFFER_PERCENT \
         {*}[step_options REPAIR_TIMING_OPTIONS]
 }
-if {$setup_worst < $SETUP_MARGIN} {
-    repair_timing -setup -setup_margin $SETUP_MARGIN {*}[step_options REPAIR_TIMING_OPTIONS]
+if {$setup_worst < $ECO_SETUP_MARGIN} {
+    repair_timing -setup -setup_margin $ECO_SETUP_MARGIN {*}[step_options REPAIR_TIMING_OPTIONS]
 }
 
 # ----------------------------------------------------------------------------
@@ -148,7 +148,7 @@ dict for {name net} $touched {
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 puts "ECO: [dict size $touched] nets routed again"
 
-detailed_route -bottom_routing_layer M1 -top_routing_layer $MAX_ROUTING_LAYER \
+detailed_route -bottom_routing_layer $DETAILED_ROUTE_BOTTOM_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
     -output_drc $build/reports/eco_drc.rpt {*}[step_options DETAILED_ROUTE_OPTIONS]
 
 set in [open $build/reports/eco_drc.rpt]

@@ -113,7 +113,7 @@ save_stage 5_1_global_route
 # Detailed route
 # ----------------------------------------------------------------------------
 # Power pins are on M6, the partition's top layer, so nothing routes above
-detailed_route -bottom_routing_layer M1 -top_routing_layer $MAX_ROUTING_LAYER \
+detailed_route -bottom_routing_layer $DETAILED_ROUTE_BOTTOM_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
     -output_drc $build/reports/route_drc.rpt {*}[step_options DETAILED_ROUTE_OPTIONS]
 
 # Markers left by the router, one line each after the rule's name

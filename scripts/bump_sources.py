@@ -3,8 +3,8 @@
 # bump_sources.py  Sign-off feed points on the top's bump straps
 # ============================================================================
 """Write the [power] sources of the top's sign-off: points every 2 um
-across each bump's pad on the M9 strap of the bump's own net, as the final
-layout has it. With --check, compare with the committed file instead."""
+across each bump's pad on the M9 straps of the bump's own net, as the final
+layout has them. With --check, compare with the committed file instead."""
 
 import argparse
 import collections
@@ -74,18 +74,21 @@ def read_straps(path):
 
 
 def feed_points(bumps, straps):
+    """Points every 2 um along each strap of the bump's net that crosses its pad."""
     points = collections.defaultdict(list)
     for net, x, y, pad in bumps:
-        near = [strap for strap in straps[net] if strap[0] < x + pad / 2 and strap[1] > x - pad / 2]
-        if not near:
+        under = [strap for strap in straps[net]
+                 if x - pad / 2 <= (strap[0] + strap[1]) / 2 <= x + pad / 2]
+        if not under:
             raise SystemExit(f"bump {net} at ({x:.3f}, {y:.3f}) um has no {LAYER} strap of its net under its pad")
-        left, right, low, high = min(near, key=lambda strap: abs((strap[0] + strap[1]) / 2 - x))
-        centre = (left + right) / 2
         count = int(round(pad / STEP_UM))
-        found = [(centre, y - pad / 2 + k * STEP_UM) for k in range(count + 1)]
-        found = [(px, py) for px, py in found if low <= py <= high]
+        found = []
+        for left, right, low, high in sorted(under):
+            centre = (left + right) / 2
+            found += [(centre, y - pad / 2 + k * STEP_UM) for k in range(count + 1)
+                      if low <= y - pad / 2 + k * STEP_UM <= high]
         if not found:
-            raise SystemExit(f"bump {net} at ({x:.3f}, {y:.3f}) um: its strap ends outside the pad")
+            raise SystemExit(f"bump {net} at ({x:.3f}, {y:.3f}) um: its straps end outside the pad")
         points[net].extend(found)
     return points
 
