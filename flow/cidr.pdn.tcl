@@ -11,13 +11,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Bumps
 # ----------------------------------------------------------------------------
-# As many columns and rows as fit with whole pads on the die, centred, with
-# a strap centred under each column (M9) and each row (M8)
+# As many columns and rows as fit with whole pads on the die. The columns
+# are centred, and the rows start at the south edge, over the strip, whose
+# SRAMs and crossbars draw the densest current: centred, they left the
+# cells under the SRAMs 18 um from the nearest row and 2% below the
+# supply. A strap is centred under each column (M9) and each row (M8).
 set die      [$block getDieArea]
 set columns  [expr {int(floor(([microns [$die dx]] - $BUMP_PAD) / $BUMP_PITCH)) + 1}]
 set rows     [expr {int(floor(([microns [$die dy]] - $BUMP_PAD) / $BUMP_PITCH)) + 1}]
 set first_x  [expr {([microns [$die dx]] - ($columns - 1) * $BUMP_PITCH) / 2}]
-set first_y  [expr {([microns [$die dy]] - ($rows - 1) * $BUMP_PITCH) / 2}]
+set first_y  [expr {$BUMP_FIRST_ROW}]
 set offset_x [expr {$first_x - $core_left - $TOP_STRAP_WIDTH / 2}]
 set offset_y [expr {$first_y - $core_bottom - $TOP_STRAP_WIDTH / 2}]
 
@@ -32,14 +35,17 @@ add_pdn_stripe -grid core -layer M5 {*}$M5_STRAP
 add_pdn_stripe -grid core -layer M6 {*}$M6_STRAP
 add_pdn_stripe -grid core -layer M7 {*}$M7_STRAP
 
-# M8 and M9 carry no signal, so they take as many straps as the deck's 2 um
-# width limit allows to spread the bumps' current. With one pair of 1.6 um
-# straps a bump column and two a row, stopping at the outer bumps, the
-# drop reached 6.4% of VDD at the east SRAMs against 1.9%. The straps now
-# run to the die's edges, VDD and VSS by turns.
+# M8 and M9 carry no signal, so they take as many straps as the rules
+# allow to spread the bumps' current. With one pair of 1.6 um straps a bump
+# column and two a row, stopping at the outer bumps, the drop reached 6.4%
+# of VDD at the east SRAMs against 1.9%. The straps now run to the die's
+# edges, VDD and VSS by turns, under 1 um wide, which the rules space by
+# 0.5 um rather than 1 um. M7 keeps its straps: at twice the density,
+# global routing detoured a clock leaf by 300 ps.
 foreach {layer straps offset} [list M8 $M8_STRAPS_PER_BUMP $offset_y M9 $M9_STRAPS_PER_BUMP $offset_x] {
-    set pitch [expr {$BUMP_PITCH / $straps}]
-    add_pdn_stripe -grid core -layer $layer -width $TOP_STRAP_WIDTH -spacing [expr {$pitch / 2 - $TOP_STRAP_WIDTH}] \
+    set pitch   [expr {$BUMP_PITCH / $straps}]
+    set spacing [expr {floor(($pitch / 2 - $TOP_STRAP_WIDTH) * 1000 - 1) / 1000}]
+    add_pdn_stripe -grid core -layer $layer -width $TOP_STRAP_WIDTH -spacing $spacing \
         -pitch $pitch -offset [expr {fmod($offset, $pitch)}] -extend_to_boundary
 }
 

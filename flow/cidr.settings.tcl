@@ -41,16 +41,17 @@ set RAIL_WIDTH            0.018
 set M5_STRAP              {-width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3}
 set M6_STRAP              {-width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513}
 set SRAM_M5_STRAP         {-width 0.12  -spacing 0.072 -pitch 2.16 -offset 0.6}
-set M7_STRAP              {-width 0.544 -spacing 0.544 -pitch 5.4  -offset 1.0}
+set M7_STRAP              {-width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0}
 
 # Bumps at a 50 um pitch, VDD and VSS by turns in both directions. M9
 # straps run under the bump columns and M8 straps along the rows, VDD and
 # VSS by turns, so that every 16 um pad covers straps of both nets.
 set BUMP_PITCH            50.0
 set BUMP_PAD              16.0
-set TOP_STRAP_WIDTH       1.6
-set M8_STRAPS_PER_BUMP    12
-set M9_STRAPS_PER_BUMP    12
+set BUMP_FIRST_ROW        10.0
+set TOP_STRAP_WIDTH       0.96
+set M8_STRAPS_PER_BUMP    16
+set M9_STRAPS_PER_BUMP    16
 set M6_M7_CUT_PITCH       0.078
 set M8_M9_CUT_PITCH       0.114
 
