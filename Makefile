@@ -232,7 +232,7 @@ include scripts/flat_checks.mk
 # and the sign-off command runs on each in full, the partition first since
 # the top's run reads its report. The project's own checks follow. Each
 # step runs whatever failed before it, and the target fails at the end if
-# any step did.
+# any step did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_PRODUCTS := $(foreach level,$(LEVELS),$(BUILD)/$(level) $(BUILD)/$(level)_route) \
                     $(BUILD)/views $(BUILD)/netsim $(BUILD)/flat $(BUILD)/unit_checks \
                     $(foreach level,$(LEVELS),$(BUILD)/signoff/full_$(level))
@@ -244,9 +244,9 @@ signoff:
 	rm -rf $(SIGNOFF_PRODUCTS)
 	status=0; \
 	$(MAKE) sram-view routed-cidr_host || status=1; \
-	signoff run signoff/cidr_host.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full_cidr_host || status=1; \
+	signoff run signoff/cidr_host.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full_cidr_host || status=1; \
 	$(MAKE) routed-cidr || status=1; \
-	signoff run signoff/cidr.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full_cidr || status=1; \
+	signoff run signoff/cidr.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full_cidr || status=1; \
 	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) $$target || status=1; done; \
 	exit $$status
 
