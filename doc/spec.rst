@@ -1002,15 +1002,16 @@ A project script checks these rules on the placed layout of each level. At
 =========================
 
 Bumps stand at a 50 um pitch over the die, with VDD and VSS alternating in
-a checkerboard. The die takes 6 by 4 bump sites, 24 bumps. The grid's layers
-are listed below.
+a checkerboard. The die takes 6 by 4 bump sites, 24 bumps. The columns are
+centred, and the rows start 10 um from the south edge, over the strip. The
+grid's layers are listed below.
 
 .. table:: Power grid
 
    =========  ======  ================================================================
    Layer      Level   Use
    =========  ======  ================================================================
-   M9, M8     Top     straps under the bumps, each bump landing on both
+   M9, M8     Top     0.96 um straps, 16 a bump pitch, VDD and VSS by turns, die-wide
    M7         Top     straps across the die, meeting the partitions' M6 power pins
    M6, M5     Top     straps in the top's own area, down to the rails
    M6, M5     Part.   straps from the partition's M6 pins down to the rails
@@ -1061,8 +1062,36 @@ added only where a hot spot remains. The remap banks, the crossbars and
 clock buffers beside SRAM rows are the expected hot spots, and the
 partitions are the densest part of the die. Each hot spot is recorded with
 its place, its drop before and after, and the fix. No fix may cost setup,
-hold or the clock targets. The IR analysis has not been run yet, because it
-needs the routed layout.
+hold or the clock targets.
+
+The hot spots were found in the sign-off command's voltage files by
+``make ir-record-cidr`` and are listed below, at the power-virus power of
+about 150.6 mW that sign-off measured. The partition's drop is 0.40% at
+most, under its 0.5%.
+
+.. table:: Hot spots of the top
+
+   =====  ==========================================  ============  ============  ==================================
+   Run    Place                                       VDD drop      VSS drop      Fix that followed
+   =====  ==========================================  ============  ============  ==================================
+   T13    east SRAM cluster (306, 23 um), west        6.36%         4.21%         M8 and M9 out to the die's edges,
+          cluster bottom (33, 5 um)                                               more straps
+   T14    east SRAM cluster (284, 6 um), west         2.55%         2.56%         twelve straps a bump (T17: 1.80%
+          clock leaf (64, 5 um)                                                   and 1.97%, but spacing markers)
+   T19    east hold buffers (284, 5 um), west         1.46%         1.79%         none needed: within 1.9%
+          hold buffers (64, 5 um)
+   =====  ==========================================  ============  ============  ==================================
+
+Every hot spot lies in the strip's lowest rows, under the SRAM clusters at
+the die's east and west ends, beyond the outer bump columns. In T13 the M8
+and M9 straps stopped at the outer bumps, and in T14 the centred bump rows
+left those rows 18 um from a bump. M7 kept its straps, since twice as many
+made global routing detour a clock leaf by 300 ps (run T16). Setup, hold
+and the router's markers held in T19, but the flat clock skew rose from
+69 ps (T13) to 124 ps, at gated leaves whose wires global routing detoured
+through the strip's congestion. Whether the grid had a part in that was
+not separated, and the skew is listed as open (section 14). The maps are
+``doc/figures/ir_cidr_VDD.png`` and ``doc/figures/ir_cidr_VSS.png``.
 
 14 Clock tree and threshold voltages
 ====================================
@@ -1103,19 +1132,21 @@ The window's ends are 295 - 10 + 225 - 17.5 = 492.5 ps and
 latest sink is at 548 x 1.05 = 575 ps, 20 ps inside the limit. Sign-off
 counts only the registers of each level, so a project script
 (``make flat-clock``) measures insertion and skew flat over every register
-and SRAM clock pin of the unit. The routed unit of run T13 gives the
-figures below at the slow corner.
+and SRAM clock pin of the unit. The routed units of runs T13 and T19 give
+the figures below at the slow corner. T19 misses the skew limit at the
+gated leaves of the response crossbar's strip registers, whose wires
+global routing detoured through the strip's congestion. The planned trunk
+and relief of the strip's congestion are the fixes that remain.
 
-.. table:: Flat clock arrival, run T13
+.. table:: Flat clock arrival
 
-   ==========================  ===========  ===========  ========
-   Sinks                       Earliest ps  Latest ps    Spread
-   ==========================  ===========  ===========  ========
-   Top registers (12,933)      344.0        408.2        64.2
-   Partition registers (each)  338.8        377.0        20.1
-   SRAM clock pins (56)        341.0        373.4        32.5
-   Whole unit (31,505)         338.8        408.2        69.4
-   ==========================  ===========  ===========  ========
+   ==========================  ===================  ===================
+   Sinks                       T13, ps              T19, ps
+   ==========================  ===================  ===================
+   Top registers (12,933)      344.0 to 408.2       347.3 to 464.5
+   Partition registers (each)  338.8 to 377.0       340.4 to 375.8
+   Whole unit, skew            338.8 to 408.2, 69   340.4 to 464.5, 124
+   ==========================  ===================  ===================
 
 The partitions' own trees stay within 219 to 239 ps of their clock pin,
 inside the budget of 225 +/- 17.5 ps.
