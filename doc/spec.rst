@@ -1076,7 +1076,7 @@ most, under its 0.5%.
    =====  ==========================================  ============  ============  ==================================
    T13    east SRAM cluster (306, 23 um), west        6.36%         4.21%         M8 and M9 out to the die's edges,
           cluster bottom (33, 5 um)                                               more straps
-   T14    east SRAM cluster (284, 6 um), west         2.55%         2.56%         twelve straps a bump (T17: 1.80%
+   T14    east SRAM cluster (284, 6 um), west         2.55%         2.56%         twelve straps a bump (T17: 1.62%
           clock leaf (64, 5 um)                                                   and 1.97%, but spacing markers)
    T19    east hold buffers (284, 5 um), west         1.46%         1.79%         none needed: within 1.9%
           hold buffers (64, 5 um)

@@ -48,6 +48,12 @@ The table lists the runs in the order they were made.
    T12    cidr         placement   -240.7   -240.7     20.1      573              n/a    74.7%
    P9     cidr_host    GDS         27.3     0.0        10.5      0                0      63.3% without fill
    T13    cidr         GDS         15.3     0.0        2.7       1,885            0      76.8% without fill
+   T14    cidr         GDS         2.0      0.0        6.7       1,887            0      77.3% without fill
+   T15    cidr         GDS         -0.1     -0.1       1.2       1,887            0      77.3% without fill
+   T16    cidr         route       -72.1    -1,661.1   -182.9    2,419            231    n/a
+   T17    cidr         GDS         18.1     0.0        8.2       1,566            231    77.0% without fill
+   T18    cidr         GDS         1.1      0.0        4.6       1,816            231    77.5% without fill
+   T19    cidr         GDS         4.2      0.0        2.7       1,965            0      77.1% without fill
    =====  ===========  ==========  =======  =========  ========  ===============  =====  ========================
 
 The slack of P1 is synthesis's own estimate of the layout. Each run was
@@ -57,7 +63,9 @@ the settings of its record. P1 to P4 and T1 to T3 were made at 512 tags a
 host, P5 and T4 onwards at 768. T6 timed no path through the partitions
 after placement, so its slack is left out, and T8 was stopped after
 detailed routing. T11 stopped at global route on its overflow, and its
-slack is the global route's before repair. P9 and T13 are what these
+slack is the global route's before repair, as is T16's after repair.
+T14 to T19 were built in folders of their own from T13's partition. P9
+and T19 are what these
 targets give now, with the ECO stage (``make routed-cidr_host`` and ``make
 finish-cidr gds-cidr``), and ``make signoff`` rebuilds both.
 ``signoff.csv`` holds the figures of the last whole sign-off runs, written
@@ -81,4 +89,5 @@ The records below tell what each run decided.
    P6 to P8     ``P8_partition_first_signoff.rst``           port buffers, SRAM clock buffers
    T6 to T9     ``T9_top_first_route.rst``                   views by corner, no top buffers
    T10 to T13   ``T13_top_port_buffers.rst``                 port buffers, release register
+   T13 to T19   ``T19_top_power_grid.rst``                   bump rows, M8 and M9 straps
    ===========  ===========================================  ==================================
