@@ -167,8 +167,8 @@ findings, and L1 to L5 the lesser findings taken into the plan.
        the top has twice its planned cells (11.2, 11.4, 12).
      - Flow runs T1 to T3. The strip of 40.5 um overflowed by 28,529
        tracks (T1). At 54 um and with 18.9 um lane columns 118 tracks were
-       left (T3), and 205 in the placement at 768 tags, which is not yet in
-       the run table. Detailed routing is not yet run.
+       left (T3). With every port buffered the routed top had 1,965 tracks
+       of overflow after repair and routed with no router marker (T19).
    * - R12
      - At the die's 2.6 W/mm2, one feed point a bump scales the kit's 2.7%
        at 1.6 W/mm2 to about 4.4%, and feed points spread over each pad to
@@ -177,9 +177,10 @@ findings, and L1 to L5 the lesser findings taken into the plan.
      - Feed points spread over each bump's pad, wider M8 and M9 straps
        first and M7 straps only at hot spots, and the split moved to 1.9%
        at the top and 0.5% in each partition, 2.4% in all (13).
-     - Not yet run: needs the routed layout. The check is the sign-off IR
-       analysis of each level with the power-virus activity, and the
-       hot-spot record.
+     - Sign-off IR of each level at the power-virus activity. The top read
+       6.4% with straps only under the bumps (T13), and 1.46% on VDD and
+       1.79% on VSS with die-wide M8 and M9 straps and the bump rows over
+       the strip (T19); the partition 0.40%. Hot spots are recorded (13).
    * - R13
      - The kit's SRAM view charges 1.345 pJ for each edge of each of its two
        clocks, about 6 mW an SRAM at 1.125 GHz, so 28 SRAMs count 169 mW
@@ -188,8 +189,8 @@ findings, and L1 to L5 the lesser findings taken into the plan.
      - A committed script writes a run-time copy of the view with the
        clock-pin energies scaled to 3 mW, and the sign-off configuration
        names it with its reason (10).
-     - Not yet run: needs the routed layout. The check is the power report
-       of each level, showing each SRAM at 3 mW.
+     - The sign-off power run with the run-time view: 150.6 mW for the
+       unit at the power-virus activity (T13), the estimate of section 13.
    * - R14
      - A host turnaround of 250 cycles at the pins gives a tag lifetime of
        about 263 cycles and 1.95 requests a cycle at 512 tags.
@@ -210,8 +211,10 @@ findings, and L1 to L5 the lesser findings taken into the plan.
      - Medium
      - All sinks are budgeted into one window of 492 to 548 ps, at most
        575 ps derated, with about 55 ps of skew (14).
-     - Not yet run: needs the routed layout. No clock tree has been built,
-       and the check is the project script for flat insertion and skew.
+     - ``make flat-clock`` on the routed unit: 338.8 to 408.2 ps, 69 ps of
+       skew (T13), and 340.4 to 464.5 ps, 124 ps, a miss (T19). The
+       builder's tree gives a lower insertion than the window, and the
+       planned trunk is not built.
    * - L1
      - TRST must act asynchronously under IEEE 1149.1, and the BIST status
        crossing to ``tck`` must be qualified by a synchronized done flag.
@@ -219,8 +222,8 @@ findings, and L1 to L5 the lesser findings taken into the plan.
      - TAP flops with an asynchronous reset and a scan multiplexer, and the
        status captured from held data under a synchronized done (4, 8.6).
      - ``trst`` with ``tck`` stopped, and ``bist``, where a TAP reset
-       during the run leaves it going. The sign-off crossing check is not
-       yet run.
+       during the run leaves it going. The sign-off crossing check passes
+       with the TAP's crossings listed (T13).
    * - L2
      - A write that draws WritePull and GO separately has two responses for
        one tag, and only the final one may release it.
@@ -243,7 +246,8 @@ findings, and L1 to L5 the lesser findings taken into the plan.
      - Low
      - A standard-cell Liberty is read first wherever units matter (10).
      - No test of its own. Synthesis and the flow runs P1 to T3 read a
-       standard-cell Liberty first. Sign-off timing is not yet run.
+       standard-cell Liberty first, as do sign-off's timing runs, which
+       pass at both levels (T13).
    * - L5
      - 1,024 tags need 148 free-tag FIFO words, more than the 128 of one
        SRAM.
