@@ -28,8 +28,8 @@ The last column names what shows each fix: a bench run by its ``+test=``
 name, a protocol model of the Heimaey-CIDR protocol models, or a flow run by
 its identifier in the Flow runs table (Flow runs, section 1). All twelve
 bench runs pass at 768 tags, and both protocol models pass (Heimaey-CIDR
-protocol models, section 5). The flow stops at placement so far, so a fix
-that needs the routed layout is marked as not yet run.
+protocol models, section 5). Both levels are routed to GDS, and a fix
+that needs the routed layout names its routed run.
 
 2 First review
 ==============
