@@ -1,4 +1,19 @@
 name,figure,value
+cidr,bench_h2d_latency_cycles,6
+cidr,bench_requests_per_cycle,2
+cidr,cell_area_um2,9454.14
+cidr,core_area_um2,55744.6
+cidr,die_area_um2,58413.6
+cidr,excepted_endpoints,324
+cidr,exceptions,14
+cidr,hold_slack_ns,0.008521
+cidr,max_delays_ns,50.889
+cidr,period_ns,0.889
+cidr,power_mw,150.877
+cidr,setup_slack_ns,-0.100096
+cidr,synth_cells,39221
+cidr,timed_endpoints,86352
+cidr,wire_length_um,624388
 cidr_host,bench_h2d_latency_cycles,6
 cidr_host,bench_requests_per_cycle,2
 cidr_host,cell_area_um2,3181.84
@@ -8,7 +23,7 @@ cidr_host,excepted_endpoints,0
 cidr_host,exceptions,8
 cidr_host,hold_slack_ns,0.010253
 cidr_host,period_ns,0.889
-cidr_host,power_mw,23.5825
+cidr_host,power_mw,23.5828
 cidr_host,setup_slack_ns,0.032639
 cidr_host,synth_cells,16635
 cidr_host,timed_endpoints,30674
