@@ -1080,6 +1080,8 @@ most, under its 0.5%.
           clock leaf (64, 5 um)                                                   and 1.97%, but spacing markers)
    T19    east hold buffers (284, 5 um), west         1.46%         1.79%         none needed: within 1.9%
           hold buffers (64, 5 um)
+   R1     east hold buffers (285, 6 um), west         1.55%         1.71%         none needed: within 1.9%
+          SRAM clock buffers (74, 40 um)
    =====  ==========================================  ============  ============  ==================================
 
 Every hot spot lies in the strip's lowest rows, under the SRAM clusters at

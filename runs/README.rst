@@ -54,6 +54,8 @@ The table lists the runs in the order they were made.
    T17    cidr         GDS         18.1     0.0        8.2       1,566            231    77.0% without fill
    T18    cidr         GDS         1.1      0.0        4.6       1,816            231    77.5% without fill
    T19    cidr         GDS         4.2      0.0        2.7       1,965            0      77.1% without fill
+   R1     cidr_host    GDS         27.3     0.0        10.1      0                0      63.0% without fill
+   R1     cidr         GDS         -114.7   -11,782.9  9.2       2,141            0      77.5% without fill
    =====  ===========  ==========  =======  =========  ========  ===============  =====  ========================
 
 The slack of P1 is synthesis's own estimate of the layout. Each run was
@@ -64,8 +66,10 @@ host, P5 and T4 onwards at 768. T6 timed no path through the partitions
 after placement, so its slack is left out, and T8 was stopped after
 detailed routing. T11 stopped at global route on its overflow, and its
 slack is the global route's before repair, as is T16's after repair.
-T14 to T19 were built in folders of their own from T13's partition. P9
-and T19 are what these
+T14 to T19 were built in folders of their own from T13's partition. R1
+is the run of ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of ``5a82d34``, both levels and their sign-off, and P9 and T19
+are what these
 targets give now, with the ECO stage (``make routed-cidr_host`` and ``make
 finish-cidr gds-cidr``), and ``make signoff`` rebuilds both.
 ``signoff.csv`` holds the figures of the last whole sign-off runs, written
@@ -90,4 +94,5 @@ The records below tell what each run decided.
    T6 to T9     ``T9_top_first_route.rst``                   views by corner, no top buffers
    T10 to T13   ``T13_top_port_buffers.rst``                 port buffers, release register
    T13 to T19   ``T19_top_power_grid.rst``                   bump rows, M8 and M9 straps
+   R1           ``R1_signoff.rst``                           partition signed off, top open
    ===========  ===========================================  ==================================

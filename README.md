@@ -14,88 +14,106 @@ SEC-DED protected remap table. The unit is built on ASAP7 for 1.125 GHz
 
 ![Routed top level, four partitions over the crossbar strip](doc/figures/cidr_routed.png)
 
-The picture is the routed top of run T9 (placement density), made from
-commit `32bbd1e` with the partition of run P8.
+The picture is the routed top (placement density) of run R1, made by `make
+signoff` from a clean checkout of commit `5a82d34`.
 
 ## Status
 
-The partition `cidr_host` is **signed off**: the whole sign-off run of
-P8 gives SIGNOFF PASS (excerpt in `runs/P8_partition_first_signoff.rst`).
-The unit as a whole is **not signed off**. The top `cidr` is routed to a
-GDS with the partitions merged (run T9). Its first whole sign-off run
-passes bench, coverage, mutants, constraints and most of timing, and its
-misses are listed with their figures in `signoff/pending` and
-`runs/T9_top_first_route.rst`. The RTL is not frozen.
+The partition `cidr_host` is **signed off**: its whole sign-off run in R1
+gives SIGNOFF PASS. The unit as a whole is **not signed off**. The top
+`cidr` is routed to a GDS with the partitions merged and passes 26 of
+the sign-off command's checks in R1, DRC, LVS, gate-level simulation,
+equivalence, crossings, clocks and hold among them. It misses setup on the
+AHB-Lite ports by 100 ps in R1, which run T19 of the same flow met, and
+its misses are listed in `signoff/pending`.
+The RTL is frozen at commit `ecdebd0` (specification, section 17), with a
+die of 313.092 x 186.570 um (0.0584 mm2).
 
 The table below lists the targets against what has been measured. Every
-figure names the run that made it. Routed figures are after extraction,
-setup at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner
-(FF), with 5% OCV and 27 ps of uncertainty. SRAM figures rest on the
-kit's typical-only view and are estimates.
+figure names the run that made it: R1 is the run of `make signoff` from a
+clean checkout, and T13 to T19 are the flow runs of `runs/`. Routed figures
+are after extraction, setup at the slow corner (SS, 0.63 V, 100 C) and hold
+at the fast corner (FF), with 5% OCV and 27 ps of uncertainty. SRAM
+figures rest on the kit's typical-only view and are estimates.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained requests a cycle, lowest partition | 2.0 | 2.000 | bench `workload`, `ebc30d5` |
-| H2D latency without contention | at most 8 cycles | 6 | bench `latency`, `ebc30d5` |
+| Sustained requests a cycle, lowest partition | 2.0 | 2.000 | R1 bench `workload` |
+| H2D latency without contention | at most 8 cycles | 6 | R1 bench `latency` |
 | One partition lane to a single device | 1 response a cycle | 64 in 64 cycles | bench `latency`, `ebc30d5` |
-| Host turnaround that still sustains 2.0 (768 tags) | stated in the specification | 372 cycles | bench `exhaustion`, `ebc30d5` |
-| Coverage, lines and branches | at least 90% | top 99.27% / 99.39%, partition 99.60% / 99.50% before exclusions | sign-off `coverage`, `ebc30d5` |
-| Setup at 889 ps, partition, routed | no violation | +32.6 ps (sign-off) | P8, `32bbd1e` |
-| Hold, partition, routed | no violation | +10.3 ps (sign-off) | P8, `32bbd1e` |
-| Static IR drop, partition | at most 0.5% a rail | 0.40% | P8 sign-off, `32bbd1e` |
-| Setup at 889 ps, top, routed | no violation | +29.9 ps (flow report) | T9, `32bbd1e` |
-| Hold, top, routed | no violation | -0.2 ps at one endpoint (flow report) | T9, `32bbd1e` |
-| Router DRC markers, partition / top | 0 | 0 / 1 | P8 / T9, `32bbd1e` |
-| Global-route overflow, partition / top | 0 | 0 / 606 tracks after repair (routed clean but for one marker) | P8 / T9, `32bbd1e` |
-| SLVT share, partition / top, routed | at most 32% | 3.2% / 4.6% | P8 / T9, `32bbd1e` |
-| Clock insertion, partition alone | 225 +/- 17.5 ps | 219.0 to 239.1 ps | P8, `32bbd1e` |
-| Clock insertion and skew, flat | at most 595 ps and 100 ps | not measured flat; the top's own sinks spread over 148 ps | T9 |
-| Scan chains, shift simulation | every flop on a chain | partition 4 chains, top 21 chains, all match | `make scan-shift-*`, `09ff1bc` |
-| No unknown control output after reset | none | none at either level | `make four-state-*`, `09ff1bc` |
-| Partition starting utilization | 54% | 53.6% (63.3 x 123.9 um) | P5, `dc7bbbf` |
-| Outline about 2:1, channels at most 12 um | 2:1, 12 um | 313.1 x 183.3 um (1.71:1), 10 um | T5, `dc7bbbf` |
-| Cells, partition / top (synthesis) | planned 22,000 / 18,000 | 16,635 / about 39,000 | P8 sign-off / T9 |
-| Sign-off | SIGNOFF PASS at every level | partition PASS (28 passed); top FAIL, 9 passed in its first whole run, misses in `signoff/pending` | P8 / T9 |
+| Host turnaround that still sustains 2.0 (768 tags) | stated in the specification | 371 cycles | R1 bench `exhaustion` |
+| Coverage, lines and branches | at least 90% | 100% / 100% at both levels, after the listed exclusions | R1 |
+| Mutants caught, all / control | 85% / 70% | partition 100% / 90%, top 93.3% / 100% | R1 |
+| Setup at 889 ps, partition | no violation | +32.6 ps | R1 sign-off |
+| Hold, partition | no violation | +10.3 ps | R1 sign-off |
+| Static IR drop, partition | at most 0.5% a rail | 0.40% | R1 sign-off |
+| Setup at 889 ps, top | no violation | -100.1 ps at the AHB-Lite ports (R1); +4.2 ps (T19, flow report) | R1, T19 |
+| Hold, top | no violation | +8.5 ps | R1 sign-off |
+| Static IR drop, top | at most 1.9% a rail | 1.55% VDD, 1.71% VSS at 150.9 mW | R1 layout, sign-off `power,ir` with the feed points of `751854a` |
+| DRC and LVS, both levels | clean | clean | R1 sign-off |
+| Router DRC markers, partition / top | 0 | 0 / 0 | R1 |
+| Global-route overflow after repair, partition / top | 0 | 0 / 2,141 tracks (routed clean) | R1 |
+| Flat timing over the hierarchy, every mode, both corners | no violation | setup -113.0 ps (AHB-Lite), hold +9.2 ps | R1 `make flat-checks` |
+| Clock insertion and skew, flat | at most 595 ps and 100 ps | 354.8 to 454.0 ps, 99.2 ps | R1 `make flat-clock` |
+| SLVT share, partition / top / unit | at most 32% | 3.5% / 4.2% / 3.8% | R1 `make slvt-share` |
+| Scan chains, shift simulation | every flop on a chain | 4 chains and 21 chains, all match | R1 `make netlist-checks` |
+| No unknown control output after reset | none | none at either level | R1 `make netlist-checks` |
+| Partition starting utilization | 54% | 53.6% (63.288 x 123.930 um) | specification, section 17 |
+| Outline about 2:1, channels at most 12 um | 2:1, 12 um | 313.092 x 186.570 um (1.68:1), 10.15 um | R1 |
+| Cells, partition / top (synthesis) | planned 22,000 / 18,000 | 16,635 / 39,221 | R1 |
+| Power at the power-virus activity | estimate 150 mW | 150.9 mW | R1 sign-off `power` |
+| Sign-off | SIGNOFF PASS at every level | partition PASS; top FAIL (26 passed; slack, and IR on stale feed points) | R1 |
 
 What is closed:
 
 - Specification, interface and review documents (`doc/`), protocol models
   (`formal/`), Python reference model (`model/`).
-- RTL of both levels at `TAGS_PER_HOST` = 768. A returned response credit
-  now counts in the cycle it arrives, so the credit loop is four cycles and
-  one device can take a response every cycle from one partition lane.
-- Testbench: twelve runs pass in Verilator and in the simulator's
-  four-state mode, from any start state; bench, coverage and mutants pass
-  at both levels in the sign-off command.
-- The partition: routed, merged to GDS, its views written one corner a
-  session, and SIGNOFF PASS in every mode at both corners.
-- Scan shift and four-state reset simulations of both levels' final
-  netlists (`scripts/netlist_checks.mk`), each seen to fail on bad input.
+- RTL of both levels at `TAGS_PER_HOST` = 768, frozen. The release queue's
+  head is registered beside the queue and again at the partition, so the
+  unit's share of a tag's lifetime is 13 cycles.
+- Testbench: its runs pass in Verilator and in the simulator's four-state
+  mode, from any start state; bench, coverage, mutants and gate-level
+  simulation pass at both levels in the sign-off command.
+- Both levels routed to GDS with the ECO stage (`flow/eco.tcl`), the
+  partitions merged into the top's GDS, every port of both levels
+  buffered, and the partition's views written one corner a session.
+- The top's power grid meets its IR limit with the bumps as feed points
+  (hot spots in the specification, section 13, and `runs/T19_top_power_grid.rst`).
+- The project's own scripts: scan shift through every chain and four-state
+  reset of both final netlists (`scripts/netlist_checks.mk`), flat timing
+  over the hierarchy in every mode at both corners and flat clock insertion
+  and skew (`scripts/flat_checks.mk`), the SLVT share and the IR hot-spot
+  record (`scripts/unit_checks.mk`), and the bump feed points
+  (`scripts/bump_sources.py`). Each was seen to fail on a bad input
+  (`make flat-checks-selftest unit-checks-selftest`, and a doctored bump
+  file for `make check-bump-sources`).
+- `make signoff`: both levels from a clean checkout to GDS, the sign-off
+  command on each, and the own scripts.
 
 What is open, with its reason:
 
-- The top's sign-off misses (`signoff/pending`), among them: the top's
-  clock tree is the stock builder's, not the planned trunk along the strip,
-  and its sinks spread over 148 ps; one hold endpoint at -0.2 ps; one
-  router DRC marker; global-route overflow of 606 tracks before detailed
-  routing; the top's ports have no buffers, because buffering them
-  overflowed global routing by 26,524 tracks (run T7); the gate-level
-  simulation of the top cannot read the netlist, where a scan mux and a net
-  of the TAP share a name.
-- Run T8 placed the top at -299 ps on the release merge's index registers
-  where T9 met setup; the path needs a look in the RTL before freeze.
-- Flat timing over the hierarchy, flat clock insertion and skew, the SLVT
-  share over the unit and the IR hot-spot record are not written yet.
-- `make signoff` (every level from a clean checkout to GDS) is not written
-  yet; the stages run by their own targets.
-- RTL freeze is not declared.
-- The top's synthesized size (about 39,000 cells) is above the plan's
-  18,000 and the 36,000 that the locked limits file names as a ceiling in
-  its comment; the sign-off size check allows 1.5 times the planned cells.
-- Two mutants survive at the top and two at the partition. The partition's, 101 (a range compare in the response
-  path stuck at 1) and 108 (one eligibility bit inverted in the response
-  queue's search), are argued unreachable or equivalent and have no better
-  test; both bars pass.
+- The top's setup on the AHB-Lite ports: R1 placed the AHB-Lite slave's
+  registers far from their west pins and missed by 100 ps, and flat timing
+  by 113 ps, where T19 met setup at +4.2 ps. The top's global routing in
+  the strip is about 2,000 tracks over after repair, so its placement,
+  setup and clock skew move between runs whose inputs differ slightly
+  (flat skew 69 ps in T13, 124 ps in T19, 99.2 ps in R1). A trial that put
+  the AHB-Lite output registers at their pins overflowed global routing,
+  so the strip's congestion is the next work.
+- R1's IR check failed on feed points left from an earlier grid, and its
+  `check-bump-sources` and IR record steps failed with it; the feed points
+  are regenerated (`751854a`). On R1's layout with them, sign-off's
+  `power,ir` checks pass, at 1.55% on VDD and 1.71% on VSS (maps in
+  `doc/figures/ir_cidr_VDD.png` and `ir_cidr_VSS.png`).
+- The top's clock tree is the builder's, not the planned trunk along the
+  strip, and its insertion is lower than the planned window.
+- The ECO stage mends only real misses: with hundreds of new hold buffers
+  its incremental routing left pins walled in by unchanged wires.
+- The top synthesizes to 39,221 cells, above the plan's 18,000 and the
+  36,000 that the locked limits file names in its comment; the sign-off
+  size check allows 1.5 times the planned cells and passes.
+- Mutants that survive are listed by the sign-off reports (partition 101
+  and 108 are argued unreachable or equivalent); both bars pass.
 
 ## Running
 
@@ -117,9 +135,13 @@ protocol models, outside CI, about four minutes), `make flow-cidr_host`
 and `make flow-cidr` (each level through placement), `make
 routed-cidr_host` (the partition to GDS and its routed views), `make
 finish-cidr gds-cidr` (the top to GDS on those views), `make
-scan-shift-LEVEL` and `make four-state-LEVEL` (the final netlists), `make
-figures`. The whole sign-off of a level is `signoff run
-signoff/LEVEL.toml`.
+netlist-checks` (scan shift and four-state reset of the final netlists),
+`make flat-checks`, `make slvt-share`, `make ir-record-LEVEL`, `make
+bump-sources` and `make figures`. The whole sign-off of a level is
+`signoff run signoff/LEVEL.toml`, and `make signoff` rebuilds both levels
+from a clean checkout and runs the sign-off command and the project's own
+scripts on them, about 100 minutes on 15 cores; `make signoff
+SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`.
 
 `build/` holds every product; point it at a folder outside the checkout
 (for example a link to `/var/cache`) to keep runs between checkouts.
