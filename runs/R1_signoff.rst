@@ -44,9 +44,8 @@ pins: R1's placement put the slave's registers far from them, and a chain
 of seven slew buffers carries ``ahb_hrdata[31]`` to its pin. The same flow
 met setup at +4.2 ps in T19, built from the same top settings on T13's
 partition, which carries its first ECO's hold buffers. The top's global
-routing in the strip is
-about 2,000 tracks over after repair, and its placement moves between runs
-whose inputs differ slightly. A trial that moved the AHB-Lite output
+routing in the strip is about 2,000 tracks over after repair, and its
+placement moves between runs whose inputs differ slightly. A trial that moved the AHB-Lite output
 registers to their pins (T20) overflowed global routing by 3,073 tracks
 and was not kept.
 

@@ -31,7 +31,8 @@ die of 313.092 x 186.570 um (0.0584 mm2).
 
 The table below lists the targets against what has been measured. Every
 figure names the run that made it: R1 is the run of `make signoff` from a
-clean checkout, and T13 to T19 are the flow runs of `runs/`. Routed figures
+clean checkout of commit `5a82d34`, and T13 to T19 are the flow runs of
+`runs/`, whose records name their settings. Routed figures
 are after extraction, setup at the slow corner (SS, 0.63 V, 100 C) and hold
 at the fast corner (FF), with 5% OCV and 27 ps of uncertainty. SRAM
 figures rest on the kit's typical-only view and are estimates.
