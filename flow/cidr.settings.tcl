@@ -87,8 +87,22 @@ set SCAN_MUX_SUFFIX       _scan_mux
 # ----------------------------------------------------------------------------
 set PLACE_DENSITY         0.65
 
-# Port buffers at the top crowded the channels and the strip, and global
-# routing overflowed by 26,524 tracks, so the top's ports have none
+# An exclusive region in the west zone for the AHB-Lite slave and the TAP,
+# with their port buffers and the logic that only they read
+# (cidr.fence.tcl), is drawn only where FENCE_SEEDS names instances. It is
+# off: in run T22 a 24 x 44 um fence at the top of the strip pushed the
+# west zone's other cells into the strip and the north-west corner, and
+# global routing overflowed by 11,581 tracks.
+set FENCE_SEEDS           {}
+set FENCE_PORTS           {ahb_* irq tck tms tdi tdo trst_n}
+set FENCE_BELOW_STRIP_TOP 8.0
+set FENCE_ABOVE_STRIP_TOP 36.0
+set FENCE_MAX_FILL        50
+
+# Every port has a buffer of its own. Added after global placement, they
+# crowded the channels and the strip, and global routing overflowed by
+# 26,524 tracks; they go in ahead of it (place.tcl), with the host ports'
+# buffers in the north band.
 set BUFFER_PORTS          1
 set PORT_BUFFERS_PLACED   1
 set CASE_PORT_BUFFERS     {}

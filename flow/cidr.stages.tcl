@@ -50,6 +50,9 @@ set ECO_CLOCK_UPSIZE      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+# Hold is repaired ahead of setup on the global routes (route.tcl)
+set GRT_HOLD_FIRST        1
+
 # The first pass goes on to detailed routing with the overflow that the
 # placement left in the strip, so that the router's result can be read
 set MAX_OVERFLOW          2000

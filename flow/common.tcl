@@ -9,6 +9,7 @@ set lib_dir  $platform/lib/NLDM
 set lef_dir  $platform/lef
 
 source flow/$level.settings.tcl
+source flow/fence.tcl
 
 # Folder suffix of the hardened blocks' views: _route for the routed
 # partition, empty for its placement

@@ -247,6 +247,7 @@ repair_timing -hold -hold_margin $HOLD_MARGIN {*}[step_options REPAIR_TIMING_OPT
 # ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
+adopt_into_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose

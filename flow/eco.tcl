@@ -103,6 +103,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+adopt_into_fences
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

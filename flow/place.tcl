@@ -31,6 +31,15 @@ if {$BUFFER_PORTS && $PORT_BUFFERS_PLACED} {
 }
 
 # ----------------------------------------------------------------------------
+# Fences
+# ----------------------------------------------------------------------------
+# A level may hold clusters of logic in exclusive regions. The scan swap
+# makes new registers, so these are drawn here, after it.
+if {[file exists flow/$level.fence.tcl]} {
+    source flow/$level.fence.tcl
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $PLACE_DENSITY
@@ -49,6 +58,7 @@ set_max_fanout $MAX_FANOUT [current_design]
 estimate_parasitics -placement
 repair_design {*}[step_options REPAIR_DESIGN_OPTIONS]
 
+adopt_into_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -91,10 +91,20 @@ if {$tracks > $MAX_OVERFLOW} {
 # ----------------------------------------------------------------------------
 # Repair on the global routes
 # ----------------------------------------------------------------------------
+# A level may have hold repaired ahead of setup (GRT_HOLD_FIRST). At the
+# top, the global routes left scan shift paths 49 ps short of hold once the
+# electrical repair had run; setup repair, which may not cost hold slack,
+# then undid its own work and left -444 ps on run R1's placement. With hold
+# repaired first, the same placement kept +24 ps of setup on global routes.
+if {![info exists GRT_HOLD_FIRST]} { set GRT_HOLD_FIRST 0 }
 global_route -start_incremental
 repair_design {*}[step_options REPAIR_DESIGN_OPTIONS]
+if {$GRT_HOLD_FIRST} {
+    repair_timing -hold -hold_margin $HOLD_MARGIN {*}[step_options REPAIR_TIMING_OPTIONS]
+}
 repair_timing -setup -setup_margin $SETUP_MARGIN {*}[step_options REPAIR_TIMING_OPTIONS]
 repair_timing -hold -hold_margin $HOLD_MARGIN {*}[step_options REPAIR_TIMING_OPTIONS]
+adopt_into_fences
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repaired.rpt
