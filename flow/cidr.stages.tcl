@@ -45,6 +45,11 @@ set ECO_HOLD_BUFFER_PERCENT 0.5
 set ECO_SETUP_MARGIN      0
 set ECO_CLOCK_LEAF        clkbuf_leaf_*
 set ECO_CLOCK_SLEW        75
+# Sign-off keeps registers on port paths within 5% of the period (44.45 ps)
+# of the mean clock arrival; in run R2 ten behind one gated leaf were 45.2
+# ps late
+set ECO_PORT_SKEW         38
+set ECO_PORT_PATTERNS     {host* dev* ahb_* irq}
 set ECO_CLOCK_UPSIZE      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # ----------------------------------------------------------------------------

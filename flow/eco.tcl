@@ -30,10 +30,14 @@ stage_summary 5_2_eco_before
 # ----------------------------------------------------------------------------
 # Cells before the ECO
 # ----------------------------------------------------------------------------
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+proc cell_snapshot {} {
+    set before {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $before
 }
+set before [cell_snapshot]
 
 # ----------------------------------------------------------------------------
 # Clock leaves over the slew limit
@@ -67,7 +71,150 @@ foreach inst [$block getInsts] {
         puts [format "ECO: %s %s to %s, sink slew %.1f ps" [$inst getName] $master [dict get $ECO_CLOCK_UPSIZE $master] $slew]
     }
 }
+
+# ----------------------------------------------------------------------------
+# Clock arrival at the port registers
+# ----------------------------------------------------------------------------
+# Port budgets count from the registers' mean clock arrival, which the
+# SDC's helper measures midway between early and late at each corner
+# (::clock_arrival::sinks, in ps), and
+# a register on a port path must stay near that mean. Where a level sets
+# ECO_PORT_SKEW, for the ports of ECO_PORT_PATTERNS, a leaf buffer that clocks such a register later than the
+# mean by more than that takes the next drive strength up; one that clocks
+# it too early is reported.
+proc port_registers {patterns} {
+    set inputs  {}
+    set outputs {}
+    foreach port [get_ports $patterns] {
+        if {[get_property $port direction] eq "input"} { lappend inputs $port } else { lappend outputs $port }
+    }
+    set names {}
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+        dict set names [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+        dict set names [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    return $names
+}
+if {[info exists ECO_PORT_SKEW]} {
+    set ports [port_registers $ECO_PORT_PATTERNS]
+    set late_leaves {}
+    set early 0
+    dict for {corner pins} [::clock_arrival::sinks $CLOCK_NAME] {
+        set mean [::clock_arrival::mean $pins]
+        dict for {pin time} $pins {
+            set cell [get_full_name [$pin instance]]
+            if {![dict exists $ports $cell]} continue
+            set off [expr {$time - $mean}]
+            if {$off < -$ECO_PORT_SKEW} {
+                incr early
+                puts [format "ECO: port register %s clocked %.1f ps before the mean at %s" $cell [expr {-$off}] $corner]
+            }
+            if {$off <= $ECO_PORT_SKEW} continue
+            set leaf [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            set driver [$block findInst [get_full_name [get_cells -of_objects $leaf]]]
+            if {$driver eq "NULL" || ![string match $ECO_CLOCK_LEAF [$driver getName]]} {
+                puts [format "ECO: port register %s clocked %.1f ps after the mean at %s, by no leaf buffer" $cell $off $corner]
+                continue
+            }
+            dict set late_leaves [$driver getName] [format "%s %.1f ps after the mean at %s" $cell $off $corner]
+        }
+    }
+    dict for {name why} $late_leaves {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {$name in $resized_clock || ![dict exists $ECO_CLOCK_UPSIZE $master]} {
+            puts "ECO: $name ($master) not resized, for $why"
+            continue
+        }
+        replace_cell [get_cells $name] [dict get $ECO_CLOCK_UPSIZE $master]
+        lappend resized_clock $name
+        puts "ECO: $name $master to [dict get $ECO_CLOCK_UPSIZE $master], for $why"
+    }
+    puts "ECO: [dict size $late_leaves] leaves clock port registers late, $early arrivals early"
+}
 puts "ECO: [llength $resized_clock] clock leaf buffers resized"
+
+# ----------------------------------------------------------------------------
+# Legalization and routing of a round's cells
+# ----------------------------------------------------------------------------
+# Every cell that the round left alone is locked while the placer legalizes,
+# so that only new and resized cells move and the rest keep their wires.
+# Nets on a new, resized or moved cell lose their wires and are routed
+# again, global then detailed; every other wire stays as it was. Returns
+# the number of cells changed; 0 leaves the database as it was.
+proc eco_round {before round} {
+    global build DETAILED_ROUTE_BOTTOM_LAYER MAX_ROUTING_LAYER drc_line
+    set block [ord::get_db_block]
+    set changed {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    if {![llength $changed]} {
+        foreach inst $locked { $inst setPlacementStatus PLACED }
+        puts "ECO: $round: no cell changed"
+        return 0
+    }
+    adopt_into_fences
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+            if {$inst ni $changed} { lappend changed $inst }
+            incr moved
+        }
+    }
+    puts "ECO: $round: [llength $changed] cells new, resized or moved ($moved moved)"
+
+    set touched {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    global_route -start_incremental
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+    puts "ECO: $round: [dict size $touched] nets routed again"
+
+    detailed_route -bottom_routing_layer $DETAILED_ROUTE_BOTTOM_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
+        -output_drc $build/reports/eco_drc.rpt {*}[step_options DETAILED_ROUTE_OPTIONS]
+    set in [open $build/reports/eco_drc.rpt]
+    set drc_line "router DRC markers after the ECO: [regexp -all -line {^\s*violation type:} [read $in]]"
+    close $in
+    return [llength $changed]
+}
+
+# The clock leaves go first, routed and extracted on their own, so that
+# the hold and setup repair below sees the clock they give: in run T23 a
+# leaf resized in the same round as the repair left a launch 3.9 ps short
+# of hold at the fast corner.
+set drc_line "router DRC markers after the ECO: unchanged"
+set rounds 0
+if {[eco_round $before "clock leaves"]} {
+    incr rounds
+    extract_for_corners
+    set before [cell_snapshot]
+}
 
 # ----------------------------------------------------------------------------
 # Hold and setup repair on the extracted wires
@@ -86,81 +233,18 @@ if {$hold_worst < $ECO_HOLD_MARGIN} {
 if {$setup_worst < $ECO_SETUP_MARGIN} {
     repair_timing -setup -setup_margin $ECO_SETUP_MARGIN {*}[step_options REPAIR_TIMING_OPTIONS]
 }
-
-# ----------------------------------------------------------------------------
-# Legalization of new and resized cells only
-# ----------------------------------------------------------------------------
-# Every cell that the ECO left alone is locked while the placer legalizes,
-# so that only new and resized cells move and the rest keep their wires.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
+if {[eco_round $before "timing repair"]} {
+    incr rounds
+    extract_for_corners
 }
-adopt_into_fences
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-set moved 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
-        if {$inst ni $changed} { lappend changed $inst }
-        incr moved
-    }
-}
-puts "ECO: [llength $changed] cells new, resized or moved ($moved moved)"
 
 # A routed database that needs nothing is kept as it is
-if {![llength $changed]} {
-    save_stage 5_eco
-    file delete $build/5_eco_extracted.spef
-    stage_summary 5_2_eco [list "router DRC markers after the ECO: unchanged" "clock leaves resized: 0"]
-    exit
-}
-
-# ----------------------------------------------------------------------------
-# Routing of the touched nets
-# ----------------------------------------------------------------------------
-# Nets on a new, resized or moved cell lose their wires and are routed
-# again, global then detailed; every other wire stays as it was.
-set touched {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set touched [$net getName] $net
-    }
-}
-global_route -start_incremental
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
-puts "ECO: [dict size $touched] nets routed again"
-
-detailed_route -bottom_routing_layer $DETAILED_ROUTE_BOTTOM_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
-    -output_drc $build/reports/eco_drc.rpt {*}[step_options DETAILED_ROUTE_OPTIONS]
-
-set in [open $build/reports/eco_drc.rpt]
-set drc_line "router DRC markers after the ECO: [regexp -all -line {^\s*violation type:} [read $in]]"
-close $in
-
 save_stage 5_eco
-extract_for_corners
-foreach corner $CORNERS {
-    report_checks -corner $corner -path_delay min -group_path_count 10 -format full_clock_expanded > $build/reports/eco_hold_$corner.txt
-    report_checks -corner $corner -path_delay max -group_path_count 10 -format full_clock_expanded > $build/reports/eco_setup_$corner.txt
+if {$rounds} {
+    foreach corner $CORNERS {
+        report_checks -corner $corner -path_delay min -group_path_count 10 -format full_clock_expanded > $build/reports/eco_hold_$corner.txt
+        report_checks -corner $corner -path_delay max -group_path_count 10 -format full_clock_expanded > $build/reports/eco_setup_$corner.txt
+    }
 }
 stage_summary 5_2_eco [list $drc_line "clock leaves resized: [llength $resized_clock]"]
 file delete $build/5_eco_extracted.spef
