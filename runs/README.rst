@@ -56,6 +56,11 @@ The table lists the runs in the order they were made.
    T19    cidr         GDS         4.2      0.0        2.7       1,965            0      77.1% without fill
    R1     cidr_host    GDS         27.3     0.0        10.1      0                0      63.0% without fill
    R1     cidr         GDS         -114.7   -11,782.9  9.2       2,141            0      77.5% without fill
+   T21    cidr         GDS         30.7     0.0        6.2       2,232            0      77.5% without fill
+   T22    cidr         GR          -579.7   -22,348.5  -153.7    11,581           n/a    n/a
+   R2     cidr_host    GDS         27.3     0.0        10.1      0                0      63.0% without fill
+   R2     cidr         GDS         30.7     0.0        6.2       2,232            0      77.5% without fill
+   T23    cidr         GDS         30.7     0.0        9.7       2,232            0      77.5% without fill
    =====  ===========  ==========  =======  =========  ========  ===============  =====  ========================
 
 The slack of P1 is synthesis's own estimate of the layout. Each run was
@@ -66,7 +71,11 @@ host, P5 and T4 onwards at 768. T6 timed no path through the partitions
 after placement, so its slack is left out, and T8 was stopped after
 detailed routing. T11 stopped at global route on its overflow, and its
 slack is the global route's before repair, as is T16's after repair.
-T14 to T19 were built in folders of their own from T13's partition. R1
+T14 to T19 were built in folders of their own from T13's partition, and
+T21 and T22 from R1's partition; T21 reran the stages from global routing
+on R1's tree, and T22 stopped at global route on its overflow, its slack
+read there before repair. R2 is ``make signoff`` from a clean checkout
+of ``6bd10e4``, and T23 reran R2's top from its ECO stage on. R1
 is the run of ``make signoff SIGNOFF_FLAGS=--record`` from a clean
 checkout of ``5a82d34``, both levels and their sign-off, and P9 and T19
 are what these
@@ -95,4 +104,6 @@ The records below tell what each run decided.
    T10 to T13   ``T13_top_port_buffers.rst``                 port buffers, release register
    T13 to T19   ``T19_top_power_grid.rst``                   bump rows, M8 and M9 straps
    R1           ``R1_signoff.rst``                           partition signed off, top open
+   T21, T22     ``T21_top_route_repair_order.rst``           hold before setup on global routes
+   R2, T23      ``R2_signoff.rst``                           top port registers' clock leaf
    ===========  ===========================================  ==================================
