@@ -168,7 +168,8 @@ findings, and L1 to L5 the lesser findings taken into the plan.
      - Flow runs T1 to T3. The strip of 40.5 um overflowed by 28,529
        tracks (T1). At 54 um and with 18.9 um lane columns 118 tracks were
        left (T3). With every port buffered the routed top had 1,965 tracks
-       of overflow after repair and routed with no router marker (T19).
+       of overflow after repair and routed with no router marker (T19),
+       and 2,232 tracks, with no marker, in the signed-off run R3.
    * - R12
      - At the die's 2.6 W/mm2, one feed point a bump scales the kit's 2.7%
        at 1.6 W/mm2 to about 4.4%, and feed points spread over each pad to
@@ -180,7 +181,8 @@ findings, and L1 to L5 the lesser findings taken into the plan.
      - Sign-off IR of each level at the power-virus activity. The top read
        6.4% with straps only under the bumps (T13), and 1.46% on VDD and
        1.79% on VSS with die-wide M8 and M9 straps and the bump rows over
-       the strip (T19); the partition 0.40%. Hot spots are recorded (13).
+       the strip (T19), and 1.56% and 1.73% in the signed-off run R3; the
+       partition 0.40%. Hot spots are recorded (13).
    * - R13
      - The kit's SRAM view charges 1.345 pJ for each edge of each of its two
        clocks, about 6 mW an SRAM at 1.125 GHz, so 28 SRAMs count 169 mW
@@ -212,9 +214,10 @@ findings, and L1 to L5 the lesser findings taken into the plan.
      - All sinks are budgeted into one window of 492 to 548 ps, at most
        575 ps derated, with about 55 ps of skew (14).
      - ``make flat-clock`` on the routed unit: 338.8 to 408.2 ps, 69 ps of
-       skew (T13), and 340.4 to 464.5 ps, 124 ps, a miss (T19). The
-       builder's tree gives a lower insertion than the window, and the
-       planned trunk is not built.
+       skew (T13), 340.4 to 464.5 ps, 124 ps, a miss (T19), and 355.7 to
+       442.8 ps, 87 ps, in the signed-off run R3. The builder's tree gives
+       a lower insertion than the window, and the planned trunk is not
+       built.
    * - L1
      - TRST must act asynchronously under IEEE 1149.1, and the BIST status
        crossing to ``tck`` must be qualified by a synchronized done flag.

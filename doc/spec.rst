@@ -1082,6 +1082,8 @@ most, under its 0.5%.
           hold buffers (64, 5 um)
    R1     east hold buffers (285, 6 um), west         1.55%         1.71%         none needed: within 1.9%
           SRAM clock buffers (74, 40 um)
+   R3     east hold buffers (285, 6 um), west         1.56%         1.73%         none needed: within 1.9%
+          SRAM clock buffers (74, 40 um)
    =====  ==========================================  ============  ============  ==================================
 
 Every hot spot lies in the strip's lowest rows, under the SRAM clusters at
@@ -1106,6 +1108,14 @@ a buffer of its own fed from the net whose arrival comes nearest the
 registers' mean. An SRAM that no such net brings within 15 ps of the mean
 gets delay buffers ahead of its buffer, as the one beside the clock's entry
 does.
+
+Port budgets count from the registers' mean clock arrival, and sign-off
+holds every register on a port path within 5% of the period (44.45 ps) of
+that mean at each corner. The ECO stage on the routed database moves a
+clock leaf one size up where it clocks such a register more than 38 ps
+after the mean, and routes and extracts that change before its hold and
+setup repair. Run R2 missed the limit by 0.7 ps at one gated leaf of the
+response crossbar's device 3 port; the rule mended it (run T23).
 
 The plan was a trunk east along the top of the strip on M6, with double
 width and double spacing, tapping each partition's clock pin. It has not
@@ -1134,21 +1144,24 @@ The window's ends are 295 - 10 + 225 - 17.5 = 492.5 ps and
 latest sink is at 548 x 1.05 = 575 ps, 20 ps inside the limit. Sign-off
 counts only the registers of each level, so a project script
 (``make flat-clock``) measures insertion and skew flat over every register
-and SRAM clock pin of the unit. The routed units of runs T13 and T19 give
-the figures below at the slow corner. T19 misses the skew limit at the
-gated leaves of the response crossbar's strip registers, whose wires
-global routing detoured through the strip's congestion. The planned trunk
-and relief of the strip's congestion are the fixes that remain.
+and SRAM clock pin of the unit. The routed units of runs T13, T19 and R3
+give the figures below at the slow corner. T19 misses the skew limit at
+the gated leaves of the response crossbar's strip registers, whose wires
+global routing detoured through the strip's congestion. R3, the signed-off
+unit, meets it with 12.8 ps to spare; its latest sinks are again gated
+leaves of the response crossbar's queues. The planned trunk is not built,
+and the strip's global routing is still about 2,200 tracks over after
+repair.
 
 .. table:: Flat clock arrival
 
-   ==========================  ===================  ===================
-   Sinks                       T13, ps              T19, ps
-   ==========================  ===================  ===================
-   Top registers (12,933)      344.0 to 408.2       347.3 to 464.5
-   Partition registers (each)  338.8 to 377.0       340.4 to 375.8
-   Whole unit, skew            338.8 to 408.2, 69   340.4 to 464.5, 124
-   ==========================  ===================  ===================
+   ==========================  ===================  ===================  ===================
+   Sinks                       T13, ps              T19, ps              R3, ps
+   ==========================  ===================  ===================  ===================
+   Top registers (12,933)      344.0 to 408.2       347.3 to 464.5       355.7 to 442.8
+   Partition registers (each)  338.8 to 377.0       340.4 to 375.8       362.3 to 391.2
+   Whole unit, skew            338.8 to 408.2, 69   340.4 to 464.5, 124  355.7 to 442.8, 87
+   ==========================  ===================  ===================  ===================
 
 The partitions' own trees stay within 219 to 239 ps of their clock pin,
 inside the budget of 225 +/- 17.5 ps.

@@ -61,6 +61,8 @@ The table lists the runs in the order they were made.
    R2     cidr_host    GDS         27.3     0.0        10.1      0                0      63.0% without fill
    R2     cidr         GDS         30.7     0.0        6.2       2,232            0      77.5% without fill
    T23    cidr         GDS         30.7     0.0        9.7       2,232            0      77.5% without fill
+   R3     cidr_host    GDS         27.3     0.0        10.1      0                0      63.0% without fill
+   R3     cidr         GDS         30.7     0.0        9.7       2,232            0      77.5% without fill
    =====  ===========  ==========  =======  =========  ========  ===============  =====  ========================
 
 The slack of P1 is synthesis's own estimate of the layout. Each run was
@@ -74,13 +76,12 @@ slack is the global route's before repair, as is T16's after repair.
 T14 to T19 were built in folders of their own from T13's partition, and
 T21 and T22 from R1's partition; T21 reran the stages from global routing
 on R1's tree, and T22 stopped at global route on its overflow, its slack
-read there before repair. R2 is ``make signoff`` from a clean checkout
-of ``6bd10e4``, and T23 reran R2's top from its ECO stage on. R1
-is the run of ``make signoff SIGNOFF_FLAGS=--record`` from a clean
-checkout of ``5a82d34``, both levels and their sign-off, and P9 and T19
-are what these
-targets give now, with the ECO stage (``make routed-cidr_host`` and ``make
-finish-cidr gds-cidr``), and ``make signoff`` rebuilds both.
+read there before repair. R1, R2 and R3 are runs of ``make signoff
+SIGNOFF_FLAGS=--record`` from clean checkouts of ``5a82d34``, ``6bd10e4``
+and ``26ababb``, both levels and their sign-off; T23 reran R2's top from
+its ECO stage on. R3 is what the targets give now: ``make routed-cidr_host``
+and ``make finish-cidr gds-cidr`` for the layouts, ``make signoff`` for
+both levels rebuilt and signed off.
 ``signoff.csv`` holds the figures of the last whole sign-off runs, written
 by the sign-off command's ``--record``.
 
@@ -106,4 +107,5 @@ The records below tell what each run decided.
    R1           ``R1_signoff.rst``                           partition signed off, top open
    T21, T22     ``T21_top_route_repair_order.rst``           hold before setup on global routes
    R2, T23      ``R2_signoff.rst``                           top port registers' clock leaf
+   R3           ``R3_signoff.rst``                           both levels signed off
    ===========  ===========================================  ==================================
