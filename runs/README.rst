@@ -56,6 +56,10 @@ The table lists the runs in the order they were made.
    T19    cidr         GDS         4.2      0.0        2.7       1,965            0      77.1% without fill
    R1     cidr_host    GDS         27.3     0.0        10.1      0                0      63.0% without fill
    R1     cidr         GDS         -114.7   -11,782.9  9.2       2,141            0      77.5% without fill
+   T21a   cidr         GR          -446.2   -48,430.2  8.2       2,141            n/a    n/a
+   T21b   cidr         GR          24.3     0.0        10.1      2,232            n/a    n/a
+   T21c   cidr         GR          -27.8    -155.3     5.0       2,425            n/a    n/a
+   T21d   cidr         GR          26.0     0.0        10.2      2,320            n/a    n/a
    T21    cidr         GDS         30.7     0.0        6.2       2,232            0      77.5% without fill
    T22    cidr         GR          -579.7   -22,348.5  -153.7    11,581           n/a    n/a
    R2     cidr_host    GDS         27.3     0.0        10.1      0                0      63.0% without fill
@@ -74,8 +78,9 @@ after placement, so its slack is left out, and T8 was stopped after
 detailed routing. T11 stopped at global route on its overflow, and its
 slack is the global route's before repair, as is T16's after repair.
 T14 to T19 were built in folders of their own from T13's partition, and
-T21 and T22 from R1's partition; T21 reran the stages from global routing
-on R1's tree, and T22 stopped at global route on its overflow, its slack
+T21 and T22 from R1's partition; T21a to T21d stopped after the repair on
+global routes of R1's tree, each with another order of repair, and T21
+reran the stages from global routing on R1's tree, and T22 stopped at global route on its overflow, its slack
 read there before repair. R1, R2 and R3 are runs of ``make signoff
 SIGNOFF_FLAGS=--record`` from clean checkouts of ``5a82d34``, ``6bd10e4``
 and ``26ababb``, both levels and their sign-off; T23 reran R2's top from
@@ -105,7 +110,7 @@ The records below tell what each run decided.
    T10 to T13   ``T13_top_port_buffers.rst``                 port buffers, release register
    T13 to T19   ``T19_top_power_grid.rst``                   bump rows, M8 and M9 straps
    R1           ``R1_signoff.rst``                           partition signed off, top open
-   T21, T22     ``T21_top_route_repair_order.rst``           hold before setup on global routes
+   T21 to T22   ``T21_top_route_repair_order.rst``           hold before setup on global routes
    R2, T23      ``R2_signoff.rst``                           top port registers' clock leaf
    R3           ``R3_signoff.rst``                           both levels signed off
    ===========  ===========================================  ==================================

@@ -76,7 +76,7 @@ The figures below are the flow's own reports after extraction.
 The ECO stage on T13's route was first run with a hold margin of 6 ps and
 then 3 ps. It drew 1,243 and 310 hold buffers for 6 ends and for one end
 at 2.6 ps, and both times the router left over 3,000 violations around
-pins walled in by the unchanged wires (DRT-9911), and extraction stopped
+pins walled in by the unchanged wires, and extraction stopped
 on shorts. The stage now repairs only a corner under a 1 ps margin, and
 T13's route, at +2.6 ps, passed through it unchanged. Incremental routing
 of many new cells among fixed wires is not solved.

@@ -2,9 +2,9 @@
 .. T21_top_route_repair_order.rst  Repair order on the top's global routes
 .. ============================================================================
 
-================================================
+===================================================
 T21, T22 Repair order on global routes, and a fence
-================================================
+===================================================
 
 1 Cause
 =======
@@ -21,19 +21,20 @@ routed ECO stage recovered part of it, to -114.7 ps.
 =====================
 
 The stage up to the end of the global-route repair was rerun on R1's
-``4_cts.odb`` with four orders of repair, three threads each. Setup is at
+``4_cts.odb`` with four orders of repair, three threads each, by a
+scratch copy of the route script that stopped after that repair. Setup is at
 the slow corner, hold at the fast one, after the repair.
 
 .. table:: Global-route repair orders on R1's tree
 
-   ========================================  ==========  =========  ==============
-   Order                                     Setup ps    Hold ps    Overflow after
-   ========================================  ==========  =========  ==============
-   electrical, setup, hold (R1's)            -446.2      8.2        2,141
-   electrical, hold, setup, hold             24.3        10.1       2,232
-   electrical, setup and hold together       -27.8       5.0        2,425
-   hold, setup, hold (no electrical)         26.0        10.2       2,320
-   ========================================  ==========  =========  ==============
+   =====  ========================================  ==========  =========  ==============
+   Run    Order                                     Setup ps    Hold ps    Overflow after
+   =====  ========================================  ==========  =========  ==============
+   T21a   electrical, setup, hold (R1's)            -446.2      8.2        2,141
+   T21b   electrical, hold, setup, hold             24.3        10.1       2,232
+   T21c   electrical, setup and hold together       -27.8       5.0        2,425
+   T21d   hold, setup, hold (no electrical)         26.0        10.2       2,320
+   =====  ========================================  ==========  =========  ==============
 
 Repair of hold first keeps the setup repair. The order without the
 electrical repair gave as much setup but leaves slew and load to the
