@@ -827,29 +827,45 @@ The remap banks stand 2.7 um below the north edge and the free-tag FIFO
 11.2 Die
 --------
 
-The die dimensions are built up below. The partitions stand on a grid of
-0.432 um, a common multiple of the site width and the M5 pitch, so that
-their M5 pins lie on the top's tracks, and the west zone and channels grow
-to that grid.
+The die is set by three figures: the partitions' row, the strip's height
+and the outline's aspect. The partitions stand on a grid of 0.432 um, a
+common multiple of the site width and the M5 pitch, so that their M5 pins
+lie on the top's tracks, and the west zone and channels grow to that grid.
+The core stands 1.35 um inside the die, as in the partition. The
+dimensions are built up below.
 
 .. table:: Die dimensions
 
    ===========  =======================================================  ======
    Direction    Parts                                                    um
    ===========  =======================================================  ======
-   Width        2.7 + 24.08 (west zone) + 4 x 63.29 + 3 x 10.15 + 2.7    313.09
-   Height       2.7 + 54 (strip) + 123.93 (partitions) + 3.24 (north     186.57
-                band) + 2.7
+   Width        1.35 + 48.33 (west zone) + 4 x 63.29 + 3 x 10.15 + 1.35  334.64
+   Height       1.35 + 54 (strip) + 123.93 (partitions) + 3.24 (north    183.87
+                band) + 1.35
    ===========  =======================================================  ======
 
-The outline is 1.68:1, close to the 2:1 target, and 0.0584 mm2. The north
-band above the partitions holds the buffers between the host ports and the
-partitions' host pins (section 11.3), since no other row lies near those
-ports. The
-channels between partitions are 10.15 um, below the 12 um limit. They
-carry only the top's power straps and are kept free of cells. The west zone
-is 24.08 um wide over the full height of the core, for the AHB-Lite slave,
-the TAP and the BIST engine.
+The height follows from the strip (below) and the partitions, so the
+aspect is set by the width alone. At 183.87 um an aspect of 1.8 needs a
+width of at least 330.97 um, and the die-area goal of 62,000 um2 allows at
+most 337.20 um (1.83:1). The west zone therefore grows to 48.33 um, which
+gives 334.64 um, an aspect of 1.82:1 and 61,530 um2 (0.0615 mm2). An
+outline of exactly 2:1 within the goal would be about 352 x 176 um, with a
+strip of 43.4 um. That was tried (section 11.5) and cannot hold the SRAM
+clusters, so the outline stands at the high end of what the strip allows.
+
+The north band above the partitions holds the buffers between the host
+ports and the partitions' host pins (section 11.3), since no other row lies
+near those ports. The channels between partitions are 10.15 um, below the
+12 um limit. They carry only the top's power straps and are kept free of
+cells.
+
+The west zone holds the AHB-Lite slave, the TAP and the BIST engine in an
+exclusive region of 20 x 24 um at the west edge, directly above the strip,
+beside their pins. Their 1,049 cells (registers, port buffers and the logic
+that only they read) take 160 um2, 33% of the region. The rest of the zone,
+about 5,380 um2, is open to the strip's logic. The strip runs under the
+west zone too, so the west SRAM cluster keeps its place under partition 0
+with about 2,550 um2 of free rows beside it.
 
 The strip is 54 um high. The plan set 40 um from the height of the upright
 SRAMs, 33.6 um, with 6.4 um for rows above them. That strip overflowed in
@@ -946,33 +962,84 @@ cluster, above the SRAMs of devices 0 and 1 and in device 1's lane column.
 Detailed routing has not been run, so whether it clears this overflow is
 not yet known.
 
+11.5 Outline
+------------
+
+The outline was widened from R3's 1.68:1 toward 2:1 in runs T24 to T48
+(T45 Top outline, Flow runs). Each candidate was judged at placement and
+global route on R3's partition and netlist. The main ones are compared
+below. T28 is R3's outline rebuilt as a control, and overflow is counted
+before the repair on global routes.
+
+.. table:: Outline candidates
+
+   ===  ======  =====  =========================================  ===========  =========  ============
+   Run  Aspect  Strip  Arrangement                                Setup,       Overflow,  Overflow,
+                (um)                                              placed (ps)  placed     global route
+   ===  ======  =====  =========================================  ===========  =========  ============
+   T28  1.68    54     R3's floorplan, no region                  -129.4       923        1,660
+   T24  2.00    43.2   clusters at the core's edges, east zone    -384.3       23,459     not run
+   T27  2.15    37.3   each cluster stacked in a 38 um side zone  -786.8       1,432      not run
+   T31  1.90    48.1   clusters under the partitions, east zone   -521.6       6,386      not run
+   T38  1.82    54     46 x 40 um region, zone above it blocked   -88.1        954        8,528
+   T39  1.82    54     no region                                  -37.4        483        409
+   T44  1.82    54     46 x 40 um region at the zone's top        -180.8       570        3,817
+   T45  1.82    54     20 x 24 um region above the strip          -85.3        460        1,927
+   ===  ======  =====  =========================================  ===========  =========  ============
+
+At 2:1 the strip is 43.2 um, and the SRAM clusters, 36.8 um high with their
+south gap, leave about 5 um of rows above them. T24 overflowed there by
+23,459 tracks, at both clusters. Stacking each device pair in a side zone
+(T27) frees the strip of macros, but sets the clusters 330 um apart, and
+the request crossbar's allocator, which serves all four devices, missed
+setup by 787 ps at placement. Strips of 48.1 to 52.7 um (T29 to T37) were
+tried only with a region in the west zone, whose own cost (below) was not
+separated from theirs, and none came under 6,900 tracks at global route.
+The strip therefore keeps the 54 um that R3 routed with, and the width is
+taken from the die-area goal (section 11.2).
+
+With the wider die, the region that holds the AHB-Lite slave, the TAP and
+the BIST engine decides the congestion. Any region that also blocked the
+upper west zone, or the whole zone above the strip, pushed the strip's
+overflow cells into the north band, whose wires then climbed over the
+partitions on M7 and doubled its use (T32, T35, T38). A region of 46 x 40 um
+cost 8,500 tracks above the strip and 3,800 at the zone's top, against 409
+without one (T39). A region of 20 x 24 um directly above the strip, beside
+the pins, costs about 1,500 tracks (T45), and is the one built. T45 routed
+to GDS with no router marker, setup +52.7 ps and hold +9.8 ps, and 1,895
+tracks of overflow left after repair.
+
 12 Floorplan
 ============
 
-The die is 1.71:1. The four partitions stand in a row along the north
-edge, the 54 um strip runs under them and the west zone holds the AHB-Lite
-slave, the TAP, the BIST engine and the clock and reset entry.
+The die is 1.82:1. The four partitions stand in a row along the north
+edge, the 54 um strip runs under them from the west edge to the east edge,
+and the west zone beside partition 0 holds the AHB-Lite slave, the TAP, the
+BIST engine and the clock and reset entry.
 
 ::
 
-     north:   host0 pins     host1 pins     host2 pins     host3 pins
-    +------+-------------+--+-------------+--+-------------+--+-------------+
-    | west |   u_host0   |ch|   u_host1   |ch|   u_host2   |ch|   u_host3   |
-    | zone | 63.3x123.9  |10|             |  |             |  |             |
-    | AHB  |             |  |             |  |             |  |             |
-    | TAP  |             |  |             |  |             |  |             |
-    | BIST +-------------+--+-------------+--+-------------+--+-------------+
-    | clk  | [M|M] [M|M]   request and response crossbars,  [M|M] [M|M]     |
-    | rst  | dev0  dev1    release merge (no macros)        dev2  dev3      |
-    +------+------------------------------------------------------------------+
-     south:   dev0 and dev1 req pins    dev response pins    dev2 and dev3 req pins
+     north:          host0 pins     host1 pins     host2 pins     host3 pins
+    +-----------+-------------+--+-------------+--+-------------+--+-------------+
+    | west zone |   u_host0   |ch|   u_host1   |ch|   u_host2   |ch|   u_host3   |
+    | 48.3 um   | 63.3x123.9  |10|             |  |             |  |             |
+    | open rows |             |  |             |  |             |  |             |
+    |           |             |  |             |  |             |  |             |
+    | AHB TAP   |             |  |             |  |             |  |             |
+    | BIST fence|             |  |             |  |             |  |             |
+    +clk rst----+-------------+--+-------------+--+-------------+--+-------------+
+    |  strip    | [M|M] [M|M]   request and response crossbars,  [M|M] [M|M]     |
+    |           | dev0  dev1    release merge (no macros)        dev2  dev3      |
+    +-----------+------------------------------------------------------------------+
+     south:        dev0 and dev1 req pins    dev response pins    dev2 and dev3 req pins
 
 The floorplan follows these rules:
 
 - Each device's two buffer SRAMs are mirrored (MY and R0) so that their pin
   edges face a shared column of lane logic, 18.9 um wide. Devices 0 and 1
-  stand at the west end of the strip and devices 2 and 3 at the east end.
-  The SRAMs stand 3.24 um above the south edge of the core.
+  stand under partition 0, from its west edge, and devices 2 and 3 under
+  partition 3, to the core's east edge. The SRAMs stand 3.24 um above the
+  south edge of the core.
 - The middle of the strip carries the crossbars on M2, M4 and M6, with M5
   and M7 for the drops into the partitions and to the device pins.
 - The SRAMs are not laid flat (R90). That would save strip height, but
@@ -990,7 +1057,12 @@ The floorplan follows these rules:
 - The SRAMs are R0 or MY, on the placement grid, with a halo that leaves
   room for about five hold buffers at each pin.
 - Pins are placed by script, each interface spread over the span of its
-  partition or device port.
+  partition or device port. The AHB-Lite and TAP pins lie beside the west
+  zone's region, ``clk`` and ``rst_n`` at the strip's top, and the other
+  test pins beside the strip.
+- The registers of the AHB-Lite slave, the TAP and the BIST engine stand
+  inside the west zone's region, which other cells may not enter.
+- The outline's aspect lies between 1.8 and 2.2 (section 11.2).
 - The strip's height and the lane columns were set against global-route
   overflow in runs T1 to T3 (section 11.4).
 

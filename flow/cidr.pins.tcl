@@ -38,5 +38,13 @@ spread_groups [lmap device $devices { list "dev${device}_rsp0_*" "dev${device}_r
 place_pin -pin_name clk   -layer $WEST_PIN_LAYER -location [list 0 [expr {$strip_top - 2.0}]] -force_to_die_boundary
 place_pin -pin_name rst_n -layer $WEST_PIN_LAYER -location [list 0 [expr {$strip_top - 4.0}]] -force_to_die_boundary
 
-spread_groups {{ahb_*} {irq}} west $strip_top $core_top $WEST_PIN_LAYER
-spread_groups {{tck tms tdi tdo trst_n} {test_mode scan_en} {scan_in*} {scan_out*}} west $core_bottom [expr {$strip_top - 6.0}] $WEST_PIN_LAYER
+# The AHB-Lite and TAP pins lie beside the west zone's region, where the
+# outline has one
+if {[llength $FENCE_SEEDS]} {
+    lassign [lmap edge $FENCE_SPAN { expr {$strip_top + $edge} }] fence_bottom fence_top
+    spread_groups {{tck tms tdi tdo trst_n} {ahb_*} {irq}} west $fence_bottom $fence_top $WEST_PIN_LAYER
+    spread_groups {{test_mode scan_en} {scan_in*} {scan_out*}} west $core_bottom [expr {$strip_top - 6.0}] $WEST_PIN_LAYER
+} else {
+    spread_groups {{ahb_*} {irq}} west $strip_top $core_top $WEST_PIN_LAYER
+    spread_groups {{tck tms tdi tdo trst_n} {test_mode scan_en} {scan_in*} {scan_out*}} west $core_bottom [expr {$strip_top - 6.0}] $WEST_PIN_LAYER
+}

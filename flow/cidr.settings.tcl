@@ -8,11 +8,37 @@ set BLOCKS {cidr_host}
 # Floorplan
 # ----------------------------------------------------------------------------
 set SITE                  asap7sc7p5t
-set CORE_MARGIN           2.7
-set WEST_ZONE             24.0
 set CHANNEL               10.0
-set STRIP_HEIGHT          54.0
 set NORTH_BAND            3.24
+
+# Outline: R3's at 1.68:1 (r3), or the wider one at 1.82:1 (wide), whose
+# west zone holds the AHB-Lite slave, the TAP and the BIST engine in a
+# region of FENCE_WIDTH by the FENCE_SPAN above the strip. A run may name
+# the outline in the environment.
+set WEST_ZONE_UNITS       {u_regs.* u_tap.* u_bist.*}
+set OUTLINE               r3
+if {[info exists ::env(OUTLINE)]} {
+    set OUTLINE $::env(OUTLINE)
+}
+switch $OUTLINE {
+    r3 {
+        set CORE_MARGIN           2.7
+        set WEST_ZONE             24.0
+        set STRIP_HEIGHT          54.0
+        set FENCE_SEEDS           {}
+    }
+    wide {
+        set CORE_MARGIN           1.35
+        set WEST_ZONE             48.0
+        set STRIP_HEIGHT          54.0
+        set FENCE_SEEDS           $WEST_ZONE_UNITS
+        set FENCE_SPAN            {0.0 24.0}
+        set FENCE_WIDTH           20.0
+    }
+    default {
+        error "no outline $OUTLINE"
+    }
+}
 set BLOCK_INDEX           {u_host(\d+)}
 set BLOCK_HALO            1.08
 
@@ -87,16 +113,12 @@ set SCAN_MUX_SUFFIX       _scan_mux
 # ----------------------------------------------------------------------------
 set PLACE_DENSITY         0.65
 
-# An exclusive region in the west zone for the AHB-Lite slave and the TAP,
-# with their port buffers and the logic that only they read
-# (cidr.fence.tcl), is drawn only where FENCE_SEEDS names instances. It is
-# off: in run T22 a 24 x 44 um fence at the top of the strip pushed the
-# west zone's other cells into the strip and the north-west corner, and
-# global routing overflowed by 11,581 tracks.
-set FENCE_SEEDS           {}
+# The region for the west zone's units (cidr.fence.tcl) is drawn where the
+# outline's FENCE_SEEDS names instances, FENCE_SPAN giving its lower and
+# upper edge above the strip's top. In run T22 a 24 x 44 um region in R3's
+# narrower zone pushed the zone's other cells into the strip, and global
+# routing overflowed by 11,581 tracks, so R3's outline has none.
 set FENCE_PORTS           {ahb_* irq tck tms tdi tdo trst_n}
-set FENCE_BELOW_STRIP_TOP 8.0
-set FENCE_ABOVE_STRIP_TOP 36.0
 set FENCE_MAX_FILL        50
 
 # Every port has a buffer of its own. Added after global placement, they

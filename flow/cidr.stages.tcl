@@ -60,7 +60,7 @@ set GRT_HOLD_FIRST        1
 
 # The first pass goes on to detailed routing with the overflow that the
 # placement left in the strip, so that the router's result can be read
-set MAX_OVERFLOW          2000
+set MAX_OVERFLOW          5000
 
 # The router stays off M1 at the top: its patches there met an OR2x2's
 # contacts and broke the deck's V0.M1.AUX.3 rule twice in run T13, which

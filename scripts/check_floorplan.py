@@ -5,6 +5,7 @@
 
 import argparse
 import fnmatch
+import os
 import re
 import sys
 import tomllib
@@ -15,7 +16,7 @@ from collections import defaultdict
 # ----------------------------------------------------------------------------
 PARTITION_ASPECT = (1.8, 2.2)
 PARTITION_START_UTILIZATION = (0.52, 0.56)
-TOP_ASPECT = (1.6, 2.3)
+TOP_ASPECT = (1.8, 2.2)
 CHANNEL_MAX_UM = 12.0
 HOLD_BUFFERS_PER_INPUT = 5
 HOLD_BUFFER_AREA_UM2 = 0.27 * 0.27
@@ -40,14 +41,32 @@ class Check:
 # Readers
 # ----------------------------------------------------------------------------
 def read_settings(path):
+    """Plain settings, and those of the picked case of the OUTLINE switch,
+    which the environment may name as the flow lets it."""
     settings = {}
+    case = None
+    active = True
     for line in open(path):
-        found = re.match(r"^set\s+([A-Z_][A-Z0-9_]*)\s+(.*?)\s*$", line)
-        if found:
+        if re.match(r"^switch \$OUTLINE \{", line):
+            case = ""
+            continue
+        if case is not None:
+            found = re.match(r"^    (\w+) \{", line)
+            if found:
+                case = found.group(1)
+                outline = os.environ.get("OUTLINE", settings.get("OUTLINE"))
+                active = case == outline
+                continue
+            if re.match(r"^\}", line):
+                case = None
+                active = True
+                continue
+        found = re.match(r"^\s*set\s+([A-Z_][A-Z0-9_]*)\s+(.*?)\s*$", line)
+        if found and active and (case is not None or not line.startswith(" ")):
             value = found.group(2)
             if value.startswith("{") and value.endswith("}"):
                 value = value[1:-1]
-            settings[found.group(1)] = value
+            settings[found.group(1)] = re.sub(r"\$(\w+)", lambda name: settings.get(name.group(1), name.group(0)), value)
     return settings
 
 
@@ -79,11 +98,15 @@ def unescape(name):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "unplaced_pins": [], "blockages": [], "nets": {}, "die": None}
+    design = {"components": {}, "pins": {}, "unplaced_pins": [], "blockages": [], "nets": {}, "regions": {}, "die": None}
     text = open(path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     design["die"] = tuple(int(v) / units for v in die.groups())
+
+    regions = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.S | re.M)
+    for found in re.finditer(r"-\s+(\S+)\s+\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", regions.group(1) if regions else ""):
+        design["regions"][found.group(1)] = tuple(int(v) / units for v in found.groups()[1:])
 
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
     for entry in section.split(";"):
@@ -374,6 +397,25 @@ def check_top(design, settings, sizes, pin_x, macros, boxes, check):
                      f"device {device}: pin edges do not face the lane column")
         check.expect((second[2] < centre) == (device < 2), f"device {device} in the wrong cluster")
         check.expect(first[3] <= min(boxes[n][1] for _, n in partitions), f"device {device} buffers not in the strip")
+
+    # West zone: the AHB-Lite slave, the TAP and the BIST engine west of
+    # the partitions, and inside the zone's fence where the outline has one
+    west_edge = min(boxes[n][0] for _, n in partitions)
+    units = settings.get("WEST_ZONE_UNITS", "").split()
+    check.expect(bool(units), "no west-zone units named in the settings")
+    fence = design["regions"].get("west_zone")
+    if settings.get("FENCE_SEEDS", "").split():
+        check.expect(fence is not None, "the outline has fence seeds but the layout has no west_zone region")
+    members = [(n, c) for n, c in cells.items() if any(fnmatch.fnmatchcase(n, u) for u in units)]
+    check.expect(bool(members), f"no cell matches the west-zone units {units}")
+    outside = [n for n, c in members if box_of(c, sizes)[2] > west_edge + 1e-6]
+    check.expect(not outside, f"{len(outside)} of {len(members)} west-zone cells east of the partitions' west edge "
+                              f"({west_edge:.2f} um), such as {outside[:2]}")
+    if fence is not None:
+        strays = [n for n, c in members if not (fence[0] - 1e-6 <= box_of(c, sizes)[0] and box_of(c, sizes)[2] <= fence[2] + 1e-6
+                                                and fence[1] - 1e-6 <= box_of(c, sizes)[1] and box_of(c, sizes)[3] <= fence[3] + 1e-6)]
+        check.expect(not strays, f"{len(strays)} of {len(members)} west-zone cells outside the fence, such as {strays[:2]}")
+    print(f"  west zone: {len(members)} cells of {' '.join(units)}, {len(outside)} east of {west_edge:.2f} um")
 
     # Pins: hosts north, devices south, the rest west
     for name, pin in design["pins"].items():
