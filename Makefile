@@ -225,6 +225,9 @@ include scripts/netlist_checks.mk
 include scripts/unit_checks.mk
 include scripts/flat_checks.mk
 
+# Hand-off folders of both signed-off levels (make handoff)
+include flow/handoff.mk
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------

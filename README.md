@@ -147,6 +147,7 @@ and `make flow-cidr` (each level through placement), `make
 routed-cidr_host` (the partition to GDS and its routed views), `make
 finish-cidr gds-cidr` (the top to GDS on those views), `make
 netlist-checks` (scan shift and four-state reset of the final netlists),
+`make handoff` (the hand-off folders of both signed-off levels, `build/handoff/`),
 `make flat-checks`, `make slvt-share`, `make ir-record-LEVEL`, `make
 bump-sources` and `make figures`. The whole sign-off of a level is
 `signoff run signoff/LEVEL.toml`, and `make signoff` rebuilds both levels
