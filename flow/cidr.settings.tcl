@@ -107,6 +107,7 @@ set SCAN_ENABLE           scan_en
 set SYNC_FIRST_STAGE      {*.stage1$*}
 set SCAN_BAND_UM          5.4
 set SCAN_MUX_SUFFIX       _scan_mux
+set SCAN_PORT_BUFFER      BUFx4_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -29,6 +29,32 @@ set SRAM_DELAY_BUFFER     BUFx2_ASAP7_75t_L
 set SRAM_DELAY_LIMIT      6
 set CLOCK_GATE_CELL       ICGx1_ASAP7_75t_*
 
+# Trunk along the strip under the partitions, one tap per region and per
+# partition clock pin (clock_trunk.tcl). A partition's own tree takes 219
+# to 239 ps from its pin, so its pin is held that much ahead of the
+# registers' mean. R3's outline was signed off on the builder's own tree
+# and keeps it.
+set CLOCK_TRUNK           [expr {$OUTLINE ne "r3"}]
+set CLOCK_TRUNK_BUFFER    BUFx16f_ASAP7_75t_L
+set CLOCK_TRUNK_SPAN      105
+set CLOCK_TRUNK_DEPTH     0.54
+# The router keeps no wide rule on M2 to M7 of this kit: such wire is
+# written at the least width without the rule's spacing, so the trunk's
+# rule doubles the spacing alone.
+set CLOCK_TRUNK_RULE      {-spacing *2}
+# Layers of every clock net that reaches no register, the trunk and the
+# upper levels of the trees alike (set_routing_layers -clock)
+set CLOCK_TRUNK_LAYERS    M6-M7
+set CLOCK_TAP_BUFFER      BUFx12f_ASAP7_75t_L
+set CLOCK_STRIP_REGIONS   8
+set CLOCK_WEST_REGIONS    3
+set CLOCK_BLOCK_LATENCY   229
+set CLOCK_TAP_BAND        8
+# Early taps are lifted by delay cells, each about 19 ps at the slow corner
+set CLOCK_TAP_DELAY_CELL  BUFx2_ASAP7_75t_L
+set CLOCK_TAP_DELAY_STEP  19
+set CLOCK_TAP_ROUNDS      4
+
 set HOLD_MARGIN           10
 # Routed setup came out 0 to 15 ps at the top, and flat timing reads it
 # 2 ps worse, so the repairs before routing keep 10 ps in hand
@@ -57,6 +83,10 @@ set ECO_CLOCK_UPSIZE      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L
 # ----------------------------------------------------------------------------
 # Hold is repaired ahead of setup on the global routes (route.tcl)
 set GRT_HOLD_FIRST        1
+
+# The clock nets are routed globally ahead of the signal nets (route.tcl),
+# so that the strip's congestion cannot lead the trunk and the tree round it
+set GRT_CLOCK_FIRST       $CLOCK_TRUNK
 
 # The first pass goes on to detailed routing with the overflow that the
 # placement left in the strip, so that the router's result can be read

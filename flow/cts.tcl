@@ -7,7 +7,9 @@ source flow/corners.tcl
 set sdc constraints/$level.func.sdc
 load_stage_at_corners 3_place $CORNERS $sdc
 free_test_ports
-set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_LAYER-$MAX_ROUTING_LAYER
+if {![info exists CLOCK_TRUNK]} { set CLOCK_TRUNK 0 }
+set clock_layers [expr {$CLOCK_TRUNK ? $CLOCK_TRUNK_LAYERS : "$MIN_CLOCK_LAYER-$MAX_ROUTING_LAYER"}]
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $clock_layers
 set_dont_use $DONT_USE
 file mkdir $build/reports
 set block [ord::get_db_block]
@@ -50,8 +52,14 @@ proc clock_gates {} {
 set gates [clock_gates]
 puts "Clock gates: [llength $gates]"
 
+# A level with CLOCK_TRUNK set builds its own trunk and taps, and the tree
+# builder only the trees below them (clock_trunk.tcl)
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $CLOCK_ROOT_BUFFER -buf_list $CLOCK_BUFFERS {*}[step_options CTS_OPTIONS]
+if {$CLOCK_TRUNK} {
+    source flow/clock_trunk.tcl
+} else {
+    clock_tree_synthesis -root_buf $CLOCK_ROOT_BUFFER -buf_list $CLOCK_BUFFERS {*}[step_options CTS_OPTIONS]
+}
 report_cts -out_file $build/reports/cts.txt
 
 # Routed and extracted, the tree came out 8 ps faster than estimated here,

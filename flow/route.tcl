@@ -8,7 +8,9 @@ set ::clock_tree_built 1
 set sdc constraints/$level.func.sdc
 load_stage_at_corners 4_cts $CORNERS $sdc
 free_test_ports
-set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_LAYER-$MAX_ROUTING_LAYER
+if {![info exists CLOCK_TRUNK]} { set CLOCK_TRUNK 0 }
+set clock_layers [expr {$CLOCK_TRUNK ? $CLOCK_TRUNK_LAYERS : "$MIN_CLOCK_LAYER-$MAX_ROUTING_LAYER"}]
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $clock_layers
 set_dont_use $DONT_USE
 file mkdir $build/reports
 
@@ -73,10 +75,34 @@ proc overflow {report} {
     list $cells $tracks
 }
 
+# A level may have its clock nets routed first (GRT_CLOCK_FIRST), alone on
+# the grid, and the signal nets then routed round them in an incremental
+# pass, which keeps the clock routes. In one pass the clock nets compete
+# with the strip's signal nets and can be led round its congestion.
+if {![info exists GRT_CLOCK_FIRST]} { set GRT_CLOCK_FIRST 0 }
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_ADJUSTMENT
 file delete -force $build/reports/route_congestion.rpt
-global_route -allow_congestion -verbose \
-    -congestion_report_file $build/reports/route_congestion.rpt
+if {$GRT_CLOCK_FIRST} {
+    set clock_nets  {}
+    set signal_nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend clock_nets [$net getName]
+        } else {
+            lappend signal_nets [$net getName]
+        }
+    }
+    puts "global route: [llength $clock_nets] clock nets first, then [llength $signal_nets] signal nets"
+    set_nets_to_route $clock_nets
+    global_route -allow_congestion -verbose
+    global_route -start_incremental
+    set_nets_to_route $signal_nets
+    global_route -end_incremental -congestion_report_file $build/reports/route_congestion.rpt
+} else {
+    global_route -allow_congestion -verbose \
+        -congestion_report_file $build/reports/route_congestion.rpt
+}
 lassign [overflow $build/reports/route_congestion.rpt] congested tracks
 set overflow_line [format "global route: %d congested routing cells, overflow %d tracks" $congested $tracks]
 puts $overflow_line

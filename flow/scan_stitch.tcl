@@ -169,6 +169,16 @@ dict for {clock bits} $SCAN_CHAINS {
         $scan_out connect $previous
         if {$old ne "NULL"} { sweep $old }
         puts "Scan: chain scan_in\[$bit\] to scan_out\[$bit\] on $clock, [llength $chain] flops"
+
+        # The stitched ports get buffers of their own, which the port buffers
+        # placed before the chains could not give them. Near its first flop
+        # a scan input otherwise met the flop's scan mux directly.
+        if {[info exists SCAN_PORT_BUFFER]} {
+            foreach port [list "scan_in\[$bit\]" "scan_out\[$bit\]"] stem [list scan_in_$bit scan_out_$bit] {
+                insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell $SCAN_PORT_BUFFER \
+                    -buffer_name ${stem}_port_buffer -net_name ${stem}_buffered
+            }
+        }
     }
     dict unset domains $clock
 }
