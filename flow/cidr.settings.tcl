@@ -11,12 +11,12 @@ set SITE                  asap7sc7p5t
 set CHANNEL               10.0
 set NORTH_BAND            3.24
 
-# Outline: R3's at 1.68:1 (r3), or the wider one at 1.82:1 (wide), whose
-# west zone holds the AHB-Lite slave, the TAP and the BIST engine in a
-# region of FENCE_WIDTH by the FENCE_SPAN above the strip. A run may name
-# the outline in the environment.
+# Outline: the wider one at 1.82:1 (wide), whose west zone holds the
+# AHB-Lite slave, the TAP and the BIST engine in a region of FENCE_WIDTH by
+# the FENCE_SPAN above the strip, R3's at 1.68:1 (r3), or the 2:1 trial of
+# run T55 (wide2). A run may name the outline in the environment.
 set WEST_ZONE_UNITS       {u_regs.* u_tap.* u_bist.*}
-set OUTLINE               r3
+set OUTLINE               wide
 if {[info exists ::env(OUTLINE)]} {
     set OUTLINE $::env(OUTLINE)
 }
@@ -31,6 +31,14 @@ switch $OUTLINE {
         set CORE_MARGIN           1.35
         set WEST_ZONE             48.0
         set STRIP_HEIGHT          54.0
+        set FENCE_SEEDS           $WEST_ZONE_UNITS
+        set FENCE_SPAN            {0.0 24.0}
+        set FENCE_WIDTH           20.0
+    }
+    wide2 {
+        set CORE_MARGIN           1.35
+        set WEST_ZONE             65.6
+        set STRIP_HEIGHT          46.17
         set FENCE_SEEDS           $WEST_ZONE_UNITS
         set FENCE_SPAN            {0.0 24.0}
         set FENCE_WIDTH           20.0

@@ -48,8 +48,11 @@ set CLOCK_TRUNK_LAYERS    M6-M7
 set CLOCK_TAP_BUFFER      BUFx12f_ASAP7_75t_L
 set CLOCK_STRIP_REGIONS   8
 set CLOCK_WEST_REGIONS    3
-set CLOCK_BLOCK_LATENCY   229
-set CLOCK_TAP_BAND        8
+# A partition's registers average 226 ps after its clock pin (219 to 239
+# ps, run P8). A tap that stays within half a delay step of the target
+# cannot be moved nearer, so the band is a little over half the step.
+set CLOCK_BLOCK_LATENCY   226
+set CLOCK_TAP_BAND        10
 # Early taps are lifted by delay cells, each about 19 ps at the slow corner
 set CLOCK_TAP_DELAY_CELL  BUFx2_ASAP7_75t_L
 set CLOCK_TAP_DELAY_STEP  19
@@ -64,11 +67,12 @@ set SETUP_MARGIN          10
 # ECO on the routed database
 # ----------------------------------------------------------------------------
 # Hold is mended on extracted wires where a corner reads under a margin
-# for the few ps that sign-off reads worse. A clock leaf over the slew
-# limit moves one size up.
+# for the few ps that sign-off reads worse, and setup under 5 ps, since
+# flat timing reads the top's setup about 2 ps worse than the flow (run
+# T54 left +0.3 ps). A clock leaf over the slew limit moves one size up.
 set ECO_HOLD_MARGIN       1
 set ECO_HOLD_BUFFER_PERCENT 0.5
-set ECO_SETUP_MARGIN      0
+set ECO_SETUP_MARGIN      5
 set ECO_CLOCK_LEAF        clkbuf_leaf_*
 set ECO_CLOCK_SLEW        75
 # Sign-off keeps registers on port paths within 5% of the period (44.45 ps)

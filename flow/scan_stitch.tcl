@@ -172,11 +172,13 @@ dict for {clock bits} $SCAN_CHAINS {
 
         # The stitched ports get buffers of their own, which the port buffers
         # placed before the chains could not give them. Near its first flop
-        # a scan input otherwise met the flop's scan mux directly.
+        # a scan input otherwise met the flop's scan mux directly, and the
+        # later repairs took a plain buffer there out again (run T50).
         if {[info exists SCAN_PORT_BUFFER]} {
             foreach port [list "scan_in\[$bit\]" "scan_out\[$bit\]"] stem [list scan_in_$bit scan_out_$bit] {
-                insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell $SCAN_PORT_BUFFER \
-                    -buffer_name ${stem}_port_buffer -net_name ${stem}_buffered
+                set buffer [insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell $SCAN_PORT_BUFFER \
+                                -buffer_name ${stem}_port_buffer -net_name ${stem}_buffered]
+                set_dont_touch $buffer
             }
         }
     }
