@@ -16,7 +16,9 @@ ordinary operation, limits with errors and mode changes, or the budgets.
 They worked concrete cases through the plan step by step, recomputed its
 budgets and reported only faults that they could show with a failing case.
 The plan was then fixed, and no requirement was eased. A second review of
-the same kind, of the revised plan, found five more cases.
+the same kind, of the revised plan, found five more cases. A third, of the
+wider outline and the top's clock trunk (Heimaey-CIDR specification,
+sections 11 to 14), found eleven.
 
 Severity is high where a case loses or misdelivers traffic, stops the unit
 or a bus, or misses a target by far. It is medium where a case costs some
@@ -345,3 +347,113 @@ The cases found by the second review are listed below.
        in the first cycles after reset. A transfer caught by the reset must
        end with the two-cycle ERROR and write nothing. The message model
        fails when a caught write is applied (``caught_write``).
+
+4 Third review
+==============
+
+The third review worked the 1.82:1 outline, the west zone's region, the
+bumps and the clock trunk through the plan and through the first build of
+both (run T50). Its cases are listed below.
+
+.. list-table:: Third review
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - The settings still built R3's outline (313.09 x 186.57 um, 1.68:1),
+       which the floorplan check fails, and the committed bump feed points
+       were those of R3's 24 bumps, not the wide die's 28.
+     - High
+     - The wide outline is the default once its sign-off passed, and the
+       feed points are regenerated from its final layout (11.2, 13).
+     - R4, ``check-bump-sources``
+   * - F2
+     - Tap balance moved a tap by about 19 ps a delay cell inside a band
+       of +/- 8 ps, so a tap 8 to 11 ps off could never settle: strip1
+       swung between 431.7 and 453.6 ps in T50, and the taps ended
+       28.5 ps apart.
+     - Medium
+     - The band is 10 ps, a little over half a step (14). The target stays
+       the first round's latest tap, which costs about 20 ps of insertion
+       inside the limit.
+     - T54, R4 flat clock
+   * - F3
+     - The partition keeps 430 ps of the host budget, which leaves the top
+       30 ps for its port buffer and wire. In T50 ``u_host2``'s registers
+       averaged 26.4 ps before the top's, leaving 3.6 ps.
+     - Medium
+     - Partition taps are balanced on the partition's register mean (F5),
+       and flat timing judges the host paths across the boundary at every
+       corner and mode.
+     - R4 flat timing
+   * - F4
+     - Section 14 still budgeted 295 +/- 10 ps to the partitions' pins and
+       a window of 492 to 548 ps, and applied the late derate to figures
+       that already carried it.
+     - Medium
+     - The window is derived from the trunk and the partition's tree as
+       built, and the flat figures are given as measured, derate included
+       (14).
+     - T50, R4 flat clock
+   * - F5
+     - A partition tap counted its pin plus 229 ps, the middle of the
+       partition's tree, while region taps counted their registers' mean.
+       The partition's mean is its pin plus 226.4 ps, so every partition
+       was balanced 2.6 ps early.
+     - Low
+     - Partition taps count their pin plus 226 ps (14).
+     - T54
+   * - F6
+     - The case against 2:1 used R3's core margin of 2.7 um. With 1.35 um a
+       2:1 die of 62,000 um2 has a 46.2 um strip and 9.4 um of rows above
+       the SRAM clusters, which no run had tried.
+     - Medium
+     - Tried as run T55: 351.92 x 176.04 um (1.999:1) with the trunk and
+       the region overflowed global routing by 30,094 tracks and missed
+       setup by 219 ps there, so the outline stays 1.82:1 (11.5).
+     - T55
+   * - F7
+     - At the die's height of 183.87 um the area goal allows at most
+       1.834:1, yet the floorplan check accepts up to 2.2.
+     - Low
+     - None in the check: it holds the requirement's aspect window, and
+       sign-off's goals hold the area. Both are judged on every layout.
+     - R4
+   * - F8
+     - Section 13 still gave 24 bumps, the old die's areas and power
+       densities, and hot spots beyond the outer bump columns, and no IR
+       run had been made on the new die.
+     - Low
+     - Section 13 gives the wide die's 28 bumps, and the hot-spot record
+       and maps are made again from the release layouts.
+     - R4 ``ir-record-cidr``
+   * - F9
+     - The plan called the trunk's wires twice the width, but the router
+       writes them at the least width with twice the spacing, so the trunk
+       has twice the resistance assumed.
+     - Low
+     - Section 14 states the rule as built. The flat clock figures come
+       from extracted wires and include it.
+     - T50, R4 flat clock
+   * - F10
+     - The plan put a trunk stage every 105 um and each region's tap at its
+       centroid, while the script puts four stages 83 um apart and the
+       strip regions' taps on the trunk.
+     - Low
+     - Section 14 describes the script.
+     - none needed
+   * - F11
+     - Section 1 still gave a die of 313.1 x 183.3 um, section 11.2's
+       placement table and fill figures the 768-tag placement, section
+       11.3 the old west pin span, and section 12 placed device 1's lane 1
+       SRAM under partition 0, though it stands under the channel.
+     - Low
+     - These figures are given from the release run, and section 12 names
+       the channel.
+     - R4
+

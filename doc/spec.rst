@@ -41,7 +41,7 @@ rests on it is marked as an estimate.
    Tags per host                   768                                           section 9
    Cells                           16,712 a partition, 39,004 in the top         synthesis at 768 tags
    SRAMs                           28 of 128 words x 64 bits
-   Die                             313.1 x 183.3 um, 0.0574 mm2                  placement at 768 tags
+   Die                             334.64 x 183.87 um, 0.0615 mm2, 1.82:1        wide outline (section 11.2)
    Power virus (estimate)          150 mW                                        section 13
    ==============================  ============================================  ==========================
 
@@ -849,9 +849,10 @@ aspect is set by the width alone. At 183.87 um an aspect of 1.8 needs a
 width of at least 330.97 um, and the die-area goal of 62,000 um2 allows at
 most 337.20 um (1.83:1). The west zone therefore grows to 48.33 um, which
 gives 334.64 um, an aspect of 1.82:1 and 61,530 um2 (0.0615 mm2). An
-outline of exactly 2:1 within the goal would be about 352 x 176 um, with a
-strip of 43.4 um. That was tried (section 11.5) and cannot hold the SRAM
-clusters, so the outline stands at the high end of what the strip allows.
+outline of exactly 2:1 within the goal is about 352 x 176 um, with a strip
+of 46.2 um at this margin (43.4 um at R3's 2.7 um). Both were tried
+(section 11.5) and overflowed at the SRAM clusters, so the outline stands
+at the high end of what the 54 um strip allows.
 
 The north band above the partitions holds the buffers between the host
 ports and the partitions' host pins (section 11.3), since no other row lies
@@ -871,25 +872,27 @@ The strip is 54 um high. The plan set 40 um from the height of the upright
 SRAMs, 33.6 um, with 6.4 um for rows above them. That strip overflowed in
 global routing (run T1, section 11.4), because the top has more than twice
 its planned cells. At 54 um about 17 um of strip remain above the SRAM
-clusters. After the 768-tag placement the top's own cells take about
-7,940 um2, about 46% of the strip and west zone left free of SRAMs and
-channels, and the core is 75.9% full with the partitions and SRAMs counted.
-The top's placement figures follow.
+clusters. On R3's outline the top's own cells took about 7,940 um2 after
+the 768-tag placement, about 46% of the strip and west zone left free of
+SRAMs and channels, and the core was 75.9% full with the partitions and
+SRAMs counted. On the wide outline (T54) they take about 8,120 um2, about
+37% of that free area, and the core is 69.4% full. The top's placement
+figures follow.
 
 .. table:: Top placement
 
-   ==================================  ===============  ===============
-   Figure                              T3, 512 tags     768 tags
-   ==================================  ===============  ===============
-   Outline (um)                        307.9 x 180.6    313.09 x 183.33
-   Cells, SRAMs and partitions (um2)   40,035           41,562
-   Utilization of the core             75.5%            75.9%
-   Setup WNS (ps, estimate)            6.1              28.9
-   Hold WNS before repair (ps)         16.0             17.8
-   SLVT share                          not recorded     4.1%
-   Overflow (tracks)                   118              205
-   Congested routing cells             103              166
-   ==================================  ===============  ===============
+   =================================  =============  ===============  ===============
+   Figure                             T3, 512 tags   768 tags         T54, wide
+   =================================  =============  ===============  ===============
+   Outline (um)                       307.9 x 180.6  313.09 x 183.33  334.64 x 183.87
+   Cells, SRAMs and partitions (um2)  40,035         41,562           41,742
+   Utilization of the core            75.5%          75.9%            69.4%
+   Setup WNS (ps, estimate)           6.1            28.9             -85.3
+   Hold WNS before repair (ps)        16.0           17.8             26.1
+   SLVT share                         not recorded   4.1%             4.9%
+   Overflow (tracks)                  118            205              444
+   Congested routing cells            103            166              372
+   =================================  =============  ===============  ===============
 
 The 768-tag placement has the reset tree of section 8.1, with one register
 for each unit of the top. The runs T1 to T3 had one reset register for all
@@ -898,8 +901,8 @@ of the top's units.
 11.3 Pins
 ---------
 
-The pins of each edge, as placed at 768 tags, are checked against the span
-they occupy below.
+The pins of each edge, as placed on the wide outline (run T54), are
+checked against the span they occupy below.
 
 .. table:: Pins on each edge
 
@@ -907,8 +910,9 @@ they occupy below.
    Edge                        Pins    Span, um  Average pitch, um
    ==========================  ======  ========  ==================
    Top north, each host        204     53.4      0.26
-   Top south, four devices     844     274.6     0.33
-   Top west                    149     176.2     1.18
+   Top south, four devices     844     274.8     0.33
+   Top west, AHB-Lite and TAP  103     22.5      0.22
+   Top west, all               149     76.1      0.51
    Partition north             204     53.4      0.26
    Partition south             372     54.8      0.15
    ==========================  ======  ========  ==================
@@ -987,9 +991,13 @@ before the repair on global routes.
    T45  1.82    54     20 x 24 um region above the strip          -85.3        460        1,927
    ===  ======  =====  =========================================  ===========  =========  ============
 
-At 2:1 the strip is 43.2 um, and the SRAM clusters, 36.8 um high with their
-south gap, leave about 5 um of rows above them. T24 overflowed there by
-23,459 tracks, at both clusters. Stacking each device pair in a side zone
+At 2:1 with R3's core margin the strip is 43.2 um, and the SRAM clusters,
+36.8 um high with their south gap, leave about 5 um of rows above them.
+T24 overflowed there by 23,459 tracks, at both clusters. With the core
+1.35 um inside the die, 2:1 gives a strip of 46.17 um and 9.4 um of rows
+above the clusters (T55, 351.92 x 176.04 um, with the region and the clock
+trunk of section 14): global routing overflowed by 30,094 tracks and setup
+missed by 219 ps there. Stacking each device pair in a side zone
 (T27) frees the strip of macros, but sets the clusters 330 um apart, and
 the request crossbar's allocator, which serves all four devices, missed
 setup by 787 ps at placement. Strips of 48.1 to 52.7 um (T29 to T37) were
@@ -1037,7 +1045,8 @@ The floorplan follows these rules:
 
 - Each device's two buffer SRAMs are mirrored (MY and R0) so that their pin
   edges face a shared column of lane logic, 18.9 um wide. Devices 0 and 1
-  stand under partition 0, from its west edge, and devices 2 and 3 under
+  stand under partition 0 and the channel east of it, from partition 0's
+  west edge, and devices 2 and 3 under
   partition 3, to the core's east edge. The SRAMs stand 3.24 um above the
   south edge of the core.
 - The middle of the strip carries the crossbars on M2, M4 and M6, with M5
@@ -1074,9 +1083,12 @@ A project script checks these rules on the placed layout of each level. At
 =========================
 
 Bumps stand at a 50 um pitch over the die, with VDD and VSS alternating in
-a checkerboard. The die takes 6 by 4 bump sites, 24 bumps. The columns are
-centred, and the rows start 10 um from the south edge, over the strip. The
-grid's layers are listed below.
+a checkerboard. The die of the wide outline takes 7 by 4 bump sites, 28
+bumps (R3's took 6 by 4). The columns are centred, from x = 17.3 to
+317.3 um, and the rows start 10 um from the south edge, over the strip, at
+y = 10, 60, 110 and 160 um. The bump list is written with the floorplan,
+and the feed points on each bump's M9 straps are read from the final
+layout by a project script. The grid's layers are listed below.
 
 .. table:: Power grid
 
@@ -1172,14 +1184,41 @@ not separated, and the skew is listed as open (section 14). The maps are
 14 Clock tree and threshold voltages
 ====================================
 
-``clk`` enters on the west edge at the strip's height. Each level's tree is
-built by the tree builder of the layout flow, with the partitions' clock
-pins as sinks of the top's tree. SRAM clock pins are taken off the tree
-while it is built and joined to the register tree afterwards, each through
-a buffer of its own fed from the net whose arrival comes nearest the
-registers' mean. An SRAM that no such net brings within 15 ps of the mean
-gets delay buffers ahead of its buffer, as the one beside the clock's entry
-does.
+``clk`` enters on the west edge at the strip's top. The partition's tree is
+built by the tree builder of the layout flow from its clock pin. The top's
+clock is built in two parts. A trunk of BUFx16f stages at equal steps of
+at most 105 um (four, 83 um apart, on the wide outline's 332 um of core)
+runs east from the clock pin along the top of the strip, 0.54 um
+under the partitions' halos, on M6 and M7 with wires of twice the least
+spacing. The router keeps no wide rule on M2 to M7 of the kit, so the
+width stays the least. Each stage drives the next stage and the taps east
+of it. One BUFx12f tap stands right under each partition's clock pin and
+drives it alone. The top's own register and clock-gate clock pins are
+split into eight regions of the strip, by x, and three of the west zone,
+by y, with an equal share of pins each. Each region has a BUFx12f tap, on
+the trunk above the centroid of its pins for a strip region and at the
+centroid for a west-zone band. The tree builder then makes the trees under
+the clock gates and under the region taps, and no other. The trunk's
+stages, the taps and the nets into them keep their rule and layers through
+every later step, and on global routing the clock nets are routed ahead of
+the signal nets, so the strip's congestion cannot lead them round it.
+
+The taps are then balanced at the slow corner. A region tap's figure is
+the mean arrival of the registers below it, and a partition tap's figure
+is the arrival at the partition's clock pin plus 226 ps, the mean of the
+partition's own tree (219 to 239 ps, run P8, its registers' mean 7 ps
+after its earliest). The latest tap of the first round sets the target,
+and each earlier tap gets BUFx2 delay cells ahead of it, about 19 ps each,
+until it lies within 10 ps of the target. The band is a little over half
+a cell's step, since a tap nearer than half a step cannot be moved closer,
+and a narrower band left taps swinging from one side to the other in run
+T50. SRAM clock pins are
+taken off the tree while it is built and joined to the register tree
+afterwards, each through a buffer of its own fed from the net whose
+arrival comes nearest the registers' mean. An SRAM that no such net brings
+within 15 ps of the mean gets delay buffers ahead of its buffer. Each clock
+gate stays beside the registers that it clocks, as the tree builder places
+it with its tree.
 
 Port budgets count from the registers' mean clock arrival, and sign-off
 holds every register on a port path within 5% of the period (44.45 ps) of
@@ -1189,54 +1228,52 @@ after the mean, and routes and extracts that change before its hold and
 setup repair. Run R2 missed the limit by 0.7 ps at one gated leaf of the
 response crossbar's device 3 port; the rule mended it (run T23).
 
-The plan was a trunk east along the top of the strip on M6, with double
-width and double spacing, tapping each partition's clock pin. It has not
-been built. The builder's tree meets the limits below with a lower
-insertion than the plan's window, since the partitions' clock pins are
-reached at about 137 ps rather than 295 ps.
-
 Insertion delay must be at most 595 ps and skew at most 100 ps, counted flat
 over all register and SRAM clock pins of the unit at the slow corner with
-the 5% late derate. All sinks are budgeted into one window, as below.
+the 5% late derate. The window follows from the trunk and the partition's
+tree, as below, with the figures of the wide outline's first build (run
+T50) at the tree stage.
 
-.. table:: Clock budget
+.. table:: Clock window as built
 
-   ===========================================  ===================  ============
-   Segment                                      Budget               Tolerance
-   ===========================================  ===================  ============
-   ``clk`` pin to the partition clock pins      295 ps               10 ps
-   Partition clock pin to its sinks             225 ps               17.5 ps
-   All sinks of the unit                        492 to 548 ps
-   Latest sink with the 5% late derate          575 ps (limit 595)
-   Skew, with the derate                        58 ps (limit 100)
-   ===========================================  ===================  ============
+   =============================================  ===================  ================
+   Segment                                        T50, tree stage      Spread
+   =============================================  ===================  ================
+   ``clk`` pin to the partitions' clock pins      203 to 219 ps        16 ps
+   Partition clock pin to its registers (run P8)  219 to 239 ps        20 ps
+   Tap target, the latest tap                     441.4 ps             taps within 8 ps
+   Top registers                                  428.4 to 462.3 ps    34 ps
+   All sinks of the unit                          about 422 to 465 ps  43 ps
+   =============================================  ===================  ================
 
-The window's ends are 295 - 10 + 225 - 17.5 = 492.5 ps and
-295 + 10 + 225 + 17.5 = 547.5 ps, 55 ps apart. With the late derate the
-latest sink is at 548 x 1.05 = 575 ps, 20 ps inside the limit. Sign-off
-counts only the registers of each level, so a project script
-(``make flat-clock``) measures insertion and skew flat over every register
-and SRAM clock pin of the unit. The routed units of runs T13, T19 and R3
-give the figures below at the slow corner. T19 misses the skew limit at
-the gated leaves of the response crossbar's strip registers, whose wires
-global routing detoured through the strip's congestion. R3, the signed-off
-unit, meets it with 12.8 ps to spare; its latest sinks are again gated
-leaves of the response crossbar's queues. The planned trunk is not built,
-and the strip's global routing is still about 2,200 tracks over after
-repair.
+The taps are balanced to within 8 ps of the target, and each region's own
+tree, like the partition's, spreads its registers over 20 to 35 ps, so the
+window is the target less 30 ps to the target plus 35 ps, 411 to 476 ps,
+well inside both limits. The window lies
+about 50 ps later than R3's tree, since the partitions' pins now wait for
+the strip's regions rather than being reached first. Sign-off counts only
+the registers of each level, so a project script (``make flat-clock``)
+measures insertion and skew flat over every register and SRAM clock pin of
+the unit. The routed units give the figures below at the slow corner.
+T19 missed the skew limit at gated leaves of the response crossbar, whose
+wires global routing detoured through the strip's congestion, and R3's
+latest sinks were again gated leaves there. The flat script counts the late derate. With the trunk and the clock nets
+routed first, T50's latest sink moved by 13.5 ps from the tree stage to the
+extracted layout, and lies 119 ps inside the limit, with the skew 41 ps
+inside its own.
 
 .. table:: Flat clock arrival
 
-   ==========================  ===================  ===================  ===================
-   Sinks                       T13, ps              T19, ps              R3, ps
-   ==========================  ===================  ===================  ===================
-   Top registers (12,933)      344.0 to 408.2       347.3 to 464.5       355.7 to 442.8
-   Partition registers (each)  338.8 to 377.0       340.4 to 375.8       362.3 to 391.2
-   Whole unit, skew            338.8 to 408.2, 69   340.4 to 464.5, 124  355.7 to 442.8, 87
-   ==========================  ===================  ===================  ===================
+   ==========================  ===================  ===================  ===================  ===================
+   Sinks                       T13, ps              T19, ps              R3, ps               T50, ps
+   ==========================  ===================  ===================  ===================  ===================
+   Top registers (12,933)      344.0 to 408.2       347.3 to 464.5       355.7 to 442.8       429.2 to 475.8
+   Partition registers         338.8 to 377.0       340.4 to 375.8       362.3 to 391.2       416.7 to 455.9
+   Whole unit, skew            338.8 to 408.2, 69   340.4 to 464.5, 124  355.7 to 442.8, 87   416.7 to 475.8, 59
+   ==========================  ===================  ===================  ===================  ===================
 
-The partitions' own trees stay within 219 to 239 ps of their clock pin,
-inside the budget of 225 +/- 17.5 ps.
+T13 to R3 had the tree builder's own tree. The partitions' own trees stay
+within 219 to 239 ps of their clock pin.
 
 The share of SLVT cells must stay at or below 32%. LVT is the default and
 SLVT is used only where a path needs it. A project script counts the share

@@ -67,6 +67,31 @@ The table lists the runs in the order they were made.
    T23    cidr         GDS         30.7     0.0        9.7       2,232            0      77.5% without fill
    R3     cidr_host    GDS         27.3     0.0        10.1      0                0      63.0% without fill
    R3     cidr         GDS         30.7     0.0        9.7       2,232            0      77.5% without fill
+   T24    cidr         placement   -384.3   -60,339.2  26.3      23,459           n/a    42,668 (72.3%)
+   T25    cidr         placement   -256.0   -22,003.6  25.0      880              n/a    42,573 (72.0%)
+   T26    cidr         placement   -348.6   -18,150.4  5.1       2,387            n/a    42,546 (71.9%)
+   T27    cidr         placement   -786.8   -97,206.0  2.4       1,432            n/a    42,729 (72.2%)
+   T28    cidr         GDS         30.7     0.0        9.7       2,232            0      77.5% without fill
+   T29    cidr         placement   -465.3   -20,452.6  27.0      4,995            n/a    41,901 (70.9%)
+   T30    cidr         placement   -422.8   -26,505.7  25.5      3,172            n/a    42,657 (72.0%)
+   T31    cidr         placement   -521.6   -25,698.2  25.0      6,386            n/a    42,617 (72.0%)
+   T32    cidr         GR          -187.5   -3,760.4   -81.2     9,655            n/a    n/a
+   T33    cidr         placement   -329.0   -11,945.0  5.8       2,078            n/a    41,910 (70.7%)
+   T34    cidr         placement   -431.7   -9,897.2   2.0       5,508            n/a    41,956 (70.9%)
+   T35    cidr         GR          -111.8   -4,260.1   -30.9     7,574            n/a    n/a
+   T36    cidr         GR          -86.8    -721.4     -14.5     6,989            n/a    n/a
+   T37    cidr         GR          -54.1    -1,485.0   -108.4    8,916            n/a    n/a
+   T38    cidr         GR          -255.2   -5,177.3   -34.1     8,528            n/a    n/a
+   T39    cidr         GDS         25.2     0.0        9.2       584              0      71.4% without fill
+   T40    cidr         GR          -17.0    -17.6      -24.4     2,123            n/a    n/a
+   T41    cidr         GR          -1007.0  -81,364.6  -17.1     30,382           n/a    n/a
+   T42    cidr         GR          -837.3   -83,752.1  -2.6      19,918           n/a    n/a
+   T43    cidr         GR          -177.3   -7,459.5   -39.9     11,195           n/a    n/a
+   T44    cidr         GDS         38.2     0.0        9.5       4,570            0      71.9% without fill
+   T45    cidr         GDS         52.7     0.0        9.8       1,895            0      71.7% without fill
+   T46    cidr         GR          -75.2    -386.4     -14.9     1,171            n/a    n/a
+   T47    cidr         GR          -164.3   -3,564.7   -259.8    14,069           n/a    n/a
+   T48    cidr         GR          -43.1    -118.3     -20.9     8,129            n/a    n/a
    =====  ===========  ==========  =======  =========  ========  ===============  =====  ========================
 
 The slack of P1 is synthesis's own estimate of the layout. Each run was
@@ -84,7 +109,10 @@ reran the stages from global routing on R1's tree, and T22 stopped at global rou
 read there before repair. R1, R2 and R3 are runs of ``make signoff
 SIGNOFF_FLAGS=--record`` from clean checkouts of ``5a82d34``, ``6bd10e4``
 and ``26ababb``, both levels and their sign-off; T23 reran R2's top from
-its ECO stage on. R3 is what the targets give now: ``make routed-cidr_host``
+its ECO stage on. T24 to T48 were outline trials on R3's partition and
+synthesized top, each in a folder of its own (T45 Top outline): those that
+reached global route give its slack before repair, and T28, T39, T44 and
+T45 were taken to GDS, with the overflow left after repair. R3 is what the targets give now: ``make routed-cidr_host``
 and ``make finish-cidr gds-cidr`` for the layouts, ``make signoff`` for
 both levels rebuilt and signed off.
 ``signoff.csv`` holds the figures of the last whole sign-off runs, written
@@ -113,4 +141,5 @@ The records below tell what each run decided.
    T21 to T22   ``T21_top_route_repair_order.rst``           hold before setup on global routes
    R2, T23      ``R2_signoff.rst``                           top port registers' clock leaf
    R3           ``R3_signoff.rst``                           both levels signed off
+   T24 to T48   ``T45_top_outline.rst``                      1.82:1 outline, 20 x 24 um region
    ===========  ===========================================  ==================================
