@@ -1075,9 +1075,10 @@ The floorplan follows these rules:
 - The strip's height and the lane columns were set against global-route
   overflow in runs T1 to T3 (section 11.4).
 
-A project script checks these rules on the placed layout of each level. At
-768 tags it passes on both, with 5,855 items checked in the partition and
-17,255 in the top.
+A project script checks these rules on the placed layout of each level
+(``make check-floorplan-LEVEL``). On R4's placements it passes on both,
+with 5,855 items checked in the partition and 17,340 in the top, all 269
+instances of the west zone's units inside its region among them.
 
 13 Power grid and IR drop
 =========================
@@ -1136,6 +1137,10 @@ Every figure of the table is an estimate.
    Unit             84          66          150      0.0574       2.6
    ===============  ==========  ==========  =======  ===========  ============
 
+The areas are those of R3's die. On the wide die the unit takes
+0.0615 mm2 and the top's own area 0.0302 mm2, so the same power is
+2.4 W/mm2 over the unit and 1.6 W/mm2 over the top's own area.
+
 The kit's experience at 1.6 W/mm2 is a drop of 1.3% with the feed points
 spread over each bump's pad and 2.7% with one point a bump. Scaled to
 2.6 W/mm2 these give about 2.1% and 4.4%, both above the top's 1.9%. The
@@ -1148,38 +1153,81 @@ partitions are the densest part of the die. Each hot spot is recorded with
 its place, its drop before and after, and the fix. No fix may cost setup,
 hold or the clock targets.
 
+Sign-off runs the power virus as the bench's ``workload`` on each level's
+final netlist, with
+extracted wires, at the typical corner. Its activity annotates 100% of the
+top's 238,547 pins and of the partition's 85,624 (R4), and it measures
+153.2 mW for the unit, each partition counting 23.6 mW.
+
 The hot spots were found in the sign-off command's voltage files by
-``make ir-record-cidr`` and are listed below, at the power-virus power of
-about 150.6 mW that sign-off measured. The partition's drop is 0.40% at
-most, under its 0.5%.
+``make ir-record-cidr`` and ``make ir-record-cidr_host`` (every node within
+80% of a net's worst drop) and are listed below. R4 is the released
+layout, after the last grid change; the rows before it are R3's outline.
 
 .. table:: Hot spots of the top
 
-   =====  ==========================================  ============  ============  ==================================
-   Run    Place                                       VDD drop      VSS drop      Fix that followed
-   =====  ==========================================  ============  ============  ==================================
-   T13    east SRAM cluster (306, 23 um), west        6.36%         4.21%         M8 and M9 out to the die's edges,
-          cluster bottom (33, 5 um)                                               more straps
-   T14    east SRAM cluster (284, 6 um), west         2.55%         2.56%         twelve straps a bump (T17: 1.62%
-          clock leaf (64, 5 um)                                                   and 1.97%, but spacing markers)
-   T19    east hold buffers (284, 5 um), west         1.46%         1.79%         none needed: within 1.9%
-          hold buffers (64, 5 um)
-   R1     east hold buffers (285, 6 um), west         1.55%         1.71%         none needed: within 1.9%
-          SRAM clock buffers (74, 40 um)
-   R3     east hold buffers (285, 6 um), west         1.56%         1.73%         none needed: within 1.9%
-          SRAM clock buffers (74, 40 um)
-   =====  ==========================================  ============  ============  ==================================
+   ===  ==========================================  ========  ========  ==================================
+   Run  Place                                       VDD drop  VSS drop  Fix that followed
+   ===  ==========================================  ========  ========  ==================================
+   T13  east SRAM cluster (306, 23 um), west        6.36%     4.21%     M8 and M9 out to the die's edges,
+        cluster bottom (33, 5 um)                                       more straps
+   T14  east SRAM cluster (284, 6 um), west clock   2.55%     2.56%     twelve straps a bump (T17: 1.62%
+        leaf (64, 5 um)                                                 and 1.97%, but spacing markers)
+   T19  east hold buffers (284, 5 um), west hold    1.46%     1.79%     none needed: within 1.9%
+        buffers (64, 5 um)
+   R1   east hold buffers (285, 6 um), west SRAM    1.55%     1.71%     none needed: within 1.9%
+        clock buffers (74, 40 um)
+   R3   east hold buffers (285, 6 um), west SRAM    1.56%     1.73%     the wide die's seventh bump
+        clock buffers (74, 40 um)                                       column, at x = 67.3 um, now stands
+                                                                        over the west cluster
+   R4   VDD: partition 3's supply pin (301.6,       1.39%     1.45%     none needed: within 1.9%
+        117.0 um), then the west cluster's lowest
+        rows, clock buffers of tap strip1 (59 to
+        77, 3 to 16 um). VSS: the east cluster's
+        lowest rows, hold buffers of device 3 (293
+        to 333, 1 to 39 um)
+   ===  ==========================================  ========  ========  ==================================
 
-Every hot spot lies in the strip's lowest rows, under the SRAM clusters at
-the die's east and west ends, beyond the outer bump columns. In T13 the M8
-and M9 straps stopped at the outer bumps, and in T14 the centred bump rows
-left those rows 18 um from a bump. M7 kept its straps, since twice as many
-made global routing detour a clock leaf by 300 ps (run T16). Setup, hold
-and the router's markers held in T19, but the flat clock skew rose from
-69 ps (T13) to 124 ps, at gated leaves whose wires global routing detoured
-through the strip's congestion. Whether the grid had a part in that was
-not separated, and the skew is listed as open (section 14). The maps are
-``doc/figures/ir_cidr_VDD.png`` and ``doc/figures/ir_cidr_VSS.png``.
+The partition's own record is below, at the partition's power-virus power
+of 23.6 mW (R4). Its layout is the same in R3 and R4.
+
+.. table:: Hot spots of the partition
+
+   ===  ==========================================  =============  =============  ================================
+   Run  Place                                       VDD drop       VSS drop       Fix that followed
+   ===  ==========================================  =============  =============  ================================
+   P6   BUFx12f clock buffers of the SRAMs of       0.52%          0.59%          BUFx6f there, as each drives one
+        remap bank 1 (VDD) and the free-tag FIFO                                  25 fF pin (P7 passed)
+        (VSS), each alone beside its SRAM's pin
+        column
+   P8   the worst of both rails, its place not      0.40% or less  0.40% or less  none needed: within 0.5%
+        recorded
+   R3   leaf clock buffer of the free-tag FIFO      0.33%          0.40%          none needed: within 0.5%
+        (37.5, 18.9 um) for VDD, read clock buffer
+        of remap bank 0 (11.2, 120.2 um) for VSS
+   R4   the same cells as R3                        0.33%          0.40%          none needed: within 0.5%
+   ===  ==========================================  =============  =============  ================================
+
+On R3's outline every hot spot lay in the strip's lowest rows, under the
+SRAM clusters at the die's east and west ends, beyond the outer bump
+columns. In T13 the M8 and M9 straps stopped at the outer bumps, and in
+T14 the centred bump rows left those rows 18 um from a bump. M7 kept its
+straps, since twice as many made global routing detour a clock leaf by
+300 ps (run T16).
+
+On the wide die seven bump columns stand from x = 17.3 to 317.3 um, and one
+of them over the west cluster, so R3's VSS peak at the west cluster's SRAM
+clock buffers (1.73%) is gone without moving them: in R4 those buffers are
+not among the nodes within 80% of the worst drop, and the west cluster's
+lowest rows come next at 1.26% on VDD and 1.32% on VSS. The worst VDD node is partition 3's
+own supply pin, where the top's grid feeds the partition, and the worst
+VSS region the east cluster's lowest rows, whose last SRAM (device 3's
+lane 1, x = 325 to 333 um) stands beyond the outer column. Both are within
+the top's 1.9%, and no grid change followed R4, so R4's record and maps
+stand after the last grid change. The maps are
+``doc/figures/ir_cidr_VDD.png``, ``doc/figures/ir_cidr_VSS.png`` and those
+of the partition, ``doc/figures/ir_cidr_host_VDD.png`` and
+``doc/figures/ir_cidr_host_VSS.png``, all from R4.
 
 14 Clock tree and threshold voltages
 ====================================
@@ -1264,22 +1312,27 @@ inside its own.
 
 .. table:: Flat clock arrival
 
-   ==========================  ===================  ===================  ===================  ===================
-   Sinks                       T13, ps              T19, ps              R3, ps               T50, ps
-   ==========================  ===================  ===================  ===================  ===================
-   Top registers (12,933)      344.0 to 408.2       347.3 to 464.5       355.7 to 442.8       429.2 to 475.8
-   Partition registers         338.8 to 377.0       340.4 to 375.8       362.3 to 391.2       416.7 to 455.9
-   Whole unit, skew            338.8 to 408.2, 69   340.4 to 464.5, 124  355.7 to 442.8, 87   416.7 to 475.8, 59
-   ==========================  ===================  ===================  ===================  ===================
+   ======================  ==================  ===================  ==================  ==================  ==================
+   Sinks                   T13, ps             T19, ps              R3, ps              T50, ps             R4, ps
+   ======================  ==================  ===================  ==================  ==================  ==================
+   Top registers (12,933)  344.0 to 408.2      347.3 to 464.5       355.7 to 442.8      429.2 to 475.8      420.7 to 478.4
+   Partition registers     338.8 to 377.0      340.4 to 375.8       362.3 to 391.2      416.7 to 455.9      421.2 to 459.1
+   Whole unit, skew        338.8 to 408.2, 69  340.4 to 464.5, 124  355.7 to 442.8, 87  416.7 to 475.8, 59  420.7 to 478.4, 58
+   ======================  ==================  ===================  ==================  ==================  ==================
 
 T13 to R3 had the tree builder's own tree. The partitions' own trees stay
-within 219 to 239 ps of their clock pin.
+within 219 to 239 ps of their clock pin. Over the wide outline's four
+builds with the trunk (T50, T54, and T56 and T57 with a placement density
+of 0.64 and 0.66), the earliest sink stayed within 4.5 ps, the latest
+within 21.5 ps, and the skew between 48.3 and 70.1 ps, against 69 to
+124 ps for the builder's own tree over T13, T19 and R3 (T50 Top clock
+trunk, section 4).
 
 The share of SLVT cells must stay at or below 32%. LVT is the default and
 SLVT is used only where a path needs it. A project script counts the share
-at each level and over the unit (``make slvt-share``). On the routed unit
-of run T13 the share of logic cells is 3.4% in the partition, 4.6% in the
-top and 3.9% over the unit.
+at each level and over the unit (``make slvt-share``). On the released
+unit (R4) the share of logic cells is 3.45% in the partition, 5.98% in the
+top and 4.61% over the unit.
 
 15 Test
 =======
@@ -1413,3 +1466,8 @@ below.
    Margin                  core to die edge, each side                 2.7 um
    Die                     313.092 x 186.570 um, 1.68:1                0.0584 mm2
    ======================  ==========================================  ==========
+
+The release widens the west zone to 48.33 um and takes the margin to
+1.35 um, which gives 334.64 x 183.87 um (1.82:1, 0.0615 mm2), as section
+11.2 derives. The strip, channels, north band and partitions are those of
+the freeze, and the RTL did not change.

@@ -92,6 +92,17 @@ The table lists the runs in the order they were made.
    T46    cidr         GR          -75.2    -386.4     -14.9     1,171            n/a    n/a
    T47    cidr         GR          -164.3   -3,564.7   -259.8    14,069           n/a    n/a
    T48    cidr         GR          -43.1    -118.3     -20.9     8,129            n/a    n/a
+   T49a   cidr         route       n/a      n/a        n/a       n/a              503    n/a
+   T49b   cidr         route       n/a      n/a        n/a       710              461    n/a
+   T49c   cidr         route       n/a      n/a        n/a       n/a              716    n/a
+   T49d   cidr         GR          n/a      n/a        n/a       2,816            n/a    n/a
+   T50    cidr         GDS         25.8     0.0        9.4       208              0      72.5% without fill
+   T54    cidr         GDS         9.8      0.0        8.6       298              0      72.5% without fill
+   T55    cidr         GR          -219.2   -12,329.9  -3.3      30,094           n/a    n/a
+   T56    cidr         GDS         33.8     0.0        1.7       222              0      72.6% without fill
+   T57    cidr         GDS         5.0      0.0        7.4       4,338            0      72.7% without fill
+   R4     cidr_host    GDS         27.3     0.0        10.1      0                0      63.0% without fill
+   R4     cidr         GDS         9.6      0.0        8.6       298              0      72.5% without fill
    =====  ===========  ==========  =======  =========  ========  ===============  =====  ========================
 
 The slack of P1 is synthesis's own estimate of the layout. Each run was
@@ -106,15 +117,20 @@ T14 to T19 were built in folders of their own from T13's partition, and
 T21 and T22 from R1's partition; T21a to T21d stopped after the repair on
 global routes of R1's tree, each with another order of repair, and T21
 reran the stages from global routing on R1's tree, and T22 stopped at global route on its overflow, its slack
-read there before repair. R1, R2 and R3 are runs of ``make signoff
-SIGNOFF_FLAGS=--record`` from clean checkouts of ``5a82d34``, ``6bd10e4``
-and ``26ababb``, both levels and their sign-off; T23 reran R2's top from
+read there before repair. R1, R2, R3 and R4 are runs of ``make signoff
+SIGNOFF_FLAGS=--record`` from clean checkouts of ``5a82d34``, ``6bd10e4``,
+``26ababb`` and ``6a3859f``, both levels and their sign-off; T23 reran R2's top from
 its ECO stage on. T24 to T48 were outline trials on R3's partition and
 synthesized top, each in a folder of its own (T45 Top outline): those that
 reached global route give its slack before repair, and T28, T39, T44 and
-T45 were taken to GDS, with the overflow left after repair. R3 is what the targets give now: ``make routed-cidr_host``
-and ``make finish-cidr gds-cidr`` for the layouts, ``make signoff`` for
-both levels rebuilt and signed off.
+T45 were taken to GDS, with the overflow left after repair. T49a to T49d
+tried the clock trunk on R3's outline and placement (T50 Top clock trunk)
+and stopped at their routed database, whose markers the ECO stage could
+not extract; T50 and T54 built it on the wide outline, T56 and T57 with
+another placement density, and T55 is the 2:1 outline with the trunk.
+R4, the sign-off of release 1.0, is what the targets give now: ``make
+routed-cidr_host`` and ``make finish-cidr gds-cidr`` for the layouts,
+``make signoff`` for both levels rebuilt and signed off.
 ``signoff.csv`` holds the figures of the last whole sign-off runs, written
 by the sign-off command's ``--record``.
 
@@ -142,4 +158,6 @@ The records below tell what each run decided.
    R2, T23      ``R2_signoff.rst``                           top port registers' clock leaf
    R3           ``R3_signoff.rst``                           both levels signed off
    T24 to T48   ``T45_top_outline.rst``                      1.82:1 outline, 20 x 24 um region
+   T49 to T57   ``T50_top_clock_trunk.rst``                  trunk, taps, balance band 10 ps
+   R4           ``R4_signoff.rst``                           release 1.0 signed off
    ===========  ===========================================  ==================================

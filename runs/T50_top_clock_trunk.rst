@@ -88,7 +88,35 @@ The gate's clock pin sits right under its region's tap, about 180 ps
 ahead of the registers that it clocks, so the check has that much less of
 the period than a register would.
 
-4 Not done
+4 Spread
+========
+
+Two more builds of the wide outline, with only the placement's target
+density changed from 0.65, show how far the flat figures move with small
+changes of the inputs. Each was made from T54's flow in a folder of its own,
+four threads.
+
+.. table:: Flat clock over the wide outline's builds
+
+   ======  =================  ==============  =========  ===============  =======
+   Run     Placement density  Flat clock, ps  Skew, ps   Setup and hold   Overflow
+                                                         (ps)             after
+                                                                          repair
+   ======  =================  ==============  =========  ===============  =======
+   T50     0.65               416.7 to 475.8  59.1       +25.8, +9.4      208
+   T54     0.65               420.7 to 478.4  57.7       +9.6, +8.6       298
+   T56     0.64               421.2 to 469.5  48.3       +33.8, +1.7      222
+   T57     0.66               420.9 to 491.0  70.1       +5.0, +7.4       4,338
+   ======  =================  ==============  =========  ===============  =======
+
+The earliest sink stays within 4.5 ps over the four builds, since the
+partitions' pins are held by the trunk and the tap balance. The latest
+moves by 21.5 ps, and the skew between 48.3 and 70.1 ps, against 69 to
+124 ps for the builder's own tree (T13, T19, R3). The latest sink is in
+every build a register of the response crossbar's queues, and the widest
+skew came with the densest placement, which also left the most overflow.
+
+5 Not done
 ==========
 
 The trunk's wires keep the least width: the router keeps no wide rule on

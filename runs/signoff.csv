@@ -1,19 +1,19 @@
 name,figure,value
 cidr,bench_h2d_latency_cycles,6
 cidr,bench_requests_per_cycle,2
-cidr,cell_area_um2,9502.12
-cidr,core_area_um2,55744.6
-cidr,die_area_um2,58413.6
+cidr,cell_area_um2,9856.36
+cidr,core_area_um2,60137.2
+cidr,die_area_um2,61529.9
 cidr,excepted_endpoints,324
 cidr,exceptions,14
-cidr,hold_slack_ns,0.009355
+cidr,hold_slack_ns,0.008465
 cidr,max_delays_ns,50.889
 cidr,period_ns,0.889
-cidr,power_mw,150.84
-cidr,setup_slack_ns,0.028
+cidr,power_mw,153.238
+cidr,setup_slack_ns,0.023871
 cidr,synth_cells,39221
 cidr,timed_endpoints,86352
-cidr,wire_length_um,622812
+cidr,wire_length_um,625771
 cidr_host,bench_h2d_latency_cycles,6
 cidr_host,bench_requests_per_cycle,2
 cidr_host,cell_area_um2,3181.84
