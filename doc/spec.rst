@@ -789,8 +789,10 @@ repair buffers.
 The committed design synthesizes to a little fewer cells at 768 tags than
 the scratch build of P1. The partition is about a quarter below its plan.
 The top is more than twice
-its plan, and above the sign-off ceiling of 36,000 cells, which was set at
-twice the plan. Of the top's 12,901 registers, about 7,000 are the
+its plan. The sign-off limits set the cells at twice the plan (44,000 a
+partition, 36,000 at the top), and the size check allows synthesis 1.5
+times that setting, so the top's ceiling is 54,000 cells and its 39,221
+pass. Of the top's 12,901 registers, about 7,000 are the
 response crossbar's queues of four entries for each source and device with
 their strip, skid and output registers, and about 1,900 the release
 queues. Both are built of flip-flops. The unit as a whole has about 105,800
@@ -1264,9 +1266,10 @@ T50. SRAM clock pins are
 taken off the tree while it is built and joined to the register tree
 afterwards, each through a buffer of its own fed from the net whose
 arrival comes nearest the registers' mean. An SRAM that no such net brings
-within 15 ps of the mean gets delay buffers ahead of its buffer. Each clock
-gate stays beside the registers that it clocks, as the tree builder places
-it with its tree.
+within 15 ps of the mean gets delay buffers ahead of its buffer. The clock
+gates keep the places that the placer gave them: in trial T49b the tree
+moved none by more than 0.6 um. How
+far each gate stands from the registers that it clocks was not measured.
 
 Port budgets count from the registers' mean clock arrival, and sign-off
 holds every register on a port path within 5% of the period (44.45 ps) of
@@ -1324,9 +1327,10 @@ T13 to R3 had the tree builder's own tree. The partitions' own trees stay
 within 219 to 239 ps of their clock pin. Over the wide outline's four
 builds with the trunk (T50, T54, and T56 and T57 with a placement density
 of 0.64 and 0.66), the earliest sink stayed within 4.5 ps, the latest
-within 21.5 ps, and the skew between 48.3 and 70.1 ps, against 69 to
-124 ps for the builder's own tree over T13, T19 and R3 (T50 Top clock
-trunk, section 4).
+within 21.5 ps, and the skew between 48.3 and 70.1 ps. The builder's own
+tree gave 37.1 to 200.3 ps over three routed trials of the same outline
+(T39, T44, T45), failing the limit where the strip was 4,570 tracks over,
+and 69 to 124 ps over T13, T19 and R3 (T50 Top clock trunk, section 4).
 
 The share of SLVT cells must stay at or below 32%. LVT is the default and
 SLVT is used only where a path needs it. A project script counts the share

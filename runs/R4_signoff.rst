@@ -74,8 +74,14 @@ output folder, on R4's build:
 
 .. code-block:: text
 
-   RELEASE_HOST
-   RELEASE_TOP
+   SIGNOFF PASS cidr_host: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cidr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both passed the release bars, the record check among them, which compares
+each level's figures with ``runs/signoff.csv`` as R4 wrote it.
+
+After it, ``make handoff`` on the same build wrote both hand-off folders,
+18 files and a manifest each, in about four minutes, and rebuilt nothing.
 
 5 DRC draws
 ===========

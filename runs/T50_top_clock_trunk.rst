@@ -109,10 +109,28 @@ four threads.
    T57     0.66               420.9 to 491.0  70.1       +5.0, +7.4       4,338
    ======  =================  ==============  =========  ===============  =======
 
-The earliest sink stays within 4.5 ps over the four builds, since the
+The builder's own tree on the same outline, in the three routed outline
+trials without the trunk, gave these flat figures:
+
+.. table:: Flat clock of the builder's tree on the wide outline
+
+   ===  ============================  ==============  ========  ============
+   Run  Region                        Flat clock, ps  Skew, ps  Overflow,
+                                                                after repair
+   ===  ============================  ==============  ========  ============
+   T39  none                          374.2 to 411.4  37.1      584
+   T44  46 x 40 um at the zone's top  389.5 to 589.7  200.3     4,570
+   T45  20 x 24 um above the strip    353.3 to 419.7  66.3      1,895
+   ===  ============================  ==============  ========  ============
+
+T44 fails the skew limit, at a response crossbar queue register whose
+wires crossed the strip's overflow. The earliest sink stays within 4.5 ps over the four builds with the trunk, since the
 partitions' pins are held by the trunk and the tap balance. The latest
-moves by 21.5 ps, and the skew between 48.3 and 70.1 ps, against 69 to
-124 ps for the builder's own tree (T13, T19, R3). The latest sink is in
+moves by 21.5 ps, and the skew between 48.3 and 70.1 ps, against 37.1 to
+200.3 ps for the builder's own tree on the same outline (T39, T44, T45)
+and 69 to 124 ps on R3's (T13, T19, R3). Where the strip is nearly free of
+overflow (T39), the builder's tree is tighter than the trunk, whose taps
+are balanced only to within 10 ps. The latest sink is in
 every build a register of the response crossbar's queues, and the widest
 skew came with the densest placement, which also left the most overflow.
 

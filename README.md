@@ -87,7 +87,8 @@ What is closed:
 - The top's clock as a trunk along the strip with a tap for each partition
   and for each region, routed ahead of the signal nets
   (`runs/T50_top_clock_trunk.rst`). Over four builds its flat skew stayed
-  between 48.3 and 70.1 ps.
+  between 48.3 and 70.1 ps, where the builder's own tree gave 37.1 to
+  200.3 ps over three builds of the same outline.
 - Both levels routed to GDS with the ECO stage, every port of both levels
   buffered, the partition's views written one corner a session, and the
   partitions merged into the top's GDS.
