@@ -346,6 +346,8 @@ Counters are 16 bits wide, wrap, reset to zero and read zero-extended.
    0x27        ``SEC_COUNT``       RO      single-bit errors corrected
    0x28        ``DED_COUNT``       RO      double-bit errors, responses dropped
    0x29        ``DRAIN_DROPS``     RO      responses dropped in the drain window
+   0x2A        ``DED_LOG0``        RO      last response of half 0 dropped for a double-bit error
+   0x2B        ``DED_LOG1``        RO      last response of half 1 dropped for a double-bit error
    0x30        ``FREE0``           RO      [9:0] free tags of half 0
    0x31        ``FREE1``           RO      [9:0] free tags of half 1
    0x32        ``OUTSTANDING0``    RO      [9:0] outstanding tags of half 0
@@ -358,6 +360,30 @@ From then until its release arrives, the tag is in flight and counted in
 neither ``FREE`` nor ``OUTSTANDING``. When traffic has stopped and every
 response has left, ``FREEl + OUTSTANDINGl`` = 384 in each half. After
 reset each ``FREEl`` reads 384 and each ``OUTSTANDINGl`` reads 0.
+
+``DED_LOGl`` holds the response that half ``l`` dropped last for a
+double-bit error in its remap entry. It is written by every such drop and
+cleared only by ``rst_n``, and it reads zero until the first drop after
+reset. A word address with no register reads zero.
+
+.. table:: DED_LOG fields
+
+   =======  =========  ===============================================================
+   Bits     Field      Meaning
+   =======  =========  ===============================================================
+   [9:0]    ``TAG``    the tag as the response carried it (CQID bits [9:0]); bit 9
+                       equals ``l``
+   [15:10]  reserved   zero
+   [16]     ``FINAL``  1 if the dropped response was final, 0 if it was not
+   [30:17]  reserved   zero
+   [31]     ``VALID``  1 once half ``l`` has dropped a response for a double-bit
+                       error since reset
+   =======  =========  ===============================================================
+
+A dropped response that was final has had its tag freed inside the
+partition, and its device will never get a response to that request. A
+non-final one leaves the tag outstanding, and the final response is still
+expected.
 
 7 Reset
 =======
@@ -407,10 +433,14 @@ local ID ``i`` whose ``MAP[i]`` holds device ``d`` and cache ID ``c``.
 A final response with a double-bit error is dropped, its outstanding bit is
 cleared and its tag is freed inside the partition at once. A non-final
 response with a double-bit error is dropped and its tag stays outstanding
-until its final response comes. A response whose tag is above the half's
+until its final response comes. Either drop is counted in ``DED_COUNT`` and
+written to ``DED_LOGl`` of its half in the same cycle, the cycle in which
+``err_event[2]`` pulses. Drops on both halves in one cycle add two to
+``DED_COUNT`` and write both logs. A response whose tag is above the half's
 range (a CQID with a bit set above bit 9, or an index of 384 or more) or not
 outstanding is dropped and counted in ``SPURIOUS``; a response on the other
-half's lane in ``WRONG_LANE``.
+half's lane in ``WRONG_LANE``. The range is tested first, so a tag above the
+range counts in ``SPURIOUS`` on either lane, whichever half bit 9 names.
 
 9 Memory BIST and TAP
 =====================
@@ -490,6 +520,12 @@ Where requests meet on one resource, the outcome is as below.
    The register bus during traffic             a map write takes effect for requests looked up
                                                after its ``cfg_ack``; a counter read returns a
                                                value between those before and after the read
+   A ``DED_LOGl`` read and a drop of half      a read returns the register as it stands in the
+   ``l``                                       cycle after its ``cfg_req``: it shows a drop whose
+                                               ``err_event[2]`` pulse falls in that cycle or
+                                               earlier, and the value before the drop if the
+                                               pulse comes one cycle later, as the register is
+                                               written
    ==========================================  ====================================================
 
 11 Performance
