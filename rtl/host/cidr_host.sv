@@ -302,6 +302,8 @@ module cidr_host
   // --------------------------------------------------------------------------
   // Registers
   // --------------------------------------------------------------------------
+  // In a double_error pulse, internal_valid is the dropped response's final
+  // flag and internal_index its tag index
   cidr_host_regs u_regs (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -325,6 +327,8 @@ module cidr_host
     .wrong_lane        (wrong_lane),
     .single_error      (single_error),
     .double_error      (double_error),
+    .double_error_final (internal_valid),
+    .double_error_index (internal_index),
     .drain_drop        (drain_drop),
     .err_event         (err_event),
     .free_count        (free_count),

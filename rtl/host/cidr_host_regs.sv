@@ -37,6 +37,8 @@ module cidr_host_regs
   input  logic [1:0]                       wrong_lane,
   input  logic [1:0]                       single_error,
   input  logic [1:0]                       double_error,
+  input  logic [1:0]                       double_error_final,
+  input  logic [1:0][INDEX_BITS-1:0]       double_error_index,
   input  logic [1:0]                       drain_drop,
   output logic [3:0]                       err_event,
 
@@ -74,6 +76,8 @@ module cidr_host_regs
   localparam logic [7:0] ADDR_SEC_COUNT    = 8'h27;
   localparam logic [7:0] ADDR_DED_COUNT    = 8'h28;
   localparam logic [7:0] ADDR_DRAIN_DROPS  = 8'h29;
+  localparam logic [7:0] ADDR_DED_LOG0     = 8'h2A;
+  localparam logic [7:0] ADDR_DED_LOG1     = 8'h2B;
   localparam logic [7:0] ADDR_FREE0        = 8'h30;
   localparam logic [7:0] ADDR_FREE1        = 8'h31;
   localparam logic [7:0] ADDR_OUTSTANDING0 = 8'h32;
@@ -231,6 +235,35 @@ module cidr_host_regs
   end
 
   // --------------------------------------------------------------------------
+  // Double-bit error logs
+  // --------------------------------------------------------------------------
+  logic [1:0]                 ded_valid;
+  logic [1:0]                 ded_final;
+  logic [1:0][INDEX_BITS-1:0] ded_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ded_valid <= '0;
+      ded_final <= '0;
+      ded_index <= '0;
+    end else begin
+      for (int half = 0; half < 2; half++) begin
+        if (double_error[half]) begin
+          ded_valid[half] <= 1'b1;
+          ded_final[half] <= double_error_final[half];
+          ded_index[half] <= double_error_index[half];
+        end
+      end
+    end
+  end
+
+  // Tag bit 9 is the half, shown once the log holds a drop
+  function automatic logic [31:0] ded_log(input logic half, input logic valid, input logic is_final,
+                                          input logic [INDEX_BITS-1:0] index);
+    return {valid, 14'd0, is_final, 6'd0, half && valid, index};
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Read data and acknowledge
   // --------------------------------------------------------------------------
   logic [31:0] read_data;
@@ -256,6 +289,8 @@ module cidr_host_regs
         ADDR_SEC_COUNT:    read_data = 32'(single_error_count);
         ADDR_DED_COUNT:    read_data = 32'(double_error_count);
         ADDR_DRAIN_DROPS:  read_data = 32'(drain_drop_count);
+        ADDR_DED_LOG0:     read_data = ded_log(1'b0, ded_valid[0], ded_final[0], ded_index[0]);
+        ADDR_DED_LOG1:     read_data = ded_log(1'b1, ded_valid[1], ded_final[1], ded_index[1]);
         ADDR_FREE0:        read_data = 32'(free_count[0]);
         ADDR_FREE1:        read_data = 32'(free_count[1]);
         ADDR_OUTSTANDING0: read_data = 32'(outstanding_count[0]);
