@@ -67,6 +67,7 @@ WORD_WRONG_LANE = 0x26
 WORD_SEC_COUNT = 0x27
 WORD_DED_COUNT = 0x28
 WORD_DRAIN_DROPS = 0x29
+WORD_DED_LOG = (0x2A, 0x2B)
 WORD_FREE = (0x30, 0x31)
 WORD_OUTSTANDING = (0x32, 0x33)
 
@@ -135,6 +136,10 @@ def map_entry(valid, device, cache_id):
     return (valid & 1) | ((device & 3) << 1) | ((cache_id & 0xF) << 4)
 
 
+def ded_log(tag, final):
+    return 1 << 31 | int(final) << 16 | tag & ((1 << TAG_BITS) - 1)
+
+
 # ----------------------------------------------------------------------------
 # Outcomes
 # ----------------------------------------------------------------------------
@@ -188,6 +193,7 @@ class Partition:
         self.counters = {name: 0 for name in COUNTER_WORDS.values()}
         self.request_count = [0, 0]
         self.response_count = [0, 0]
+        self.ded_log = [0, 0]
         self.entries = {}
         self.outstanding = set()
         self.in_flight = set()
@@ -286,6 +292,7 @@ class Partition:
                 raise ValueError("more than two flipped bits are not specified")
             self.count("ded")
             self.event(EVENT_DED)
+            self.ded_log[lane] = ded_log(tag, final)
             if final:
                 self.free(lane, [], [tag])
             return Dropped(self.host, "ded")
@@ -327,6 +334,8 @@ class Partition:
             return self.response_count[WORD_RSP_COUNT.index(word)]
         if word in COUNTER_WORDS:
             return self.counters[COUNTER_WORDS[word]]
+        if word in WORD_DED_LOG:
+            return self.ded_log[WORD_DED_LOG.index(word)]
         if word in WORD_FREE:
             return self.free_count(WORD_FREE.index(word))
         if word in WORD_OUTSTANDING:

@@ -135,6 +135,8 @@ def build(seed=7):
     case.drain()
     case.write(m.REG_CTRL, 1)
     case.read(m.REG_STATUS, 0x3)
+    for word in m.WORD_DED_LOG:
+        case.read(m.partition_address(2, word))
 
     def cache_id_of(host, index):
         return m.bits(unit.partitions[host].map[index], 7, 4)
@@ -207,17 +209,20 @@ def build(seed=7):
     tag = issue(device_of(2, 6), 1, 2, cache_id_of(2, 6))
     case.sync()
     case.response(2, 1, tag, 0b0100)
-    case.sync()
+    case.sync(8)
+    case.read(m.partition_address(2, m.WORD_DED_LOG[1]))
 
     case.arm(3, 0, 1 << 1 | 1 << 28)
     tag = issue(device_of(3, 7), 0, 3, cache_id_of(3, 7))
     case.sync()
     case.response(3, 0, tag, m.WRITE_PULL)
-    case.sync()
+    case.sync(8)
     case.read(m.partition_address(3, m.WORD_OUTSTANDING[0]), 0x3FF)
+    case.read(m.partition_address(3, m.WORD_DED_LOG[0]))
     case.response(3, 0, tag, 0b0100)
-    case.sync()
+    case.sync(8)
     case.read(m.partition_address(3, m.WORD_OUTSTANDING[0]), 0x3FF)
+    case.read(m.partition_address(3, m.WORD_DED_LOG[0]))
 
     case.arm(0, 1, 1 << 16)
     tag = issue(device_of(0, 3), 1, 0, cache_id_of(0, 3))
@@ -257,7 +262,7 @@ def build(seed=7):
         for word in range(m.LOCAL_IDS):
             case.read(m.partition_address(host, word), 0xF7)
         case.read(m.partition_address(host, m.WORD_INJ_CTRL), 0x3)
-        for word in (*m.WORD_REQ_COUNT, *m.WORD_RSP_COUNT, *m.COUNTER_WORDS):
+        for word in (*m.WORD_REQ_COUNT, *m.WORD_RSP_COUNT, *m.COUNTER_WORDS, *m.WORD_DED_LOG):
             case.read(m.partition_address(host, word))
         for word in (*m.WORD_FREE, *m.WORD_OUTSTANDING):
             case.read(m.partition_address(host, word), 0x3FF)

@@ -247,6 +247,93 @@ def test_go_before_write_pull_makes_the_write_pull_spurious(unit):
 
 
 # ----------------------------------------------------------------------------
+# Double-bit error logs
+# ----------------------------------------------------------------------------
+def ded_logs(unit, host):
+    return [counter(unit, host, word) for word in m.WORD_DED_LOG]
+
+
+def test_ded_log_reads_zero_until_the_first_drop(unit):
+    for host in range(m.HOSTS):
+        assert ded_logs(unit, host) == [0, 0]
+    tag = stamp(unit, 0, 1, 2, 4).tag
+    answer(unit, 2, 1, tag)
+    assert ded_logs(unit, 2) == [0, 0]
+
+
+@pytest.mark.parametrize("half", [0, 1])
+def test_ded_log_holds_a_final_drop(unit, half):
+    tags = [stamp(unit, 1, half, 3, 5).tag for _ in range(6)]
+    arm(unit, 3, half, 0b11 << 9)
+    tag = stamp(unit, 1, half, 3, 5).tag
+    answer(unit, 3, half, tag, local_id=1)
+    log = ded_logs(unit, 3)[half]
+    assert log == 1 << 31 | 1 << 16 | tag
+    assert m.bits(log, 9, 0) == m.make_tag(half, len(tags))
+    assert m.bits(log, 9, 9) == half
+    assert ded_logs(unit, 3)[1 - half] == 0
+
+
+def test_ded_log_final_flag_of_write_pull_then_go(unit):
+    arm(unit, 0, 0, 0b101)
+    tag = stamp(unit, 0, 0, 0, 4).tag
+    answer(unit, 0, 0, tag, opcode=m.WRITE_PULL)
+    assert ded_logs(unit, 0)[0] == 1 << 31 | tag
+    answer(unit, 0, 0, tag, opcode=0b0100)
+    assert ded_logs(unit, 0)[0] == 1 << 31 | 1 << 16 | tag
+
+
+def test_ded_log_keeps_the_last_drop_of_each_half(unit):
+    first = []
+    for half in range(m.LANES):
+        arm(unit, 1, half, 0b11)
+        first.append(stamp(unit, 2, half, 1, 6).tag)
+    arm(unit, 1, 0, 0b110)
+    second = stamp(unit, 2, 0, 1, 6).tag
+    for half in range(m.LANES):
+        answer(unit, 1, half, first[half], opcode=m.FAST_GO_WRITE_PULL, local_id=2)
+    answer(unit, 1, 0, second, local_id=2)
+    assert ded_logs(unit, 1) == [m.ded_log(second, True), m.ded_log(first[1], False)]
+    assert counter(unit, 1, m.WORD_DED_COUNT) == 3
+
+
+def test_other_drops_leave_the_ded_log(unit):
+    arm(unit, 2, 1, 0b1001)
+    tag = stamp(unit, 3, 1, 2, 7).tag
+    answer(unit, 2, 1, tag, local_id=3)
+    logged = ded_logs(unit, 2)
+    answer(unit, 2, 1, tag, local_id=3)
+    answer(unit, 2, 0, tag, local_id=3)
+    answer(unit, 2, 1, m.make_tag(1, 9))
+    arm(unit, 2, 1, 1 << 4)
+    corrected = stamp(unit, 3, 1, 2, 7).tag
+    answer(unit, 2, 1, corrected, local_id=3)
+    assert counter(unit, 2, m.WORD_SEC_COUNT) == 1
+    assert ded_logs(unit, 2) == logged
+
+
+def test_ded_log_is_read_only_and_kept_until_reset(unit):
+    arm(unit, 0, 1, 0b11)
+    tag = stamp(unit, 0, 1, 0, 4).tag
+    answer(unit, 0, 1, tag)
+    logged = ded_logs(unit, 0)
+    for word in m.WORD_DED_LOG:
+        unit.write(m.partition_address(0, word), 0)
+    unit.write(m.REG_IRQ_STATUS, 0x1FFFF)
+    unit.run_bist()
+    assert ded_logs(unit, 0) == logged
+    unit.reset()
+    assert ded_logs(unit, 0) == [0, 0]
+
+
+def test_drain_drop_leaves_the_ded_log():
+    unit = m.Unit()
+    answer(unit, 1, 0, 17)
+    assert counter(unit, 1, m.WORD_DRAIN_DROPS) == 1
+    assert ded_logs(unit, 1) == [0, 0]
+
+
+# ----------------------------------------------------------------------------
 # Registers
 # ----------------------------------------------------------------------------
 def test_counters_wrap_at_sixteen_bits(unit):
