@@ -270,8 +270,6 @@ class Partition:
         opcode = bits(data, 3, 0)
         final = is_final(opcode)
         if cqid >> TAG_BITS or tag_index(cqid) >= HALF_TAGS:
-            if tag_half(cqid) & 1 != lane:
-                raise ValueError("response above the range on the other half's lane is not specified")
             self.count("spurious")
             self.event(EVENT_PROTOCOL)
             return Dropped(self.host, "spurious")

@@ -167,9 +167,9 @@ def test_wrong_lane_and_above_range(unit):
 
 
 @pytest.mark.skipif(m.HALF_TAGS == 1 << m.INDEX_BITS, reason="every index of the half is in range")
-@pytest.mark.parametrize("lane, index", [(0, m.HALF_TAGS), (1, m.INDEX_MASK)])
-def test_index_above_the_half_is_spurious(unit, lane, index):
-    dropped, _ = answer(unit, 0, lane, m.make_tag(lane, index))
+@pytest.mark.parametrize("lane, half, index", [(0, 0, m.HALF_TAGS), (1, 1, m.INDEX_MASK), (0, 1, 400), (1, 0, m.HALF_TAGS)])
+def test_index_above_the_half_is_spurious(unit, lane, half, index):
+    dropped, _ = answer(unit, 0, lane, m.make_tag(half, index))
     assert dropped.reason == "spurious"
     assert counter(unit, 0, m.WORD_SPURIOUS) == 1
     assert counter(unit, 0, m.WORD_WRONG_LANE) == 0
