@@ -30,6 +30,11 @@ BLOCKS_cidr      := cidr_host
 BLOCK_VIEWS      ?= _route
 export BLOCK_VIEWS
 
+# The released layouts: release 1.1, the partition's functional ECO on
+# release 1.0 (flow/release.mk), in the folders of this suffix
+FINAL         := _eco
+FINAL_TARGET  := release-1.1
+
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/common.tcl flow/$$*.settings.tcl
 
@@ -53,11 +58,12 @@ $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-$(BUILD)/%/1_synth.v: $$(RTL_$$*) $(CONSTRAINTS) tools/synth.tcl $$(foreach block,$$(BLOCKS_$$*),$(BUILD)/$$(block)$(BLOCK_VIEWS)/$$(block)_slow.lib)
+# Each level's layout is release 1.0's, built from its own sources
+$(BUILD)/%/1_synth.v: $$(call release_files,$$(RTL_$$*)) $(CONSTRAINTS) tools/synth.tcl $$(foreach block,$$(BLOCKS_$$*),$(BUILD)/$$(block)$(BLOCK_VIEWS)/$$(block)_slow.lib)
 	mkdir -p $(@D)
 	SYNTH_BLACKBOXES="$(BLOCKS_$*)" \
 	SYNTH_BLOCK_LIBS="$(foreach block,$(BLOCKS_$*),$(BUILD)/$(block)$(BLOCK_VIEWS)/$(block)_slow.lib)" \
-	$(SYNTHESIZE) $* constraints/$*.func.sdc $(@D) $(THREADS) $(RTL_$*) > $(@D)/1_synth.log 2>&1
+	$(SYNTHESIZE) $* constraints/$*.func.sdc $(@D) $(THREADS) $(call release_files,$(RTL_$*)) > $(@D)/1_synth.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Floorplan, pins, taps, power grid and scan flops
@@ -98,6 +104,7 @@ $(BUILD)/%/3_place.v $(BUILD)/%/3_place.functional.v &: $(BUILD)/%/3_place.odb f
 # Clock tree, routing, GDS and routed views
 # ----------------------------------------------------------------------------
 include flow/stages.mk
+include flow/release.mk
 
 # ============================================================================
 # Checks of the flow
@@ -128,9 +135,9 @@ $(BUILD)/%/reports/check_floorplan.txt: $(BUILD)/%/3_place.odb scripts/check_flo
 	    $(foreach block,$(BLOCKS_$*),--lef $(BUILD)/$(block)$(BLOCK_VIEWS)/$(block).lef) | tee $@.part
 	mv $@.part $@
 
-# Equivalence of the placed netlist with the RTL
-$(BUILD)/%/equivalence.pass: $(BUILD)/%/3_place.functional.v $$(RTL_$$*) tools/$$*.equivalence.yaml
-	$(call equivalence,$*,$(BUILD)/$*,$(RTL_$*))
+# Equivalence of the placed netlist with the RTL it was built from
+$(BUILD)/%/equivalence.pass: $(BUILD)/%/3_place.functional.v $$(call release_files,$$(RTL_$$*)) tools/$$*.equivalence.yaml
+	$(call equivalence,$*,$(BUILD)/$*,$(call release_files,$(RTL_$*)))
 	tail -1 $(BUILD)/$*/equivalence.log | tee $@
 
 # ----------------------------------------------------------------------------
@@ -149,10 +156,10 @@ ci-flow:
 # Small pictures of the placement density, the top's congestion and the
 # routed levels for the documents
 .PHONY: figures
-figures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/images/3_place.png $(BUILD)/$(level)_route/images/6_final.png)
+figures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/images/3_place.png $(BUILD)/$(level)$(FINAL)/images/6_final.png)
 	mkdir -p doc/figures
 	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/images/3_place_density_small.png doc/figures/$(level)_placed.png;)
-	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)_route/images/6_final_density_small.png doc/figures/$(level)_routed.png;)
+	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)$(FINAL)/images/6_final_density_small.png doc/figures/$(level)_routed.png;)
 	cp $(BUILD)/cidr/images/3_place_congestion_small.png doc/figures/cidr_congestion.png
 
 $(BUILD)/%/images/3_place.png: $(BUILD)/%/3_place.odb $(FLOW_COMMON) flow/picture.tcl
@@ -173,6 +180,18 @@ sim:
 .PHONY: model-tests
 model-tests:
 	$(PYTHON) -m pytest -q tests
+
+# Equivalence of the partition's surviving response-queue mutant, and the
+# same proof on entry 6, which the queue reads and for which it must fail
+.PHONY: mutant-equivalence mutant-equivalence-bad
+mutant-equivalence:
+	formal/run_equivalence.sh
+
+mutant-equivalence-bad:
+	mkdir -p $(BUILD)
+	! formal/run_equivalence.sh --bad > $(BUILD)/mutant_equivalence_bad.log 2>&1
+	cat $(BUILD)/mutant_equivalence_bad.log
+	grep -q '^FAIL rsp_queue search: FAIL' $(BUILD)/mutant_equivalence_bad.log
 
 # Protocol models, outside CI
 .PHONY: model
@@ -197,13 +216,13 @@ sram-view: $(SRAM_VIEW)
 # Feed points of the top's bumps, from the bump list of its power grid and
 # the M9 straps of its final layout
 BUMP_SOURCES = $(PYTHON) scripts/bump_sources.py --bumps $(BUILD)/cidr/bumps.tsv \
-               --def $(BUILD)/cidr_route/6_final.def --out signoff/cidr.bumps.toml
+               --def $(BUILD)/cidr$(FINAL)/6_final.def --out signoff/cidr.bumps.toml
 
 .PHONY: bump-sources check-bump-sources
-bump-sources: $(BUILD)/cidr_route/6_final.odb
+bump-sources: $(BUILD)/cidr$(FINAL)/6_final.odb
 	$(BUMP_SOURCES)
 
-check-bump-sources: $(BUILD)/cidr_route/6_final.odb
+check-bump-sources: $(BUILD)/cidr$(FINAL)/6_final.odb
 	$(BUMP_SOURCES) --check
 
 # Constraints and taps before routing: the partition on its placement, the
@@ -231,24 +250,26 @@ include flow/handoff.mk
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every level is rebuilt from its sources to GDS, the ECO stage included,
-# and the sign-off command runs on each in full, the partition first since
-# the top's run reads its report. The project's own checks follow. Each
-# step runs whatever failed before it, and the target fails at the end if
-# any step did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_PRODUCTS := $(foreach level,$(LEVELS),$(BUILD)/$(level) $(BUILD)/$(level)_route) \
-                    $(BUILD)/views $(BUILD)/netsim $(BUILD)/flat $(BUILD)/unit_checks \
+# Release 1.0 is rebuilt from its sources to GDS at both levels and
+# checked against its recorded digests, and release 1.1 is made from it by
+# the partition's functional ECO and the top's merge. The sign-off command
+# runs on release 1.1 in full, the partition first since the top's run
+# reads its report. The project's own checks follow. Each step runs
+# whatever failed before it, and the target fails at the end if any step
+# did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_PRODUCTS := $(foreach level,$(LEVELS),$(BUILD)/$(level) $(BUILD)/$(level)_route $(BUILD)/$(level)$(FINAL)) \
+                    $(BUILD)/cidr_host_1.1 $(BUILD)/views $(BUILD)/netsim $(BUILD)/flat $(BUILD)/unit_checks \
                     $(foreach level,$(LEVELS),$(BUILD)/signoff/full_$(level))
-SIGNOFF_SCRIPTS  := check-bump-sources netlist-checks flat-checks slvt-share \
-                    $(foreach level,$(LEVELS),ir-record-$(level))
+SIGNOFF_SCRIPTS  := check-top-kept check-bump-sources netlist-checks flat-checks slvt-share \
+                    $(foreach level,$(LEVELS),ir-record-$(level) check-floorplan-$(level))
 
 .PHONY: signoff
 signoff:
 	rm -rf $(SIGNOFF_PRODUCTS)
 	status=0; \
-	$(MAKE) sram-view routed-cidr_host || status=1; \
+	$(MAKE) sram-view release-1.0 check-release-1.0 || status=1; \
+	$(MAKE) $(FINAL_TARGET) || status=1; \
 	signoff run signoff/cidr_host.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full_cidr_host || status=1; \
-	$(MAKE) routed-cidr || status=1; \
 	signoff run signoff/cidr.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full_cidr || status=1; \
 	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) $$target || status=1; done; \
 	exit $$status
@@ -259,6 +280,7 @@ signoff:
 .PHONY: ci
 ci:
 	$(MAKE) model-tests
+	$(MAKE) check-release-sources kept-selftest
 	$(MAKE) signoff-function-cidr_host
 	$(MAKE) signoff-function-cidr
 	$(MAKE) coverage-cidr_host

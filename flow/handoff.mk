@@ -36,9 +36,9 @@ $(foreach tag,SS TT FF,$(4)/parasitics/$(tag).spef): $(2)/6_final.odb
 $(foreach net,$(HANDOFF_NETS),$(UNIT_CHECKS_DIR)/ir/$(1)_$(net).png): $(UNIT_CHECKS_DIR)/ir/$(1)_%.png: $(4)/ir/%.voltage.csv
 	@echo "handoff: $$@ is missing or older than $$<; make ir-record-$(1) writes it" >&2; exit 1
 
-# The final step writes the SPEF of each corner beside the final database
+# The final stage writes the SPEF of each corner beside the final database
 $(foreach corner,$(HANDOFF_CORNERS),$(2)/6_final_$(corner).spef): $(2)/6_final.odb
-	@echo "handoff: $$@ is missing or older than $$<; flow/finish.tcl writes it with the final database (make finish-$(1))" >&2; exit 1
+	@echo "handoff: $$@ is missing or older than $$<; the final stage writes it with the final database (make $(FINAL_TARGET))" >&2; exit 1
 
 # ----------------------------------------------------------------------------
 # Copies
@@ -76,16 +76,16 @@ $(3)/$(1)_fast.spef: $(4)/parasitics/FF.spef
 # ----------------------------------------------------------------------------
 $(3)/$(1).v $(3)/$(1).pg.v &: $(2)/6_final.odb $(call STAGE_COMMON,$(1)) flow/handoff.tcl
 	mkdir -p $(3) $(HANDOFF_DIR)/logs
-	LEVEL=$(1) BUILD_DIR=$(2) BLOCK_VIEWS=_route HANDOFF_DIR=$(3) \
+	LEVEL=$(1) BUILD_DIR=$(2) BLOCK_VIEWS=$(FINAL) HANDOFF_DIR=$(3) \
 	    $$(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/logs/$(1)_netlists.log 2>&1
 
 # Each mode in a session of its own, at sign-off's corners with the SPEFs
 $(foreach mode,$(MODES),$(3)/$(1).$(mode).sdc): $(3)/$(1).%.sdc: \
         $(2)/6_final.odb $(foreach corner,$(HANDOFF_CORNERS),$(2)/6_final_$(corner).spef) \
-        $(foreach block,$(BLOCKS_$(1)),$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(block)_route/$(block)_$(corner).lib)) \
+        $(foreach block,$(BLOCKS_$(1)),$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(block)$(FINAL)/$(block)_$(corner).lib)) \
         $(CONSTRAINTS) $(call STAGE_COMMON,$(1)) flow/handoff.tcl
 	mkdir -p $(3) $(HANDOFF_DIR)/logs
-	LEVEL=$(1) BUILD_DIR=$(2) BLOCK_VIEWS=_route HANDOFF_DIR=$(3) HANDOFF_MODE=$$* \
+	LEVEL=$(1) BUILD_DIR=$(2) BLOCK_VIEWS=$(FINAL) HANDOFF_DIR=$(3) HANDOFF_MODE=$$* \
 	    $$(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/logs/$(1)_$$*.log 2>&1
 	grep ' clock .*reference pin' $(HANDOFF_DIR)/logs/$(1)_$$*.log || true
 
@@ -98,11 +98,12 @@ $(foreach mode,$(MODES),$(3)/$(1).$(mode).sdc): $(3)/$(1).%.sdc: \
 HANDOFF_REPORTS_$(1) := $(foreach level,$(1) $(foreach other,$(LEVELS),$(if $(filter $(1),$(BLOCKS_$(other))),$(other))),$(BUILD)/signoff/full_$(level)/report.json)
 
 $(3)/MANIFEST.rst: $$(HANDOFF_REPORTS_$(1)) $$(HANDOFF_FILES_$(1)) scripts/handoff_manifest.py
-	$(PYTHON) scripts/handoff_manifest.py --level $(1) --build $(BUILD) --dir $(3) --signoff $(4) \
+	$(PYTHON) scripts/handoff_manifest.py --level $(1) --build $(BUILD) --final $(2) --make-target $(FINAL_TARGET) \
+	    --dir $(3) --signoff $(4) \
 	    --blocks $(BLOCKS_$(1)) $$(foreach report,$$(HANDOFF_REPORTS_$(1)),--report $$(report)) --out $$@
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call handoff_targets,$(level),$(BUILD)/$(level)_route,$(HANDOFF_DIR)/$(level),$(BUILD)/signoff/full_$(level))))
+$(foreach level,$(LEVELS),$(eval $(call handoff_targets,$(level),$(BUILD)/$(level)$(FINAL),$(HANDOFF_DIR)/$(level),$(BUILD)/signoff/full_$(level))))
 
 .PHONY: handoff
 handoff: $(foreach level,$(LEVELS),handoff-$(level))

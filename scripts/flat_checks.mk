@@ -4,7 +4,7 @@
 
 FLAT_LEVEL   ?= cidr
 FLAT_DIR     := $(if $(BUILD),$(BUILD),build)/flat
-FLAT_BUILD    = $(BUILD)/$(FLAT_LEVEL)_route
+FLAT_BUILD    = $(BUILD)/$(FLAT_LEVEL)$(FINAL)
 FLAT_MODES   ?= func shift mbist
 FLAT_SECONDS ?= 1800
 PYTHON       ?= python3
@@ -23,16 +23,16 @@ FLAT_SRAM_PINS      := wclk rclk
 # Inputs
 # ----------------------------------------------------------------------------
 FLAT_NETLIST        = $(FLAT_BUILD)/6_final.v
-FLAT_BLOCK_NETLISTS = $(foreach block,$(BLOCKS_$(FLAT_LEVEL)),$(BUILD)/$(block)_route/6_final.v)
+FLAT_BLOCK_NETLISTS = $(foreach block,$(BLOCKS_$(FLAT_LEVEL)),$(BUILD)/$(block)$(FINAL)/6_final.v)
 FLAT_PARASITICS     = $(foreach corner,slow fast,$(FLAT_BUILD)/6_final_$(corner).spef \
-                          $(foreach block,$(BLOCKS_$(FLAT_LEVEL)),$(BUILD)/$(block)_route/6_final_$(corner).spef))
+                          $(foreach block,$(BLOCKS_$(FLAT_LEVEL)),$(BUILD)/$(block)$(FINAL)/6_final_$(corner).spef))
 FLAT_INPUTS         = $(FLAT_NETLIST) $(FLAT_BLOCK_NETLISTS) $(FLAT_PARASITICS) $(CONSTRAINTS) \
                       flow/common.tcl flow/corners.tcl flow/$(FLAT_LEVEL).settings.tcl flow/$(FLAT_LEVEL).stages.tcl \
                       scripts/flat_design.tcl
 
 # One session a corner and mode: with several corners loaded, a session
 # mixes their libraries
-flat_session = LEVEL=$(FLAT_LEVEL) BUILD_DIR=$(FLAT_BUILD) BLOCK_VIEWS=_route FLAT_DIR=$(FLAT_DIR) \
+flat_session = LEVEL=$(FLAT_LEVEL) BUILD_DIR=$(FLAT_BUILD) BLOCK_VIEWS=$(FINAL) FLAT_DIR=$(FLAT_DIR) \
                timeout $(FLAT_SECONDS) $(PNR_RUN)
 
 # ============================================================================

@@ -27,11 +27,11 @@ NETS = ("VDD", "VSS")
 MANIFEST = "MANIFEST.rst"
 
 
-def entries(level, build, signoff, blocks):
+def entries(level, build, final, target, signoff, blocks):
     """Each file of the hand-off: its name, the files it comes from (for a
     copy, the one it copies), whether it is a copy, what it holds and the
     step that makes it or its source."""
-    route = f"{build}/{level}_route"
+    route = final
     maps = f"{build}/unit_checks/ir"
     found = []
 
@@ -43,13 +43,13 @@ def entries(level, build, signoff, blocks):
         gds += f", with the instances of {', '.join(blocks)} merged from their own GDS"
     add(f"{level}.gds", [f"{route}/6_final.gds"], True,
         gds + "; the register-file SRAMs are empty cells, as the kit has no layout for them",
-        f"make gds-{level} (flow/stages.mk, KLayout's def2stream.py)")
+        f"make {target} (flow/stages.mk, KLayout's def2stream.py)")
     add(f"{level}.lef", [f"{route}/{level}.lef"], True, "Abstract of the routed level",
-        f"make routed-views-{level} (flow/route_views.tcl, write_abstract_lef in the slow corner's session)")
+        f"make {target} (flow/route_views.tcl, write_abstract_lef in the slow corner's session)")
     for corner, tag in CORNERS:
         add(f"{level}_{corner}.lib", [f"{route}/{level}_{corner}.lib"], True,
             f"Timing view at the {corner} corner, sign-off's {tag}",
-            f"make routed-views-{level} (flow/route_views.tcl, write_timing_model in a session "
+            f"make {target} (flow/route_views.tcl, write_timing_model in a session "
             "with this corner alone and without the driving cell)")
     add(f"{level}.v", [f"{route}/6_final.odb"], False,
         "Final netlist without physical cells: no fill, tap or decap, and no supplies",
@@ -133,6 +133,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--level", required=True)
     parser.add_argument("--build", required=True, help="build folder of the flow")
+    parser.add_argument("--final", required=True, help="folder of the level's final layout")
+    parser.add_argument("--make-target", required=True, help="make target that builds the final layout")
     parser.add_argument("--dir", required=True, help="the level's hand-off folder")
     parser.add_argument("--signoff", required=True, help="the level's sign-off folder")
     parser.add_argument("--report", action="append", default=[],
@@ -168,7 +170,7 @@ def main():
         problems.append(f"cannot tell the commit: {error}")
         commit, sources = None, None
 
-    listed = entries(args.level, args.build, args.signoff, args.blocks)
+    listed = entries(args.level, args.build, args.final, args.make_target, args.signoff, args.blocks)
     rows = []
     for entry in listed:
         path = os.path.join(args.dir, entry["name"])

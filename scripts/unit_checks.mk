@@ -6,8 +6,8 @@ UNIT_CHECKS_DIR := $(if $(BUILD),$(BUILD),build)/unit_checks
 UNIT_CASES      := tests/cases/unit_checks
 PYTHON          ?= python3
 
-FINAL_DEF_cidr_host ?= build/cidr_host_route/6_final.def
-FINAL_DEF_cidr      ?= build/cidr_route/6_final.def
+FINAL_DEF_cidr_host ?= build/cidr_host$(FINAL)/6_final.def
+FINAL_DEF_cidr      ?= build/cidr$(FINAL)/6_final.def
 
 # The DEFs are read where they stand and are not prerequisites, so that a
 # missing one fails the check instead of starting the layout flow

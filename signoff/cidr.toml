@@ -6,18 +6,28 @@ include  = ["signoff/cidr.limits.toml", "signoff/cidr.bumps.toml"]
 design   = "design.json"
 patience = 3
 
-# Views of the routed partition; early checks in CI point them at the placed
-# views
+# Views of the partition patched for release 1.1; early checks in CI point
+# them at the placed views
 [vars]
-host_views       = "build/cidr_host_route"
-host_lib_slow    = "build/cidr_host_route/cidr_host_slow.lib"
-host_lib_typical = "build/cidr_host_route/cidr_host_typical.lib"
-host_lib_fast    = "build/cidr_host_route/cidr_host_fast.lib"
+host_views       = "build/cidr_host_eco"
+host_lib_slow    = "build/cidr_host_eco/cidr_host_slow.lib"
+host_lib_typical = "build/cidr_host_eco/cidr_host_typical.lib"
+host_lib_fast    = "build/cidr_host_eco/cidr_host_fast.lib"
 
+# Release 1.1: the top's released 1.0 database, merged with the patched
+# partition
 [files]
 synth = "build/cidr/1_synth.v"
-def   = "build/cidr_route/6_final.def"
-gds   = "build/cidr_route/6_final.gds"
+def   = "build/cidr_eco/6_final.def"
+gds   = "build/cidr_eco/6_final.gds"
+
+# The sign-off command refuses a start layout equal to the final one, so
+# the start is release 1.0's netlist. Placement, pins, outline and wires
+# are compared with release 1.0's files by make check-top-kept.
+[frozen]
+start  = "build/cidr_route/6_final.v"
+keep   = ["ports", "netlist", "clock_tree", "logic"]
+reason = "release 1.1 changes only the partition's inside, so the top's netlist, placement, clock tree, pins, outline and wiring stay those of release 1.0"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -5,10 +5,17 @@
 include = "signoff/cidr_host.limits.toml"
 design  = "designs/cidr_host.json"
 
+# Release 1.1: the released 1.0 layout with the functional ECO, judged
+# against the netlist synthesized from the changed RTL
 [files]
-synth = "build/cidr_host/1_synth.v"
-def   = "build/cidr_host_route/6_final.def"
-gds   = "build/cidr_host_route/6_final.gds"
+synth = "build/cidr_host_1.1/1_synth.v"
+def   = "build/cidr_host_eco/6_final.def"
+gds   = "build/cidr_host_eco/6_final.gds"
+
+[frozen]
+start  = "build/cidr_host_route/6_final.def"
+keep   = ["placement", "pins", "pin_order", "outline"]
+reason = "release 1.1 adds the double-bit error logs as an ECO on the routed release 1.0, whose cells, pins and outline stay"
 
 # ----------------------------------------------------------------------------
 # Modes
