@@ -281,6 +281,7 @@ signoff:
 ci:
 	$(MAKE) model-tests
 	$(MAKE) check-release-sources kept-selftest
+	$(MAKE) mutant-equivalence mutant-equivalence-bad
 	$(MAKE) signoff-function-cidr_host
 	$(MAKE) signoff-function-cidr
 	$(MAKE) coverage-cidr_host
