@@ -18,7 +18,9 @@ budgets and reported only faults that they could show with a failing case.
 The plan was then fixed, and no requirement was eased. A second review of
 the same kind, of the revised plan, found five more cases. A third, of the
 wider outline and the top's clock trunk (Heimaey-CIDR specification,
-sections 11 to 14), found eleven.
+sections 11 to 14), found eleven. A fourth, by one reviewer, of release
+1.1's change and its ECO (sections 17 and 18, and the interface
+specification's sections 6.2, 8 and 10), found thirteen.
 
 Severity is high where a case loses or misdelivers traffic, stops the unit
 or a bus, or misses a target by far. It is medium where a case costs some
@@ -457,3 +459,136 @@ both (run T50). Its cases are listed below.
        the channel.
      - R4
 
+5 Review of release 1.1
+=======================
+
+The fourth review worked the double-bit error logs through the interface
+specification, the RTL and the reference model, and the ECO plan through
+its scripts, its make targets and the sign-off configurations. It ran no
+layout tool. Its cases are listed below.
+
+.. list-table:: Review of release 1.1
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - The sign-off target removed only the 1.0 folders and built only
+       1.0, while both sign-off configurations read the 1.1 folders: a
+       clean build folder failed on missing files, and a used one judged a
+       stale ECO against a fresh 1.0.
+     - High
+     - ``make signoff`` clears every folder of both releases, builds 1.0,
+       checks its digests, then builds 1.1 before either sign-off run.
+     - R5
+   * - C2
+     - At the commit of the RTL change the Makefile still synthesized
+       ``rtl/``, so the repository built 1.1's RTL as release 1.0, and the
+       ECO's files were not in the repository.
+     - High
+     - Release 1.0 is synthesized from ``release/1.0`` (section 17), the
+       flow files are committed together, and CI checks which copy the 1.0
+       synthesis reads (``make check-release-sources``).
+     - CI, R5
+   * - C3
+     - The patch rebuilds the read multiplexer of the twelve changed bits
+       (167 cells, 75 of them OA332) and loads 234 start registers, so the
+       partition's slow setup at the flow fell from 27.3 to 8.0 ps, and
+       the old cones stay in place.
+     - Medium
+     - Open. A search for one new net to join to each old input saved at
+       most 11 cells, because synthesis folds the new words into the old
+       product terms. Setup is met (+16 ps at sign-off against R4's
+       +32.6), and section 18.1 says what the patch does.
+     - E2, R5
+   * - C4
+     - The stage ended with setup below its own 25 ps margin and exited 0,
+       and checked neither hold nor router markers after repair.
+     - Medium
+     - The stage fails on a router marker or a negative setup or hold
+       slack at either corner on the final layout. The 25 ps margin stays
+       the repair's aim, not a bar. The failing branch has not been run.
+     - E4
+   * - C5
+     - Held wires lost the clock root's non-default spacing: the router
+       reported new metal inside that spacing at 9 places, first on
+       ``clknet_0_clk``.
+     - Medium
+     - Nets with a non-default rule are not held and clock nets are never
+       released, so the router keeps their spacing. E3, which only stopped
+       releasing clock nets, had 18 such places; E4 has none.
+     - E3, E4
+   * - C6
+     - The top's 1.1 timing views were written with the 1.0 partition's
+       views, which the hand-off would have copied.
+     - Medium
+     - The views and picture steps take the partition's views from the
+       folder of the level's suffix, and ``make eco-cidr`` builds the
+       top's views.
+     - E4 (views log), R5
+   * - C7
+     - The reference model stopped on a response above the range on the
+       other half's lane, a case the interface specification now defines
+       as spurious.
+     - Medium
+     - The model counts it in ``SPURIOUS`` on either lane.
+     - model tests (``test_index_above_the_half_is_spurious``)
+   * - C8
+     - The top's start database is byte for byte its final one, so the
+       sign-off command refused the frozen check and the top failed.
+     - High
+     - The top's frozen section names release 1.0's netlist, and ``make
+       check-top-kept`` compares the top's DEF, netlist and SPEF with
+       release 1.0's (section 18.4).
+     - R5
+   * - C9
+     - Nothing tied the rebuilt 1.0 to the signed-off 1.0, and the README
+       named a tag that does not exist.
+     - Low
+     - The digests of the rebuilt 1.0 layouts are recorded from a rebuild
+       whose flow figures equal R4's, and ``make signoff`` checks them.
+       R4's own files no longer exist, so they were not compared. The
+       README names each release by its commit.
+     - R5
+   * - C10
+     - Random signatures can miss a change that shows on a rare input, or
+       reuse a net that matches by chance; both were shown on small
+       netlists.
+     - Low
+     - Open in the patch script. Sign-off's equivalence check proves the
+       final netlist equal to the 1.1 synthesis, so a miss costs a layout
+       round, not a wrong release. For 1.1 every reused net was also found
+       equal on all its inputs.
+     - R5 ``equiv``
+   * - C11
+     - The stage cannot apply a patch that needs a constant or reconnects
+       an output port.
+     - Low
+     - It stops with an error on either, and section 18.1 states the
+       limit. Release 1.1 needs neither.
+     - none needed
+   * - C12
+     - A new falling-edge register would be chained after rising-edge
+       flops and pass a bit on in the same shift cycle.
+     - Low
+     - The stage refuses a falling-edge register.
+     - none needed
+   * - C13
+     - Section 15.1 gave the 1.0 chain lengths, section 18 overstated what
+       the patch adds and left the hold margin vague, and ``make figures``
+       copied the 1.0 pictures.
+     - Low
+     - The sections give 1.1's figures, and the pictures come from the 1.1
+       folders.
+     - R5
+
+The review found no fault in the logs themselves. In a simulation of the
+register block, a read sees a drop of the same cycle, drops on both halves
+in one cycle write both logs and add two to ``DED_COUNT``, a drop during
+``rst_n`` is not logged, and a read in the first cycle after reset returns
+zero. The fields agree bit for bit between the specification, the RTL, the
+model and the bench.

@@ -467,9 +467,9 @@ netlists in sign-off (238,547 at the top, 85,624 in the partition).
 8 Hand-off views
 ================
 
-``make handoff`` builds the views from the signed-off databases into a
-folder for each level under ``build/handoff/`` (``cidr`` and
-``cidr_host``). Run after ``make signoff``, it rebuilds nothing, and it
+``make handoff`` builds the views of release 1.1 from the signed-off
+databases into a folder for each level under ``build/handoff/`` (``cidr``
+and ``cidr_host``). Run after ``make signoff``, it rebuilds nothing, and it
 stops if a product of sign-off is missing. Every file is named after its
 level (for example ``cidr_slow.lib``). The views are listed below.
 
@@ -479,14 +479,14 @@ level (for example ``cidr_slow.lib``). The views are listed below.
    View      Contents                                    Corners or modes    Made by
    ========  ==========================================  ==================  ==================================
    GDS       layout of the level, the top with its                           the GDS merge of the final
-             partitions merged from their own GDS                            database, ``make gds-LEVEL``
+             partitions merged from their own GDS                            database, ``make release-1.1``
    LEF       abstract with the outline, signal pins and                      the layout tool on the final
              obstructions                                                    database, in the slow corner's
                                                                              session of ``make
-                                                                             routed-views-LEVEL``
+                                                                             release-1.1``
    Liberty   timing model of the level, each corner      slow (SS 0.63 V     the layout tool on the final
              written in a session with that corner       100 C), typical     database with that corner's
-             alone and without the driving cell          (TT 0.70 V 25 C),   SPEF, ``make routed-views-LEVEL``
+             alone and without the driving cell          (TT 0.70 V 25 C),   SPEF, ``make release-1.1``
                                                          fast (FF 0.77 V
                                                          0 C)
    Verilog   final netlist with its scan chains,                             ``make handoff``, from the final
@@ -522,6 +522,24 @@ The sign-off DRC judges the windows that it draws. In R4 it judged 130 of
 the top's 646 windows and 36 of the partition's 91, and four more draws a
 level were clean too (Flow runs, R4 record). The GDS has had no full-die
 DRC run.
+
+8.1 Changes in release 1.1
+--------------------------
+
+Release 1.1 adds two read-only registers to each partition, ``DED_LOG0``
+and ``DED_LOG1`` at words ``0x2A`` and ``0x2B`` (Heimaey-CIDR interface
+specification, section 6.2). Software that reads those words got zero from
+release 1.0 and now gets the last response that each half dropped for a
+double-bit error. Nothing else that software sees changes.
+
+The partition's pins, pin order, outline and LEF, and the top's netlist,
+placement, pins, outline, clock tree, wiring and LEF, are those of release
+1.0. The partition's Liberty views at every corner, its netlist, SPEF and
+GDS are new, and so are the top's Liberty views and GDS, which read them.
+Integration takes the new Liberty, SPEF and GDS of both levels and keeps
+its floorplan and pin plan. The partition's scan chain 2 is 22 flops
+longer (1,179 flops), and the other chains are unchanged. ``make
+release-1.0`` still builds the layouts of release 1.0.
 
 9 Estimates
 ===========

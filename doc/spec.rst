@@ -1360,8 +1360,10 @@ to the scan pins as below.
    ``scan_in/out[20]``         1       tck     TAP and its data registers
    ==========================  ======  ======  ======================================
 
-At 768 tags each partition chain holds 1,157 or 1,158 flops, each top
-``clk`` chain 3,213 or 3,214 and the ``tck`` chain 48. No chain ends on the
+At 768 tags each partition chain holds 1,157 or 1,158 flops in release
+1.0. Release 1.1 puts its 22 new registers on the partition's chain 2,
+which then holds 1,179 (section 18.2). Each top ``clk`` chain holds 3,213
+or 3,214 flops and the ``tck`` chain 48. No chain ends on the
 first stage of a synchronizer. ``scan_en`` gets a
 buffer tree. The ``clk`` chains shift at 100 MHz and the ``tck`` chain at
 25 MHz. A project script shifts a pattern
@@ -1475,3 +1477,108 @@ The release widens the west zone to 48.33 um and takes the margin to
 1.35 um, which gives 334.64 x 183.87 um (1.82:1, 0.0615 mm2), as section
 11.2 derives. The strip, channels, north band and partitions are those of
 the freeze, and the RTL did not change.
+
+Release 1.1 makes the one RTL change after the freeze. Each partition half
+gets a read-only log of the last response that it dropped for a
+double-bit error, ``DED_LOG0`` and ``DED_LOG1`` (Heimaey-CIDR interface
+specification, sections 6.2, 8 and 10). A drop was counted in
+``DED_COUNT`` and raised event DED, but software could not tell which tag
+was lost, so it could not find the device request that would never get
+its response. The change is confined to ``cidr_host_regs.sv`` and
+``cidr_host.sv``. It adds 22 registers and the read-back of two words,
+and no port, clock or memory. The top's RTL is unchanged. The released
+copies of the two files stay under ``release/1.0``, so the repository
+builds release 1.0 too.
+
+18 Release 1.1 ECO
+==================
+
+Release 1.1 is made as a functional ECO on the routed databases of
+release 1.0, so that what release 1.0 closed stays closed. Both start
+databases are rebuilt from the repository (``make release-1.0``) and are
+never taken from a cache. Their DEF and netlist files must equal the
+digests in ``release/1.0/layout.sha256``, which were recorded from a
+rebuild whose flow figures equal those of run R4. The partition's ECO is a flow stage of its own,
+and the top keeps its database as it is.
+
+18.1 Patch
+----------
+
+The patch is the difference between the synthesized netlists of the two
+releases. Each netlist is simulated on random patterns (scan held off),
+and a register input or output port whose function differs, or a
+register of the new netlist alone, is a changed keypoint. The changed
+keypoints are the twelve read-data registers of the configuration bus
+that carry the new words, and the 22 new registers. The new netlist's
+cone of each keypoint is copied into the layout's netlist. A net of the
+cone whose function equals one of the layout (or its complement) is taken
+from the layout instead of being copied. Synthesis folds the new words
+into the product terms of the old read multiplexer, so the copied cones
+rebuild the multiplexer of the twelve bits (167 cells) while the old cones
+stay in place, unread. A patch that joins each old input to the new terms
+alone would be smaller, but a search for one net to join gave at most 11
+cells fewer and was not taken. The patched layout netlist is then
+simulated against the new netlist on fresh patterns, and the stage stops
+if any register input or output differs. The stage also stops on a patch
+that needs a constant, a changed output port or a falling-edge register,
+none of which release 1.1 has.
+
+18.2 Partition stage
+--------------------
+
+The stage reads the released routed database and applies the patch by
+query on names and pins, with no hand edit.
+
+- New cells start at the mean place of the cells that they join and are
+  legalized into free sites, with every start cell locked. No start cell
+  is moved or removed, and the old cone of a changed register input is
+  left in place, unconnected at its end.
+- The new registers are scan flops (SDFH). Each is clocked from the leaf
+  net of the ``clk`` tree whose sinks lie nearest, and the 22 are put into
+  the chain ahead of the nearest scan flop. The chain's length grows by 22
+  and its polarity is kept, since the count of inverting flops added is
+  even.
+- Fill under the new cells is removed, the rest is kept, and the gaps are
+  filled again.
+- Only nets whose pins changed lose their wires and are routed again,
+  globally and in detail. Every other routed net is held while the router
+  runs, except nets with a non-default rule (the clock tree's root), since
+  the router keeps only the default spacing beside a held wire. A held
+  signal net within 1 um of a router marker is released and routed again
+  in a further pass, at most four, and the released nets are listed in
+  the stage's reports. Clock nets are never released.
+- If the patch's paths miss a setup margin of 25 ps or the partition's
+  ECO hold margin of 6 ps, the new logic alone is repaired (start cells
+  are marked do-not-touch) and the round is legalized and routed again.
+- The stage fails if the final layout has a router marker or a negative
+  setup or hold slack at either corner.
+- Pins, pin order, the outline and the power grid are not touched.
+
+The partition's views (Liberty at each corner, LEF, SPEF and GDS) are
+written again from the patched database.
+
+18.3 Top
+--------
+
+The top's netlist, placement, pins, outline, clock tree and wires stay
+those of release 1.0, and its GDS is merged again with the patched
+partition's. The partition's pins, pin order and outline are unchanged,
+so the top's wires still meet them. The top is timed again on the new
+partition views. Its port budgets bound every path that crosses a
+partition's edge, so no repair at the top is planned, and the top's
+sign-off decides it.
+
+18.4 Sign-off of the ECO
+------------------------
+
+Each level's sign-off configuration names its release 1.0 start in a
+frozen section and keeps what the ECO must leave alone. At the partition
+the start is the routed database, and placement, pins, pin order and
+outline are kept. The sign-off command refuses a start layout equal to the
+final one, which the top's is, so the top's start is its release 1.0
+netlist, with its ports, netlist, logic and clock tree kept. The top's
+placement, pins, outline and wiring are kept when its DEF, netlist and
+SPEF files equal release 1.0's, which ``make check-top-kept`` compares. The partition's
+equivalence check compares the final netlist with the synthesized release
+1.1 RTL. The figures of cells added, removed, resized and moved and of
+nets routed again are recorded with the run.

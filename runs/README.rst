@@ -103,6 +103,10 @@ The table lists the runs in the order they were made.
    T57    cidr         GDS         5.0      0.0        7.4       4,338            0      72.7% without fill
    R4     cidr_host    GDS         27.3     0.0        10.1      0                0      63.0% without fill
    R4     cidr         GDS         9.6      0.0        8.6       298              0      72.5% without fill
+   E1     cidr_host    ECO         23.9     0.0        10.3      n/a              0      n/a
+   E2     cidr_host    ECO         8.0      0.0        10.3      n/a              0      n/a
+   E3     cidr_host    ECO         15.7     0.0        9.7       n/a              0      n/a
+   E4     cidr_host    ECO         16.2     0.0        9.7       n/a              0      n/a
    =====  ===========  ==========  =======  =========  ========  ===============  =====  ========================
 
 The slack of P1 is synthesis's own estimate of the layout. Each run was
@@ -131,6 +135,10 @@ another placement density, and T55 is the 2:1 outline with the trunk.
 R4, the sign-off of release 1.0, is what the targets give now: ``make
 routed-cidr_host`` and ``make finish-cidr gds-cidr`` for the layouts,
 ``make signoff`` for both levels rebuilt and signed off.
+E1 to E4 are trials of release 1.1's functional ECO on the partition's
+routed release 1.0 (E1 Functional ECO): E1's figures are sign-off's, the
+others' the stage's own, and the ECO's global routing is incremental, so
+no overflow is given.
 ``signoff.csv`` holds the figures of the last whole sign-off runs, written
 by the sign-off command's ``--record``.
 
@@ -160,4 +168,6 @@ The records below tell what each run decided.
    T24 to T48   ``T45_top_outline.rst``                      1.82:1 outline, 20 x 24 um region
    T49 to T57   ``T50_top_clock_trunk.rst``                  trunk, taps, balance band 10 ps
    R4           ``R4_signoff.rst``                           release 1.0 signed off
+   E1 to E4     ``E1_partition_functional_eco.rst``          hold every untouched net but NDR
+                                                             nets
    ===========  ===========================================  ==================================
