@@ -1393,6 +1393,28 @@ The TAP follows IEEE 1149.1, with IDCODE, BYPASS and the BIST control and
 status registers. It sits in the west zone and runs on ``tck`` at 25 MHz.
 ``tdo`` changes on the falling edge of ``tck``.
 
+15.5 Equivalent mutant
+----------------------
+
+One mutant of the partition survives the bench: it inverts ``eligible[7]``
+in the found chain of the response queue. It alters only the shift of
+entry 7, and only in cycles where entries 0 to 6 cannot be sent. In those
+cycles the mutant either keeps a sent response in entry 7 or clears the
+entry, and in both cases entry 7 is left at or above the fill level, where
+no entry is read before a write fills it again. The one exception is a
+full queue that sends nothing, and then the queue's clock gate is closed,
+because the response path's ready lets a full queue be written only while
+an entry leaves.
+
+``make mutant-equivalence`` proves the mutant equivalent by k-induction on
+the queue beside a copy mutated at run time, from reset, with equal
+outputs, live entries, credits and fill level as invariants. Its one
+assumption is proved on both response paths with every input free, and
+cover traces show a response leaving entry 7 while the two copies hold
+different contents there. The proof holds with ``scan_en`` low. ``make
+mutant-equivalence-bad`` inverts entry 6 instead, for which the proof must
+fail at the outputs.
+
 16 Protocol models
 ==================
 
