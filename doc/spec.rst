@@ -1157,14 +1157,17 @@ hold or the clock targets.
 
 Sign-off runs the power virus as the bench's ``workload`` on each level's
 final netlist, with
-extracted wires, at the typical corner. Its activity annotates 100% of the
-top's 238,547 pins and of the partition's 85,624 (R4), and it measures
-153.2 mW for the unit, each partition counting 23.6 mW.
+extracted wires, at the typical corner. In release 1.1 it also drops
+responses for double-bit errors on both halves of every partition, so the
+new log registers toggle. Its activity annotates 100% of the top's 238,547
+pins and of the partition's 86,792 (R5), and it measures 152.8 mW for the
+unit, each partition counting 23.6 mW (153.2 mW in R4).
 
 The hot spots were found in the sign-off command's voltage files by
 ``make ir-record-cidr`` and ``make ir-record-cidr_host`` (every node within
-80% of a net's worst drop) and are listed below. R4 is the released
-layout, after the last grid change; the rows before it are R3's outline.
+80% of a net's worst drop) and are listed below. R4 is release 1.0's
+layout, after the last grid change, and R5 release 1.1's, whose grid is
+R4's; the rows before R4 are R3's outline.
 
 .. table:: Hot spots of the top
 
@@ -1188,10 +1191,12 @@ layout, after the last grid change; the rows before it are R3's outline.
         77, 3 to 16 um). VSS: the east cluster's
         lowest rows, hold buffers of device 3 (293
         to 333, 1 to 39 um)
+   R5   the same places as R4                       1.39%     1.44%     none needed: within 1.9%
    ===  ==========================================  ========  ========  ==================================
 
 The partition's own record is below, at the partition's power-virus power
-of 23.6 mW (R4). Its layout is the same in R3 and R4.
+of 23.6 mW (R4 and R5). Its layout is the same in R3 and R4, and R5 adds
+the ECO's cells to it.
 
 .. table:: Hot spots of the partition
 
@@ -1208,6 +1213,7 @@ of 23.6 mW (R4). Its layout is the same in R3 and R4.
         (37.5, 18.9 um) for VDD, read clock buffer
         of remap bank 0 (11.2, 120.2 um) for VSS
    R4   the same cells as R3                        0.33%          0.40%          none needed: within 0.5%
+   R5   the same cells as R3                        0.33%          0.40%          none needed: within 0.5%
    ===  ==========================================  =============  =============  ================================
 
 On R3's outline every hot spot lay in the strip's lowest rows, under the
@@ -1225,11 +1231,10 @@ lowest rows come next at 1.26% on VDD and 1.32% on VSS. The worst VDD node is pa
 own supply pin, where the top's grid feeds the partition, and the worst
 VSS region the east cluster's lowest rows, whose last SRAM (device 3's
 lane 1, x = 325 to 333 um) stands beyond the outer column. Both are within
-the top's 1.9%, and no grid change followed R4, so R4's record and maps
-stand after the last grid change. The maps are
+the top's 1.9%, and no grid change followed R4. The maps are
 ``doc/figures/ir_cidr_VDD.png``, ``doc/figures/ir_cidr_VSS.png`` and those
 of the partition, ``doc/figures/ir_cidr_host_VDD.png`` and
-``doc/figures/ir_cidr_host_VSS.png``, all from R4.
+``doc/figures/ir_cidr_host_VSS.png``, all from R5.
 
 14 Clock tree and threshold voltages
 ====================================

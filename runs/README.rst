@@ -107,6 +107,8 @@ The table lists the runs in the order they were made.
    E2     cidr_host    ECO         8.0      0.0        10.3      n/a              0      n/a
    E3     cidr_host    ECO         15.7     0.0        9.7       n/a              0      n/a
    E4     cidr_host    ECO         16.2     0.0        9.7       n/a              0      n/a
+   R5     cidr_host    ECO         16.2     0.0        9.7       n/a              0      n/a
+   R5     cidr         GDS         9.6      0.0        8.6       298              0      72.5% without fill
    =====  ===========  ==========  =======  =========  ========  ===============  =====  ========================
 
 The slack of P1 is synthesis's own estimate of the layout. Each run was
@@ -138,7 +140,10 @@ routed-cidr_host`` and ``make finish-cidr gds-cidr`` for the layouts,
 E1 to E4 are trials of release 1.1's functional ECO on the partition's
 routed release 1.0 (E1 Functional ECO): E1's figures are sign-off's, the
 others' the stage's own, and the ECO's global routing is incremental, so
-no overflow is given.
+no overflow is given. R5 is the run of ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of ``bb903cd`` that signed
+off release 1.1: its partition row is the ECO stage's, and its top row the
+rebuilt release 1.0's, which release 1.1 keeps.
 ``signoff.csv`` holds the figures of the last whole sign-off runs, written
 by the sign-off command's ``--record``.
 
@@ -170,4 +175,5 @@ The records below tell what each run decided.
    R4           ``R4_signoff.rst``                           release 1.0 signed off
    E1 to E4     ``E1_partition_functional_eco.rst``          hold every untouched net but NDR
                                                              nets
+   R5           ``R5_signoff.rst``                           release 1.1 signed off
    ===========  ===========================================  ==================================

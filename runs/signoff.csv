@@ -9,22 +9,22 @@ cidr,exceptions,14
 cidr,hold_slack_ns,0.008465
 cidr,max_delays_ns,50.889
 cidr,period_ns,0.889
-cidr,power_mw,153.238
+cidr,power_mw,152.8
 cidr,setup_slack_ns,0.023871
 cidr,synth_cells,39221
 cidr,timed_endpoints,86352
 cidr,wire_length_um,625771
 cidr_host,bench_h2d_latency_cycles,6
 cidr_host,bench_requests_per_cycle,2
-cidr_host,cell_area_um2,3181.84
+cidr_host,cell_area_um2,3211.23
 cidr_host,core_area_um2,7345.08
 cidr_host,die_area_um2,7843.28
 cidr_host,excepted_endpoints,0
 cidr_host,exceptions,8
 cidr_host,hold_slack_ns,0.010253
 cidr_host,period_ns,0.889
-cidr_host,power_mw,23.5828
-cidr_host,setup_slack_ns,0.032639
-cidr_host,synth_cells,16635
-cidr_host,timed_endpoints,30674
-cidr_host,wire_length_um,129228
+cidr_host,power_mw,23.5511
+cidr_host,setup_slack_ns,0.022655
+cidr_host,synth_cells,16714
+cidr_host,timed_endpoints,30809
+cidr_host,wire_length_um,132985
