@@ -14,116 +14,158 @@ SEC-DED protected remap table. The unit is built on ASAP7 for 1.125 GHz
 
 ![Routed top level, four partitions over the crossbar strip](doc/figures/cidr_routed.png)
 
-The picture is the routed top (placement density) of run R4, made by `make
-signoff` from a clean checkout of commit `6a3859f`.
+The picture is the routed top of release 1.1 (placement density), made in
+run R5 by `make signoff` from a clean checkout of commit `bb903cd`.
+
+## Releases
+
+Each release is named by its commit. The repository builds both: `make
+release-1.0` builds the layouts of release 1.0 from its own copies of the
+RTL files that 1.1 changed (`release/1.0`), and `make release-1.1` (part
+of `make signoff`) makes release 1.1 from them.
+
+| Release | Commit | Signed off in | What it is |
+|---|---|---|---|
+| 1.0 | `884d1de` | R4, `make signoff` from a clean checkout of `6a3859f` | the unit as specified, RTL frozen at `ecdebd0` |
+| 1.1 | see below | R5, `make signoff` from a clean checkout of `bb903cd` | 1.0 with the double-bit error logs `DED_LOG0` and `DED_LOG1` of each partition, added as a functional ECO on 1.0's routed databases |
 
 ## Status
 
-This is **release 1.0**, tagged `release-1.0`, and the unit is **signed
-off**. In run R4, `make signoff` from a clean checkout of commit
-`6a3859f` rebuilt both levels to GDS and gave SIGNOFF PASS for the
-partition `cidr_host` (28 checks passed) and for the top `cidr`
-with its four partitions merged (29 checks passed), and every
+This is **release 1.1**, and the unit is **signed off**. In run R5, `make
+signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+`bb903cd` rebuilt release 1.0 at both levels, checked it against its
+recorded digests, made release 1.1 by the partition's functional ECO and
+the top's merge, and gave SIGNOFF PASS for the partition `cidr_host`
+(29 checks passed) and for the top `cidr` (30 checks passed), and every
 project script passed. `signoff run --release` passed at both levels on
-R4's build. `signoff/pending` lists nothing. The release commit differs
-from `6a3859f` in documents only. The RTL is frozen at commit `ecdebd0`
-(specification, section 17).
+R5's build, and `make handoff` built the views of both levels from it.
+`signoff/pending` lists nothing. The release commit differs from
+`bb903cd` in documents and the sign-off record only.
+
+Release 1.1 makes the one RTL change after the freeze (specification,
+section 17). The ECO (specification, section 18) added 189 cells to each
+partition, 22 of them scan flops, moved, resized and removed no start
+cell, and routed 869 nets again, 448 of them held nets released around
+the router's markers (runs E1 to E4, `runs/E1_partition_functional_eco.rst`).
+The partition's pins, pin order, outline and LEF, and the top's netlist,
+placement, pins, outline, clock tree and wiring, are release 1.0's.
 
 The table below lists the targets against what has been measured. Every
-figure names the run that made it: R4 is the run of `make signoff` from a
-clean checkout of commit `6a3859f`, and the other runs are the flow
-runs of `runs/`, whose records name their settings. Routed figures are
-after extraction, setup at the slow corner (SS, 0.63 V, 100 C) and hold at
-the fast corner (FF), with 5% OCV and 27 ps of uncertainty. SRAM figures
-rest on the kit's typical-only view and are estimates.
+figure names the run that made it: R5 is release 1.1's run above, R4 the
+run of `make signoff` from a clean checkout of `6a3859f` that signed off
+release 1.0, and the other runs are the flow runs of `runs/`, whose
+records name their settings. Where a figure moved with release 1.1, the
+1.0 figure of R4 stands beside it. Routed figures are after extraction,
+setup at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner
+(FF), with 5% OCV and 27 ps of uncertainty. SRAM figures rest on the kit's
+typical-only view and are estimates.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Release 1.1 (R5) | Release 1.0 where it moved (R4) |
 |---|---|---|---|
-| Sustained requests a cycle, lowest partition | 2.0 | 2.000 | R4 bench `workload` |
-| H2D latency without contention | at most 8 cycles | 6 | R4 bench `latency` |
+| Sustained requests a cycle, lowest partition | 2.0 | 2.000, bench `workload`, which now also drops responses on every partition's halves and toggles both double-bit error logs | |
+| H2D latency without contention | at most 8 cycles | 6, bench `latency` | |
 | One partition lane to a single device | 1 response a cycle | 64 in 64 cycles | bench `latency`, `ebc30d5` |
-| Host turnaround that still sustains 2.0 (768 tags) | stated in the specification | 371 cycles | R4 bench `exhaustion` |
-| Coverage, lines and branches | at least 90% | 100% / 100% at both levels, after the listed exclusions | R4 |
-| Mutants caught, all / control | 85% / 70% | partition 100% / 90%, top 93.3% / 100% | R4 sign-off `mutants` |
-| Setup at 889 ps, partition | no violation | +32.6 ps | R4 sign-off |
-| Hold, partition | no violation | +10.3 ps | R4 sign-off |
-| Static IR drop, partition | at most 0.5% a rail | 0.33% VDD, 0.40% VSS at 23.6 mW | R4 sign-off |
-| Setup at 889 ps, top | no violation | +23.9 ps | R4 sign-off |
-| Hold, top | no violation | +8.5 ps | R4 sign-off |
-| Registers on port paths near the mean clock arrival, top | within 5% of the period | pass | R4 sign-off `clocks` |
-| Static IR drop, top | at most 1.9% a rail | 1.39% VDD, 1.45% VSS at 153.2 mW | R4 sign-off |
-| Power-virus activity annotated, top / partition | at least 95% of pins | 100% of 238,547 / 100% of 85,624 | R4 sign-off `power` |
-| DRC and LVS, both levels | clean | clean (DRC on the windows that the command draws, and four more draws a level) | R4 sign-off, `runs/R4_signoff.rst` |
-| Router DRC markers, partition / top | 0 | 0 / 0 | R4 |
-| Global-route overflow after repair, partition / top | 0 | 0 / 298 tracks (routed clean) | R4 (as T54) |
-| Flat timing over the hierarchy, every mode, both corners | no violation | setup +9.6 ps, hold +8.6 ps | R4 `make flat-checks` |
-| Clock insertion and skew, flat | at most 595 ps and 100 ps | 420.7 to 478.4 ps, 57.7 ps (48.3 to 70.1 ps over four builds) | R4 `make flat-clock`, T50 to T57 |
-| SLVT share, partition / top / unit | at most 32% | 3.45% / 5.98% / 4.61% | R4 `make slvt-share` |
-| Scan chains, shift simulation | every flop on a chain | 4 chains and 21 chains, all match | R4 `make netlist-checks` |
-| No unknown control output after reset | none | none at either level | R4 `make netlist-checks` |
-| Partition starting utilization | 54% | 53.6% (63.288 x 123.930 um) | specification, section 17 |
-| Outline about 2:1, top | 1.8 to 2.2, at most 62,000 um2 | 334.64 x 183.87 um, 1.82:1, 61,530 um2 | R4, floorplan check |
-| Outline, partition | about 1:2, at most 7,850 um2 | 63.288 x 123.930 um, 1:1.96, 7,843 um2 | R4 |
-| Top channels | at most 12 um | 10.15 um | R4 |
-| Cells, partition / top (synthesis) | 44,000 / 36,000, synthesis up to 1.5 times | 16,635 / 39,221 | R4 sign-off `size` |
-| Logic cells over the unit | about 106,000 | 105,714 (39,198 + 4 x 16,629); 144,222 placed with tree and repair buffers | R4 sign-off, `make slvt-share` |
-| Power at the power-virus activity | estimate 150 mW | 153.2 mW | R4 sign-off `power` |
-| Sign-off | SIGNOFF PASS at every level | partition PASS (28 passed), top PASS (29 passed); `--release` passed at both | R4 |
+| Host turnaround that still sustains 2.0 (768 tags) | stated in the specification | 371 cycles, bench `exhaustion` | |
+| Coverage, lines and branches | at least 90% | 100% / 100% at both levels, after the listed exclusions | |
+| Mutants caught, all / control | 85% / 70% | partition 100% / 95%, top 93.3% / 100%; the partition's survivor is proved equivalent | partition 100% / 90% |
+| Setup at 889 ps, partition | no violation | +22.7 ps | +32.6 ps |
+| Hold, partition | no violation | +10.3 ps | |
+| Static IR drop, partition | at most 0.5% a rail | 0.33% VDD, 0.40% VSS at 23.6 mW | |
+| Setup at 889 ps, top | no violation | +23.9 ps | |
+| Hold, top | no violation | +8.5 ps | |
+| Registers on port paths near the mean clock arrival | within 5% of the period | pass at both levels | |
+| Static IR drop, top | at most 1.9% a rail | 1.39% VDD, 1.44% VSS at 152.8 mW | 1.45% VSS at 153.2 mW |
+| Power-virus activity annotated, top / partition | at least 95% of pins | 100% of 238,547 / 100% of 86,792 | partition 100% of 85,624 |
+| DRC and LVS, both levels | clean | clean (DRC on the windows that the command draws) | |
+| Router DRC markers, partition / top | 0 | 0 / 0 | |
+| Flat timing over the hierarchy, every mode, both corners | no violation | setup +9.6 ps, hold +8.6 ps, `make flat-checks` | |
+| Clock insertion and skew, flat | at most 595 ps and 100 ps | 420.7 to 478.4 ps, 57.7 ps, `make flat-clock` | |
+| SLVT share, partition / top / unit | at most 32% | 3.45% / 5.98% / 4.60%, `make slvt-share` | unit 4.61% |
+| Scan chains, shift simulation | every flop on a chain | 4 chains and 21 chains, all match; partition chain 2 holds 1,179 flops | 1,157 |
+| No unknown control output after reset | none | none at either level, `make netlist-checks` | |
+| Frozen start, partition | placement, pins, pin order, outline kept | pass: 189 cells added, 0 removed, 0 resized, 0 moved, 869 nets routed again | |
+| Frozen start, top | all that the ECO leaves alone | pass on the 1.0 netlist (ports, netlist, logic, clock tree); DEF, netlist and SPEF equal to 1.0's, `make check-top-kept` | |
+| Equivalence with the resynthesized 1.1 RTL, partition | proved | pass, sign-off `equiv` | |
+| Partition starting utilization | 54% | 53.6% (63.288 x 123.930 um) | |
+| Outline about 2:1, top | 1.8 to 2.2, at most 62,000 um2 | 334.64 x 183.87 um, 1.82:1, 61,530 um2, `make check-floorplan-cidr` | |
+| Outline, partition | about 1:2, at most 7,850 um2 | 63.288 x 123.930 um, 1:1.96, 7,843 um2 | |
+| Top channels | at most 12 um | 10.15 um | |
+| Cells, partition / top (synthesis) | 44,000 / 36,000, synthesis up to 1.5 times | 16,714 / 39,221 | partition 16,635 |
+| Power at the power-virus activity | estimate 150 mW | 152.8 mW | 153.2 mW |
+| Sign-off | SIGNOFF PASS at every level | partition PASS (29 passed), top PASS (30 passed); `--release` passed at both | |
 
-Short excerpts of the sign-off reports are in `runs/R4_signoff.rst` (and
-for the earlier runs in `runs/R1_signoff.rst` to `runs/R3_signoff.rst`).
+Short excerpts of the sign-off reports are in `runs/R5_signoff.rst` (and
+for release 1.0 in `runs/R4_signoff.rst`).
 
 What is closed:
 
 - Specification, interface, review and integration documents (`doc/`),
   protocol models (`formal/`), Python reference model (`model/`).
-- RTL of both levels at `TAGS_PER_HOST` = 768, frozen.
+- RTL of both levels at `TAGS_PER_HOST` = 768, frozen, with release 1.1's
+  one change (specification, section 17).
 - Testbench: its runs pass in Verilator and in the simulator's four-state
   mode, from any start state; bench, coverage, mutants and gate-level
   simulation pass at both levels in the sign-off command.
-- The top's outline at 1.82:1 within the die-area goal, with the AHB-Lite
-  slave, the TAP and the BIST engine held in a region of the west zone
-  beside their pins (`runs/T45_top_outline.rst`).
-- The top's clock as a trunk along the strip with a tap for each partition
-  and for each region, routed ahead of the signal nets
-  (`runs/T50_top_clock_trunk.rst`). Over four builds its flat skew stayed
-  between 48.3 and 70.1 ps, where the builder's own tree gave 37.1 to
-  200.3 ps over three builds of the same outline.
-- Both levels routed to GDS with the ECO stage, every port of both levels
-  buffered, the partition's views written one corner a session, and the
-  partitions merged into the top's GDS.
-- Sign-off of both levels in every mode (`func`, `shift`, `mbist`) at the
-  slow, typical and fast corners.
+- Release 1.1 as a functional ECO: the patch script, the partition's ECO
+  stage, the top's merge, the frozen sections of both sign-off
+  configurations and the digests of release 1.0 as rebuilt
+  (`release/1.0/layout.sha256`, `make check-release-1.0`).
+- The partition's surviving mutant, which inverts `eligible[7]` in the
+  response queue (number 109 in R5, 108 in R4), is proved equivalent to
+  the design by `make mutant-equivalence` (specification, section 15.5),
+  which CI runs with its failing case on entry 6. Mutant 101 of R4, lane
+  1's `in_range` held at 1, is caught by the bench's `errors` run (number
+  102 in R5).
+- The top's outline at 1.82:1 within the die-area goal, the clock trunk
+  along the strip, both levels routed to GDS, every port buffered, and
+  sign-off in every mode (`func`, `shift`, `mbist`) at the slow, typical
+  and fast corners (runs T45, T50, R4).
 - The power grid on the wide die: 28 bumps, the feed points read from the
   layout, the hot spots of both levels recorded in the specification,
-  section 13, and the IR maps in `doc/figures`.
+  section 13, and the IR maps in `doc/figures`, made again from R5.
 - The project's own scripts: scan shift through every chain and four-state
   reset of both final netlists, flat timing over the hierarchy in every
   mode at both corners, flat clock insertion and skew, the SLVT share, the
-  IR hot-spot record, the bump feed points and the floorplan check. Each
-  was seen to fail on a bad input.
+  IR hot-spot record, the bump feed points, the floorplan check of both
+  levels, the top's kept files and release 1.0's digests. Each was seen to
+  fail on a bad input.
 - `make signoff` and `make handoff` (the hand-off views of both levels,
-  listed in the integration notes, section 8).
+  listed in the integration notes, section 8, with what release 1.1
+  changed for integration in section 8.1).
 
 What is open, with its reason:
 
+- The ECO's patch rebuilds the read multiplexer of the twelve changed bits
+  (167 cells) rather than adding the new words to it, so the partition's
+  setup margin fell from +32.6 to +22.7 ps (review finding C3). A search
+  for one new net to join to each old input saved at most 11 cells.
+- The patch script finds changed logic by random simulation and proves
+  nothing itself; sign-off's `equiv` proves the final netlist (review
+  finding C10). The stage's failure on a negative slack or a router marker
+  has not been seen to fire.
+- The sign-off command refuses a frozen start equal to the final layout,
+  which the top's is, so the top's frozen check judges its 1.0 netlist,
+  and the kept placement, pins, outline and wiring rest on the project's
+  byte comparison (`make check-top-kept`).
+- The digests of release 1.0 were recorded from this repository's rebuild,
+  whose flow figures equal R4's; R4's own files no longer exist and were
+  not compared.
 - The outline is 1.82:1, not 2:1. At the die-area goal of 62,000 um2 a
   2:1 die leaves a strip of 43 to 46 um under the partitions, and both
   tries overflowed global routing at the SRAM clusters by 23,459 and
   30,094 tracks (T24, T55); stacking the clusters in side zones set the
   request allocator's devices 330 um apart, 787 ps short (T27). The
   requirement's window of 1.8 to 2.2 is met.
-- The top's global routing is 298 tracks over after repair (R4), down from
-  2,232 in R3; detailed routing leaves no marker. A region for the west
-  zone's units costs about 1,500 tracks (T39 against T45).
-- The sign-off DRC check judges the windows that it draws: 130 of 646 at
-  the top and 36 of 91 in the partition in each of five draws a level, all
-  clean (`runs/R4_signoff.rst`). No full-die run of the deck was made.
+- The top's global routing is 298 tracks over after repair (R4), and
+  detailed routing leaves no marker. A region for the west zone's units
+  costs about 1,500 tracks (T39 against T45).
+- The sign-off DRC check judges the windows that it draws. No full-die run
+  of the deck was made.
 - The top synthesizes to 39,221 cells, above the plan's 18,000; the
   locked limits allow synthesis 1.5 times their setting of 36,000, and
   the size check passes.
-- Mutants that survive are listed by the sign-off reports (partition 101
-  and 108 are argued unreachable or equivalent); both bars pass.
+- The top's surviving mutants are listed by the sign-off reports; both
+  bars pass.
 - The top's latest clock sinks are gated leaves of the response crossbar,
   and early taps need chains of up to 14 delay cells, as the latest tap
   sets the target (`runs/T50_top_clock_trunk.rst`).
@@ -136,7 +178,9 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It runs the reference model's tests, `signoff run --only
+It runs the reference model's tests, the checks that release 1.0 is
+built from its own sources, the self-test of the kept-files check, the
+mutant proof and its failing case, `signoff run --only
 lock,design,bench,mutants` and `--only coverage` on both levels, the
 partition's flow through placement with its constraint, supply and macro
 checks, the equivalence of the placed netlist with the RTL and the
@@ -146,16 +190,17 @@ floorplan and scan check (`scripts/check_floorplan.py`), and `signoff run
 Other targets: `make sim` (the bench in Verilator), `make model` (the
 protocol models, outside CI, about four minutes), `make flow-cidr_host`
 and `make flow-cidr` (each level through placement), `make
-routed-cidr_host` (the partition to GDS and its routed views), `make
-finish-cidr gds-cidr` (the top to GDS on those views), `make
+release-1.0` (both levels of release 1.0 to GDS with their routed views),
+`make release-1.1` (release 1.1 from them), `make mutant-equivalence`
+(the mutant proof, about a minute), `make
 netlist-checks` (scan shift and four-state reset of the final netlists),
 `make handoff` (the hand-off folders of both signed-off levels,
 `build/handoff/`), `make flat-checks`, `make slvt-share`, `make
 ir-record-LEVEL`, `make bump-sources` and `make figures`. The whole
 sign-off of a level is `signoff run signoff/LEVEL.toml`, and `make signoff`
-rebuilds both levels from a clean checkout and runs the sign-off command
-and the project's own scripts on them, about 60 minutes on 15 cores
-(R4); `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`.
+rebuilds both releases from a clean checkout and runs the sign-off command
+and the project's own scripts on release 1.1, about 60 minutes on 15 cores
+(R5); `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`.
 The top's outline is a setting (`OUTLINE` in `flow/cidr.settings.tcl`):
 `wide` is the released one, and `r3` rebuilds run R3's 1.68:1 floorplan
 with the builder's own clock tree.
@@ -169,7 +214,8 @@ The project needs the installed sign-off command `signoff` (only its
 SIGNOFF PASS counts as signed off), the team's synthesis, router,
 simulator and equivalence checker (which program runs each step, and
 their versions, are in `tools/README.rst`), OpenROAD for pictures,
-Verilator, Python 3 with pytest, and the Debian package `rumur` for
+Verilator, Python 3 with pytest and NumPy, SymbiYosys with Yosys and
+Yices for `make mutant-equivalence`, and the Debian package `rumur` for
 `make model`. The kit is ASAP7 as installed with the OpenROAD flow
 scripts (`$FLOW_HOME/platforms/asap7`).
 
@@ -181,10 +227,11 @@ scripts (`$FLOW_HOME/platforms/asap7`).
 | `sim/` | Model of the register-file macro |
 | `tb/` | Testbench and its runner |
 | `model/`, `tests/` | Python reference model, its tests and generated cases |
-| `formal/` | Protocol models and their runner |
+| `formal/` | Protocol models, the mutant proof and their runners |
 | `constraints/` | SDC by level and mode |
 | `flow/`, `scripts/` | Layout scripts by stage and the project's own checks |
 | `tools/` | Everything specific to the team's tools |
 | `signoff/` | Sign-off configurations, locked limits and pending items |
 | `doc/` | Specification, interface, review, integration notes, protocol models |
 | `runs/` | Table and records of the flow runs |
+| `release/1.0/` | Release 1.0's copies of the RTL files that 1.1 changed, and the digests of its layouts |
