@@ -1609,3 +1609,199 @@ SPEF files equal release 1.0's, which ``make check-top-kept`` compares. The part
 equivalence check compares the final netlist with the synthesized release
 1.1 RTL. The figures of cells added, removed, resized and moved and of
 nets routed again are recorded with the run.
+
+19 Spare cells
+==============
+
+Release 1.2 adds spare cells to both levels, so that a late logic fix can
+be made in the metal layers alone, on the base layers of the release. The
+spares are placed as an ECO on release 1.1's routed databases (section
+19.6). This section is the plan; the figures of the release run are in
+the README and the run record.
+
+19.1 Group
+----------
+
+The spares come in groups of eleven cells, all of the kit's regular
+threshold voltage, the design's main flavour. The mix follows the changes
+that this block can expect after release: a gate or two in a register's
+next-state or enable logic, a register bit, and a buffer or inverter on a
+path.
+
+.. table:: Cells of a spare group
+
+   ======================  =====  ==========  ============================================
+   Cell                    Count  Width (um)  Use in a later fix
+   ======================  =====  ==========  ============================================
+   SDFHx1 (scan flop)      1      1.350       a register bit, of the design's own kind
+   NAND2x1                 2      0.324       a gate in a next-state or enable term
+   NOR2x1                  2      0.324       a gate in a next-state or enable term
+   AO22x1                  1      0.486       a 2:1 multiplexer (with an inverter for
+                                              the select): a hold or load enable
+   OAI21x1                 1      0.432       an and-or term of an enable and a condition
+   INVx2                   2      0.216       polarity, a multiplexer select
+   BUFx4                   1      0.378       a buffer that splits a load or drives a
+                                              long leg
+   TIELOx1                 1      0.162       the group's tie cell
+   ======================  =====  ==========  ============================================
+
+A group is 4.536 um of row, 1.225 um2. Two-input gates come in pairs,
+since a fix of an enable most often needs a gate and its complement. The
+scan flop is the design's SDFHx1, whose only output is QN, so a fix that
+uses it inverts its data as the design's own registers do.
+
+19.2 Reach and pitch
+--------------------
+
+A metal-only fix that takes a spare at a distance *d* from the logic it
+mends adds two wire legs of about *d* each: from the old driver to the
+spare and from the spare back to the load. At the slow corner a x1 cell
+of the group drives about 6.9 ps/fF (AO22x1 rising, the weakest of the
+mix), and the kit's signal wires carry 0.173 fF/um and 32.3 ohm/um, the
+platform's average. A leg then costs 1.194 *d* + 0.0028 *d*\ :sup:`2` ps,
+with *d* in um. The wire of a fix may take 5% of the period, 44.45 ps,
+the same share that the port budgets allow registers around the mean
+clock arrival (section 14). Two legs stay within it up to *d* = 18 um,
+which is the **reach** of a spare: 18 um of Manhattan distance from the
+cell that a fix mends. A longer leg is driven by the group's BUFx4
+(1.7 ps/fF), which about doubles the reach for that leg.
+
+The groups stand on a staggered lattice: columns *P* apart, rows *P*/2
+apart, and every other row shifted by *P*/2. Every point of the lattice's
+plane then lies within *P*/2 of a group, counted in Manhattan distance.
+
+- Partition: *P* = 18 um. Every cell lies within 9 um of a group, half
+  the reach, so that the next group is still within reach where the
+  nearest one is used up. The lattice gives about 45 groups, 55 um2,
+  1.7% of the partition's 3,182 um2 of standard cells (fill, decap and tap
+  cells aside, release 1.0's routed partition), and 180 groups in the
+  four copies.
+- Top: *P* = 22 um. The top's cells are spread more thinly over the
+  strip and the west zone, so a pitch of 18 um would take 161 groups,
+  2.5% of its 8,011 um2 (placed). At 22 um every cell lies within 11 um of a
+  group, and the lattice gives about 125 groups, 1.9%.
+
+The budget is at most 2% of a level's standard-cell area, the upper end
+of the usual 1% to 2%: the unit's logic is mostly registers and their
+next-state terms, which are the likeliest to change, and the core has the
+room (the partition's cells take 43% of its core, fill aside). The figures
+above come from a lattice laid over the placed layouts; the stage's
+own count is in the run record.
+
+19.3 Where the groups go
+------------------------
+
+A lattice point gets a group only where function cells lie within *P*/2
+of it, so that no group stands where no logic is to mend. Each cell of
+the group is put into the free run of sites nearest to the point. Free sites are those that fill
+and decap cells hold: the stage finds them by query on the routed
+database and removes only the fill under a spare. No coordinate is typed
+in; the lattice follows from the level's core, and the pitch is the only
+setting.
+
+- In the partition the groups spread over every part of the core that
+  holds logic: the request and response paths through the centre and the
+  logic beside the remap banks and the free-tag FIFO. SRAMs and their
+  halos hold no logic and get none.
+- At the top the logic lies in the strip (the request and response
+  crossbars, the release merge and the request-buffer clusters between
+  the SRAM columns) and in the west zone (the AHB-Lite slave, the TAP and
+  the BIST engine). The lattice covers all of it. A group whose place
+  falls inside the west zone's exclusive region joins the region's group,
+  so that the region still holds only its members.
+
+19.4 Ties, outputs and registers
+--------------------------------
+
+Every input of a group's spares, the flop's clock, data, scan-in and scan
+enable among them, is tied low through the group's TIELOx1, on one net
+for the group. No spare input floats. The outputs are left open, with no
+net. With all inputs low, each spare holds its output steady (the gates
+high or low, the flop unclocked), and draws leakage alone.
+
+The spare flops are tied off, not clocked from the tree. Clocked, each
+would add its clock pin (0.48 fF) and a short wire to a leaf of the
+routed and balanced tree, and draw about 1.5 uW at 1.125 GHz (clock-pin
+internal energy and wire), 0.45 mW for the unit's 305 spare flops, 0.3%
+of the 152.8 mW of the power-virus workload. The power is small; the
+reason is the tree. Joining 45 flops a partition to its leaves would
+route those leaf nets again and move their arrivals, which the release
+1.1 tree was closed on (flat skew, the port-register window of section
+14), and the ECO rule of section 19.6 routes only the new tie nets. A
+later fix that takes a spare flop joins its clock pin to the nearest
+leaf of the ``clk`` tree, as the release 1.1 stage did for its new
+registers.
+
+A spare flop lies on no scan chain. The scan check names the spare flops
+it finds outside the chains, with this reason, and fails on any other
+flop outside them. A fix that takes a spare flop puts it into the chain
+ahead of the nearest scan flop, or leaves it out and lists it.
+
+Spare cells are set do-not-touch in the database, and no later step of the
+flow sizes, buffers or removes them: the stage is the last one that edits
+the netlist, and the views and the GDS are written from its database.
+Every size figure counts the spares apart from the function's cells.
+
+19.5 Names
+----------
+
+A spare is named ``spare_gNNN_KIND`` and its tie net ``spare_gNNN_lo``,
+with NNN the group's number at its level, for example
+``spare_g012_nand2_1`` and ``spare_g012_tielo``. In the top's flat view a
+partition's spares carry its instance name, ``u_host2/spare_g012_nor2_0``.
+The integration notes list every group with its place.
+
+19.6 Release 1.2 ECO
+--------------------
+
+The stage runs at each level on release 1.1's routed database, rebuilt
+from the repository as ``make signoff`` does. Releases 1.0 and 1.1 stay
+buildable.
+
+- No start cell is moved, resized or removed. Pins, pin order and the
+  outline stay, and so does the power grid.
+- Fill is taken out only where a spare goes, and the gaps that the spares
+  leave in its runs are filled again.
+- Only the new tie nets are routed, globally and in detail. Every other
+  routed net is held while the router runs, as in the release 1.1 stage.
+  The stage fails if the router leaves a marker, rather than routing a
+  held net again.
+- The stage fails if the final layout has a router marker or a negative
+  setup or hold slack at either corner.
+
+The partition's views are written again from its database. The top's
+stage runs on the top of release 1.1 with the partition views of release
+1.2, and its GDS is merged with the partition's new GDS.
+
+19.7 Use in a metal-only change
+-------------------------------
+
+A later fix in the metal layers alone takes spares from the nearest group
+that holds the kinds it needs:
+
+1. Map each new gate of the patch (section 18.1) onto a spare of its kind,
+   or of a kind that gives its function with a spare inverter (an AND2 as
+   a NAND2 and an INVx2, a 2:1 multiplexer as an AO22x1 and an INVx2).
+2. Take the spare's inputs off the group's tie net, join them to the
+   patch's nets, and join its output to the loads. A spare flop's clock
+   goes to the nearest ``clk`` leaf.
+3. Destroy the wires of the nets that changed, route them again with every
+   other net held, and sign off with the frozen check's ``base_layers``
+   kept: the same cells in the same places, fill too.
+
+The gates and the wire of the fix must fit the path's margin; section
+19.2 gives the wire's share.
+
+19.8 Measurement
+----------------
+
+A project script (``make spare-report-LEVEL``, one of ``make signoff``'s
+scripts) reads the final layout of each level. It reports the count of
+groups and spares and their area share, and, for every standard cell of
+the function, the Manhattan distance to the nearest spare of each kind of
+the group's mix. The largest and the 95th-percentile distance of each
+kind are held against the reach of 18 um, and the largest distance to a
+group against the lattice's own bound, *P*/2 and 3 um for the runs of free
+sites, so that a group left out shows even where the reach still holds.
+The script also fails on a group that lacks a kind of the mix, on a spare
+input that is not on a tie net, and on a spare output that drives a net.
