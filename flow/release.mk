@@ -47,7 +47,7 @@ $(ECO_DIR)/6_start.odb: $(ECO_START)/6_final.odb
 	cp $(ECO_START)/6_final.def $(@D)/6_start.def
 	cp $< $@
 
-$(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_start.odb $(ECO_DIR)/patch.tcl $(call STAGE_COMMON,$(ECO_LEVEL)) flow/functional_eco.tcl $(CONSTRAINTS)
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_start.odb $(ECO_DIR)/patch.tcl $(call STAGE_COMMON,$(ECO_LEVEL)) flow/functional_eco.tcl flow/eco_common.tcl $(CONSTRAINTS)
 	LEVEL=$(ECO_LEVEL) BUILD_DIR=$(@D) $(PNR_RUN) flow/functional_eco.tcl > $(@D)/6_final.log 2>&1
 
 $(eval $(call product_targets,$(ECO_LEVEL),$(ECO_DIR),_route))
