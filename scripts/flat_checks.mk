@@ -19,6 +19,9 @@ FLAT_REGISTER_CELLS := ^(DFF|SDF)
 FLAT_SRAM_CELL      := fakeregfile_128x64
 FLAT_SRAM_PINS      := wclk rclk
 
+# Spare flops have their clock pins tied low, so no clock reaches them
+FLAT_UNCLOCKED      := spare_g*=spare register, tied off and on no clock until a fix takes it
+
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
@@ -58,7 +61,8 @@ $(FLAT_DIR)/clock_sinks.tsv: $(FLAT_INPUTS) scripts/flat_clock.tcl
 
 flat_clock_judge = $(PYTHON) scripts/flat_checks.py clock $(1) --netlist $(2) $(foreach netlist,$(3),--block-netlist $(netlist)) \
                    --top $(4) --register-cells '$(FLAT_REGISTER_CELLS)' --sram-cell $(FLAT_SRAM_CELL) \
-                   --sram-pins $(FLAT_SRAM_PINS) --insertion-max $(FLAT_INSERTION_MAX) --skew-max $(FLAT_SKEW_MAX)
+                   --sram-pins $(FLAT_SRAM_PINS) --insertion-max $(FLAT_INSERTION_MAX) --skew-max $(FLAT_SKEW_MAX) \
+                   --unclocked '$(FLAT_UNCLOCKED)'
 
 .PHONY: flat-clock
 flat-clock: $(FLAT_DIR)/clock_sinks.tsv scripts/flat_checks.py
@@ -70,8 +74,9 @@ flat-checks: flat-timing flat-clock
 # ============================================================================
 # Judge on doctored reports
 # ============================================================================
-# The cases pass as written. One negative setup slack, one sink at 700 ps,
-# a missing report and a missing sink must each fail.
+# The cases pass as written, their spare flops named and left out. One
+# negative setup slack, one sink at 700 ps, a missing report, a missing
+# sink and a register of the function on no clock must each fail.
 FLAT_CASES    := tests/cases/flat
 FLAT_SELFTEST := $(FLAT_DIR)/selftest
 FLAT_CASE_REPORTS = $(foreach mode,func shift mbist,$(foreach corner,slow fast,$(1)/timing_$(mode)_$(corner).txt))
@@ -83,6 +88,7 @@ flat-checks-selftest:
 	mkdir -p $(FLAT_SELFTEST)/slack $(FLAT_SELFTEST)/missing
 	$(PYTHON) scripts/flat_checks.py timing --mode func --mode shift --mode mbist $(call FLAT_CASE_REPORTS,$(FLAT_CASES)) > $(FLAT_SELFTEST)/good_timing.txt
 	$(call flat_case_clock,$(FLAT_CASES)/sinks.tsv) > $(FLAT_SELFTEST)/good_clock.txt
+	grep -q 'u_part1/spare_g003_flop/CLK: spare register' $(FLAT_SELFTEST)/good_clock.txt
 	cp $(call FLAT_CASE_REPORTS,$(FLAT_CASES)) $(FLAT_SELFTEST)/slack/
 	cp $(call FLAT_CASE_REPORTS,$(FLAT_CASES)) $(FLAT_SELFTEST)/missing/
 	sed -i -e 's/^setup_wns .*/setup_wns          -3.20/' -e 's/^setup_tns .*/setup_tns          -3.20/' \
@@ -91,6 +97,7 @@ flat-checks-selftest:
 	rm $(FLAT_SELFTEST)/missing/timing_mbist_fast.txt
 	sed '3s/\t[0-9.]*$$/\t700.000/' $(FLAT_CASES)/sinks.tsv > $(FLAT_SELFTEST)/late.tsv
 	sed '4d' $(FLAT_CASES)/sinks.tsv > $(FLAT_SELFTEST)/short.tsv
+	sed '8s/\tclk\t[0-9.]*$$/\tnone\t-/' $(FLAT_CASES)/sinks.tsv > $(FLAT_SELFTEST)/unclocked.tsv
 	! $(PYTHON) scripts/flat_checks.py timing --mode func --mode shift --mode mbist $(call FLAT_CASE_REPORTS,$(FLAT_SELFTEST)/slack) > $(FLAT_SELFTEST)/slack.txt
 	grep -q 'FAIL: shift setup at slow: WNS -3.20 ps' $(FLAT_SELFTEST)/slack.txt
 	! $(PYTHON) scripts/flat_checks.py timing --mode func --mode shift --mode mbist $(filter-out %/timing_mbist_fast.txt,$(call FLAT_CASE_REPORTS,$(FLAT_SELFTEST)/missing)) > $(FLAT_SELFTEST)/missing.txt
@@ -99,5 +106,8 @@ flat-checks-selftest:
 	grep -q 'FAIL: insertion 700.0 ps' $(FLAT_SELFTEST)/late.txt
 	! $(call flat_case_clock,$(FLAT_SELFTEST)/short.tsv) > $(FLAT_SELFTEST)/short.txt
 	grep -q 'clock pins listed, the netlist has' $(FLAT_SELFTEST)/short.txt
-	grep -h '^FAIL' $(FLAT_SELFTEST)/slack.txt $(FLAT_SELFTEST)/missing.txt $(FLAT_SELFTEST)/late.txt $(FLAT_SELFTEST)/short.txt
+	! $(call flat_case_clock,$(FLAT_SELFTEST)/unclocked.tsv) > $(FLAT_SELFTEST)/unclocked.txt
+	grep -qF 'FAIL: u_part1/u_second$$_DFF_P_/CLK: reached by no clock' $(FLAT_SELFTEST)/unclocked.txt
+	grep -h '^FAIL' $(FLAT_SELFTEST)/slack.txt $(FLAT_SELFTEST)/missing.txt $(FLAT_SELFTEST)/late.txt $(FLAT_SELFTEST)/short.txt \
+	    $(FLAT_SELFTEST)/unclocked.txt
 	echo "flat judge: passed the cases and failed each doctored one"

@@ -5,6 +5,7 @@
 
 import argparse
 import csv
+import fnmatch
 import re
 import sys
 from collections import Counter, defaultdict
@@ -210,6 +211,11 @@ def read_sinks(path):
     return rows
 
 
+def instance_leaf(pin):
+    parts = re.split(r"(?<!\\)/", pin)
+    return parts[-2] if len(parts) > 1 else ""
+
+
 def check_clock(arguments):
     failures = []
     expected = expected_sinks(arguments)
@@ -223,10 +229,17 @@ def check_clock(arguments):
             if have != want:
                 failures.append(f"{level}: {have} {kind} clock pins listed, the netlist has {want}")
 
+    # A register left off the tree on purpose is named with its reason. One
+    # that a fix has joined to a clock is judged as any other.
     sinks = []
     other_clocks = Counter()
+    unclocked = []
     for pin, level, kind, clock, arrival in rows:
-        if clock == arguments.clock:
+        reason = next((reason for pattern, reason in arguments.unclocked
+                       if fnmatch.fnmatchcase(instance_leaf(pin), pattern)), None)
+        if kind == "register" and clock == "none" and reason:
+            unclocked.append((pin, reason))
+        elif clock == arguments.clock:
             if arrival is None:
                 failures.append(f"{pin}: on {clock} without an arrival")
             else:
@@ -263,6 +276,8 @@ def check_clock(arguments):
     print(f"  skew       {spread:7.1f} ps")
     for clock, number in sorted(other_clocks.items()):
         print(f"  on {clock:<7} {number} registers, not judged")
+    if unclocked:
+        print(f"  unclocked  {len(unclocked)} registers left out, named below")
     print()
     print(f"{'Group':<18} {'Sinks':>6} {'Min ps':>8} {'Mean ps':>8} {'Max ps':>8} {'Spread':>7}  Earliest / latest")
     for name in order:
@@ -280,12 +295,25 @@ def check_clock(arguments):
         counts = [sum(1 for value, _, _ in groups[name] if bin_start <= value < bin_start + width) for name in order]
         print(f"{bin_start:8g} " + " ".join(f"{count:18d}" for count in counts))
         bin_start += width
+
+    if unclocked:
+        print()
+        print(f"Registers on no clock, left out ({len(unclocked)})")
+        for pin, reason in unclocked:
+            print(f"  {pin}: {reason}")
     return failures
 
 
 # ============================================================================
 # Command line
 # ============================================================================
+def unclocked_registers(text):
+    pattern, _, reason = text.partition("=")
+    if not pattern or not reason.strip():
+        raise argparse.ArgumentTypeError(f"{text!r} is not PATTERN=REASON")
+    return pattern, reason.strip()
+
+
 def main():
     parser = argparse.ArgumentParser(description="Judges the flat timing and clock reports")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -308,6 +336,8 @@ def main():
     clock.add_argument("--sram-pins", nargs="+", required=True)
     clock.add_argument("--insertion-max", type=float, required=True)
     clock.add_argument("--skew-max", type=float, required=True)
+    clock.add_argument("--unclocked", action="append", default=[], type=unclocked_registers, metavar="PATTERN=REASON",
+                       help="registers whose instance names match PATTERN may be on no clock, for REASON")
     clock.add_argument("--bin", type=float, default=20.0)
 
     arguments = parser.parse_args()

@@ -20,6 +20,9 @@ NETLIST_MODULES_cidr     ?= cidr_host
 SRAM_MODEL       := sim/fakeregfile_128x64.sv
 SCAN_MUX_SUFFIX  := _scan_mux
 
+# Spare flops stay off the chains until a fix takes one
+SCAN_UNCHAINED   := spare_g*_flop=spare register, tied off and on no chain until a fix takes it
+
 # ----------------------------------------------------------------------------
 # Cell models
 # ----------------------------------------------------------------------------
@@ -62,7 +65,7 @@ $(NETSIM_SCAN_TARGETS): scan-shift-%: $(NETSIM_CELLS)
 	rm -rf $(scan_dir)
 	mkdir -p $(scan_dir)
 	$(PYTHON) scripts/scan_chains.py trace --top $* $(foreach module,$(NETLIST_MODULES_$*),--block $(module)) \
-	    --mux-suffix $(SCAN_MUX_SUFFIX) --out $(scan_dir)/chains.txt --shift-cycles $(scan_dir)/shift_cycles.txt \
+	    --mux-suffix $(SCAN_MUX_SUFFIX) --unchained '$(SCAN_UNCHAINED)' --out $(scan_dir)/chains.txt --shift-cycles $(scan_dir)/shift_cycles.txt \
 	    $(NETLIST_$*) $(NETLIST_BLOCKS_$*)
 	printf '%s\n' $(abspath $(call netsim_files,$*,netlist_scan_tb.sv)) > $(scan_dir)/files.f
 	cycles=$$(cat $(scan_dir)/shift_cycles.txt); \

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict
@@ -320,6 +321,13 @@ def load(paths, top, block_names, mux_suffix):
 # ----------------------------------------------------------------------------
 # Commands
 # ----------------------------------------------------------------------------
+def unchained_flops(text):
+    pattern, _, reason = text.partition("=")
+    if not pattern or not reason.strip():
+        raise argparse.ArgumentTypeError(f"{text!r} is not PATTERN=REASON")
+    return pattern, reason.strip()
+
+
 def trace_command(arguments):
     level, blocks = load(arguments.netlist, arguments.top, arguments.block, arguments.mux_suffix)
     chains = level.trace_all()
@@ -330,6 +338,12 @@ def trace_command(arguments):
     for name, block in blocks.items():
         on_block = {flop for order, _, _ in block.chains.values() for flop in order}
         left += [f"{name}:{flop}" for flop in block.flops() if flop not in on_block]
+    # Flops left off the chains on purpose are named with their reason
+    named = []
+    for pattern, reason in arguments.unchained:
+        matched = [flop for flop in left if fnmatch.fnmatchcase(flop.split(":")[-1], pattern)]
+        named += [(flop, reason) for flop in matched]
+        left = [flop for flop in left if flop not in matched]
     if left:
         problems.append(f"{len(left)} flops on no chain, first {left[0]}")
 
@@ -339,6 +353,9 @@ def trace_command(arguments):
         lines.append(f"{bit:<6} {length:>7} {int(inverted):>9}  {order[0] if order else '-'}")
     total = len(level.flops()) + sum(len(blocks[master].flops()) for master in level.masters.values() if master in blocks)
     lines.append(f"# {total} flops, {sum(length for _, length, _ in chains.values())} of them on the chains")
+    if named:
+        lines.append(f"# {len(named)} flops on no chain, named with their reason:")
+        lines += [f"#   {flop}: {reason}" for flop, reason in named]
     text = "\n".join(lines) + "\n"
     with open(arguments.out, "w") as handle:
         handle.write(text)
@@ -404,6 +421,8 @@ def main():
     trace.add_argument("--top", required=True)
     trace.add_argument("--block", action="append", default=[], help="module whose chains the top passes through")
     trace.add_argument("--mux-suffix", default="_scan_mux")
+    trace.add_argument("--unchained", action="append", default=[], type=unchained_flops, metavar="PATTERN=REASON",
+                       help="flops whose instance names match PATTERN may lie on no chain, for REASON")
     trace.add_argument("--out", required=True)
     trace.add_argument("--shift-cycles", help="file for the shift length: twice the longest chain and 64")
     trace.add_argument("netlist", nargs="+")

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import Counter
@@ -13,6 +14,7 @@ CELL_PATTERN = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 PHYSICAL_PREFIXES = ("FILLER", "TAPCELL", "DECAP")
 MACROS = ("fakeregfile_128x64",)
 FLAVOURS = ("SL", "L", "R")
+SPARE_PATTERN = "spare_g*"
 
 
 class DefError(Exception):
@@ -62,6 +64,7 @@ def count_level(path, design, block, block_copies):
 
     logic = Counter()
     physical = Counter()
+    spares = Counter()
     blocks = []
     for instance, master, status in components:
         if status not in ("PLACED", "FIXED", "COVER"):
@@ -74,7 +77,9 @@ def count_level(path, design, block, block_copies):
         flavour = CELL_PATTERN.search(master)
         if not flavour:
             raise DefError(f"{path}: {instance} has master {master}, neither a standard cell nor a known macro")
-        if master.startswith(PHYSICAL_PREFIXES):
+        if fnmatch.fnmatchcase(instance.rsplit("/", 1)[-1], SPARE_PATTERN):
+            spares[flavour.group(1)] += 1
+        elif master.startswith(PHYSICAL_PREFIXES):
             physical[flavour.group(1)] += 1
         else:
             logic[flavour.group(1)] += 1
@@ -83,7 +88,7 @@ def count_level(path, design, block, block_copies):
         raise DefError(f"{path}: {len(blocks)} instances of {block}, expected {block_copies}")
     if sum(logic.values()) == 0:
         raise DefError(f"{path}: no logic cell counted")
-    return logic, physical
+    return logic, physical, spares
 
 
 def share(counts):
@@ -111,12 +116,12 @@ def main():
         print(f"SLVT share FAILED: {error}", file=sys.stderr)
         return 1
 
-    unit_logic = top[0] + Counter({key: args.copies * value for key, value in partition[0].items()})
-    unit_physical = top[1] + Counter({key: args.copies * value for key, value in partition[1].items()})
+    unit = [top[index] + Counter({key: args.copies * value for key, value in partition[index].items()})
+            for index in range(3)]
     rows = [
-        (args.partition_design, args.partition, partition[0], partition[1]),
-        (args.top_design, args.top, top[0], top[1]),
-        (f"unit ({args.top_design} + {args.copies} x {args.partition_design})", "", unit_logic, unit_physical),
+        (args.partition_design, *partition),
+        (args.top_design, *top),
+        (f"unit ({args.top_design} + {args.copies} x {args.partition_design})", *unit),
     ]
 
     lines = [
@@ -127,7 +132,7 @@ def main():
         f"{'Level':<28} {'Logic':>8} {'SL':>7} {'L':>7} {'R':>7} {'SLVT %':>7} {'With fill':>10} {'SLVT %':>7}  Result",
     ]
     failures = []
-    for level, path, logic, physical in rows:
+    for level, logic, physical, _ in rows:
         every = logic + physical
         logic_share = share(logic)
         passed = logic_share <= SLVT_LIMIT_PCT
@@ -137,6 +142,17 @@ def main():
             f"{level:<28} {sum(logic.values()):>8} {logic['SL']:>7} {logic['L']:>7} {logic['R']:>7} "
             f"{logic_share:>6.2f}% {sum(every.values()):>10} {share(every):>6.2f}%  {'pass' if passed else 'FAIL'}"
         )
+
+    # Spares
+    lines += [
+        "",
+        f"Spare cells (instances {SPARE_PATTERN}) are counted apart and are in neither share above.",
+        "",
+        f"{'Level':<28} {'Spares':>8} {'SL':>7} {'L':>7} {'R':>7}",
+    ]
+    for level, _, _, spares in rows:
+        lines.append(f"{level:<28} {sum(spares.values()):>8} {spares['SL']:>7} {spares['L']:>7} {spares['R']:>7}")
+
     lines.append("")
     lines.append(f"Read {args.partition} and {args.top}.")
     lines.append(f"SLVT share {'FAILED: ' + ', '.join(failures) + ' above the limit' if failures else 'passed'}")

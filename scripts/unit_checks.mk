@@ -41,6 +41,8 @@ ir-record-cidr_host ir-record-cidr: ir-record-%:
 # ----------------------------------------------------------------------------
 # Each script must pass its good case and fail its bad one for the
 # expected reason. The truncated voltage file is cut from the good one.
+# The spares of partition_spares.def would bring its SLVT share under the
+# limit if they were counted with the logic.
 SELFTEST_DIR := $(UNIT_CHECKS_DIR)/selftest
 
 .PHONY: unit-checks-selftest
@@ -56,6 +58,12 @@ unit-checks-selftest:
 	    echo "SLVT share passed a partition above the limit"; exit 1; \
 	fi
 	grep 'above the limit' $(SELFTEST_DIR)/slvt_heavy.log
+	if $(PYTHON) scripts/slvt_share.py --partition $(UNIT_CASES)/partition_spares.def --top $(UNIT_CASES)/top.def \
+	    --out $(SELFTEST_DIR)/slvt_spares.txt > $(SELFTEST_DIR)/slvt_spares.log 2>&1; then \
+	    echo "SLVT share let spare cells bring a partition under the limit"; exit 1; \
+	fi
+	grep 'cidr_host at 50.00%' $(SELFTEST_DIR)/slvt_spares.log
+	grep -E '^cidr_host +6 +0 +0 +6$$' $(SELFTEST_DIR)/slvt_spares.log
 
 	$(PYTHON) scripts/ir_hot_spots.py --level case --ir-dir $(UNIT_CASES)/ir --def $(UNIT_CASES)/partition.def \
 	    --supply $(IR_SUPPLY) --bin 1 --out-dir $(SELFTEST_DIR)/ir_good > $(SELFTEST_DIR)/ir_good.log 2>&1 \

@@ -9,6 +9,7 @@ module unit (clk,
 
  wire gated;
  wire n1;
+ wire spare_g000_lo;
 
  ICGx1_ASAP7_75t_L u_gate (.CLK(clk),
     .ENA(d),
@@ -22,6 +23,11 @@ module unit (clk,
     .QN(q));
  DFFASRHQNx1_ASAP7_75t_R \u_tap.state$_DFF_P_  (.CLK(tck),
     .D(d));
+ TIELOx1_ASAP7_75t_R spare_g000_tielo (.L(spare_g000_lo));
+ SDFHx1_ASAP7_75t_R spare_g000_flop (.CLK(spare_g000_lo),
+    .D(spare_g000_lo),
+    .SE(spare_g000_lo),
+    .SI(spare_g000_lo));
  fakeregfile_128x64 \u_top.u_sram  (.wclk(clk),
     .rclk(clk));
  part u_part0 (.clk(clk),
