@@ -114,13 +114,14 @@ proc clock_summary {corner} {
         $corner $least $most $mean [expr {$most - $least}] $registers $register_least $register_most $srams $sram_least $sram_most
 }
 
-# Cells without fill and SRAMs, and their SLVT share in percent
+# Cells without fill, SRAMs and spares, and their SLVT share in percent
 proc cell_counts {} {
     set cells 0
     set slvt  0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]]} continue
+        if {[string match spare_g* [$inst getName]]} continue
         incr cells
         if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
     }

@@ -48,12 +48,13 @@ proc db_name {name} {
 # other routed net is held for the round: made special, it is never routed,
 # and its wire stays in place for the router to keep clear of. Nets with a
 # non-default rule (the clock tree's root) are not held, since the router
-# keeps only the default spacing beside a held wire.
-proc hold_nets {touched} {
+# keeps only the default spacing beside a held wire. A round that must
+# leave them as they are holds them too, and checks their spacing after.
+proc hold_nets {touched {hold_ndr 0}} {
     set held {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
-        if {[$net getNonDefaultRule] ne "NULL"} continue
+        if {[$net getNonDefaultRule] ne "NULL" && !$hold_ndr} continue
         if {[$net getWire] eq "NULL"} continue
         $net setSpecial
         lappend held $net
@@ -99,7 +100,7 @@ proc release_nets {held} {
     }
 }
 
-proc eco_round {round previous {release 1}} {
+proc eco_round {round previous {release 1} {hold_ndr 0}} {
     global block build before db FILL_CELLS DETAILED_ROUTE_BOTTOM_LAYER MAX_ROUTING_LAYER
     set fill {}
     foreach inst [$block getInsts] {
@@ -167,7 +168,7 @@ proc eco_round {round previous {release 1}} {
             if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
         }
         global_route -end_incremental -congestion_report_file $build/reports/eco_${round}_congestion.rpt
-        set held [hold_nets $touched]
+        set held [hold_nets $touched $hold_ndr]
         detailed_route -bottom_routing_layer $DETAILED_ROUTE_BOTTOM_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
             -output_drc $build/reports/eco_${round}_drc_$pass.rpt {*}[step_options DETAILED_ROUTE_OPTIONS]
         release_nets $held

@@ -120,3 +120,82 @@ kept-selftest:
 	sed 's,/start/,/moved/,' $(KEPT_SELFTEST)/case.sha256 > $(KEPT_SELFTEST)/moved.sha256
 	! $(PYTHON) scripts/check_kept.py --digests $(KEPT_SELFTEST)/moved.sha256
 	echo "kept-files check: passed its cases and failed each changed one"
+
+# ============================================================================
+# Release 1.2: spare cells on release 1.1
+# ============================================================================
+# Each level's stage starts from its release 1.1 database. The top's stage
+# reads the partition views of release 1.2, and its GDS is merged with the
+# partition's new GDS.
+SPARE_START_cidr_host := $(ECO_DIR)
+SPARE_START_cidr      := $(TOP_ECO_DIR)
+SPARE_VIEWS_cidr_host := _route
+SPARE_VIEWS_cidr      := _spare
+SPARE_INPUTS_cidr_host :=
+SPARE_INPUTS_cidr      := $(foreach corner,slow typical fast,$(BUILD)/cidr_host_spare/cidr_host_$(corner).lib) \
+                          $(BUILD)/cidr_host_spare/cidr_host.lef
+
+.PHONY: spare-cidr_host spare-cidr release-1.2
+spare-cidr_host: $(BUILD)/cidr_host_spare/6_final.gds $(BUILD)/cidr_host_spare/cidr_host_slow.lib $(BUILD)/cidr_host_spare/images/6_final.png
+spare-cidr:      $(BUILD)/cidr_spare/6_final.gds $(BUILD)/cidr_spare/cidr_slow.lib $(BUILD)/cidr_spare/images/6_final.png
+release-1.2:     spare-cidr_host spare-cidr
+
+define spare_targets
+$(BUILD)/$(1)_spare/6_start.odb: $(SPARE_START_$(1))/6_final.odb
+	mkdir -p $$(@D)
+	cp $(SPARE_START_$(1))/6_final.def $$(@D)/6_start.def
+	cp $$< $$@
+
+$(BUILD)/$(1)_spare/6_final.odb: $(BUILD)/$(1)_spare/6_start.odb $(SPARE_INPUTS_$(1)) $(call STAGE_COMMON,$(1)) \
+        flow/spare_eco.tcl flow/spares.tcl flow/eco_common.tcl $(CONSTRAINTS)
+	LEVEL=$(1) BUILD_DIR=$$(@D) BLOCK_VIEWS=$(SPARE_VIEWS_$(1)) $$(PNR_RUN) flow/spare_eco.tcl > $$(@D)/6_final.log 2>&1
+
+$(call product_targets,$(1),$(BUILD)/$(1)_spare,$(SPARE_VIEWS_$(1)))
+endef
+$(foreach level,$(LEVELS),$(eval $(call spare_targets,$(level))))
+
+# ============================================================================
+# Failure of the ECO stages on a bad input
+# ============================================================================
+# Each stage runs on its own copy of its start with constraints that no
+# layout meets, and must stop on the final layout's negative slack
+ECO_FAIL_DIR := $(BUILD)/eco_fail
+ECO_FAIL_SDC := tests/cases/eco/cidr_host.tight.sdc
+
+.PHONY: eco-fail-functional eco-fail-spare eco-fail-spare-wires eco-fail
+eco-fail: eco-fail-functional eco-fail-spare eco-fail-spare-wires
+
+eco-fail-functional: $(ECO_DIR)/6_start.odb $(ECO_DIR)/patch.tcl
+	rm -rf $(ECO_FAIL_DIR)/functional
+	mkdir -p $(ECO_FAIL_DIR)/functional
+	cp $(ECO_DIR)/6_start.odb $(ECO_DIR)/patch.tcl $(ECO_FAIL_DIR)/functional/
+	$(call expect_eco_failure,functional_eco.tcl,$(ECO_FAIL_DIR)/functional,_route)
+
+eco-fail-spare: $(BUILD)/cidr_host_spare/6_start.odb
+	rm -rf $(ECO_FAIL_DIR)/spare
+	mkdir -p $(ECO_FAIL_DIR)/spare
+	cp $< $(ECO_FAIL_DIR)/spare/
+	$(call expect_eco_failure,spare_eco.tcl,$(ECO_FAIL_DIR)/spare,_route)
+
+# With the clock tree's root left free, the router moves some of its
+# wires, and the stage must stop on the changed wires
+eco-fail-spare-wires: $(BUILD)/cidr_host_spare/6_start.odb
+	rm -rf $(ECO_FAIL_DIR)/spare_wires
+	mkdir -p $(ECO_FAIL_DIR)/spare_wires
+	cp $< $(ECO_FAIL_DIR)/spare_wires/
+	if LEVEL=$(ECO_LEVEL) BUILD_DIR=$(ECO_FAIL_DIR)/spare_wires BLOCK_VIEWS=_route SPARE_HOLD_NDR=0 \
+	        $(PNR_RUN) flow/spare_eco.tcl > $(ECO_FAIL_DIR)/spare_wires/6_final.log 2>&1; then \
+	    echo "spare_eco.tcl passed with the clock root free"; exit 1; \
+	fi
+	grep -E 'spares: [0-9]+ nets other than the tie nets changed their wires' $(ECO_FAIL_DIR)/spare_wires/6_final.log
+	echo "spare_eco.tcl failed on the changed wires, as it must"
+
+# $(call expect_eco_failure,SCRIPT,FOLDER,BLOCK_VIEWS)
+define expect_eco_failure
+	if LEVEL=$(ECO_LEVEL) BUILD_DIR=$(2) BLOCK_VIEWS=$(3) ECO_SDC=$(ECO_FAIL_SDC) \
+	        $(PNR_RUN) flow/$(1) > $(2)/6_final.log 2>&1; then \
+	    echo "$(1) passed constraints that no layout meets"; exit 1; \
+	fi
+	grep -E 'ECO: the final layout fails: .*setup slack -' $(2)/6_final.log
+	echo "$(1) failed on the bad input, as it must"
+endef

@@ -6,28 +6,26 @@ include  = ["signoff/cidr.limits.toml", "signoff/cidr.bumps.toml"]
 design   = "design.json"
 patience = 3
 
-# Views of the partition patched for release 1.1; early checks in CI point
-# them at the placed views
+# Views of the partition of release 1.2; early checks in CI point them at
+# the placed views
 [vars]
-host_views       = "build/cidr_host_eco"
-host_lib_slow    = "build/cidr_host_eco/cidr_host_slow.lib"
-host_lib_typical = "build/cidr_host_eco/cidr_host_typical.lib"
-host_lib_fast    = "build/cidr_host_eco/cidr_host_fast.lib"
+host_views       = "build/cidr_host_spare"
+host_lib_slow    = "build/cidr_host_spare/cidr_host_slow.lib"
+host_lib_typical = "build/cidr_host_spare/cidr_host_typical.lib"
+host_lib_fast    = "build/cidr_host_spare/cidr_host_fast.lib"
 
-# Release 1.1: the top's released 1.0 database, merged with the patched
-# partition
+# Release 1.2: the top of release 1.1 with spare cells, merged with the
+# partition of release 1.2
 [files]
 synth = "build/cidr/1_synth.v"
-def   = "build/cidr_eco/6_final.def"
-gds   = "build/cidr_eco/6_final.gds"
+def   = "build/cidr_spare/6_final.def"
+gds   = "build/cidr_spare/6_final.gds"
 
-# The sign-off command refuses a start layout equal to the final one, so
-# the start is release 1.0's netlist. Placement, pins, outline and wires
-# are compared with release 1.0's files by make check-top-kept.
 [frozen]
-start  = "build/cidr_route/6_final.v"
-keep   = ["ports", "netlist", "clock_tree", "logic"]
-reason = "release 1.1 changes only the partition's inside, so the top's netlist, placement, clock tree, pins, outline and wiring stay those of release 1.0"
+start  = "build/cidr_eco/6_final.def"
+keep   = ["placement", "pins", "pin_order", "outline", "clock_tree", "logic"]
+except = ["spare_g*_flop"]
+reason = "release 1.2 adds spare cells and their tie nets as an ECO on the routed release 1.1, whose cells, clock tree, logic, pins and outline stay; the spare flops are added registers with their clock tied low, which the clock-tree and logic items count as changes"
 
 # ----------------------------------------------------------------------------
 # Modes

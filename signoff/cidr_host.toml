@@ -5,17 +5,18 @@
 include = "signoff/cidr_host.limits.toml"
 design  = "designs/cidr_host.json"
 
-# Release 1.1: the released 1.0 layout with the functional ECO, judged
-# against the netlist synthesized from the changed RTL
+# Release 1.2: release 1.1's routed layout with spare cells, judged against
+# the netlist synthesized from release 1.1's RTL, which 1.2 leaves as it is
 [files]
 synth = "build/cidr_host_1.1/1_synth.v"
-def   = "build/cidr_host_eco/6_final.def"
-gds   = "build/cidr_host_eco/6_final.gds"
+def   = "build/cidr_host_spare/6_final.def"
+gds   = "build/cidr_host_spare/6_final.gds"
 
 [frozen]
-start  = "build/cidr_host_route/6_final.def"
-keep   = ["placement", "pins", "pin_order", "outline"]
-reason = "release 1.1 adds the double-bit error logs as an ECO on the routed release 1.0, whose cells, pins and outline stay"
+start  = "build/cidr_host_eco/6_final.def"
+keep   = ["placement", "pins", "pin_order", "outline", "clock_tree", "logic"]
+except = ["spare_g*_flop"]
+reason = "release 1.2 adds spare cells and their tie nets as an ECO on the routed release 1.1, whose cells, clock tree, logic, pins and outline stay; the spare flops are added registers with their clock tied low, which the clock-tree and logic items count as changes"
 
 # ----------------------------------------------------------------------------
 # Modes
