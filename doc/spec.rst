@@ -1653,62 +1653,90 @@ uses it inverts its data as the design's own registers do.
 19.2 Reach and pitch
 --------------------
 
-A metal-only fix that takes a spare at a distance *d* from the logic it
-mends adds two wire legs of about *d* each: from the old driver to the
-spare and from the spare back to the load. At the slow corner a x1 cell
-of the group drives about 6.9 ps/fF (AO22x1 rising, the weakest of the
-mix), and the kit's signal wires carry 0.173 fF/um and 32.3 ohm/um, the
-platform's average. A leg then costs 1.194 *d* + 0.0028 *d*\ :sup:`2` ps,
-with *d* in um. The wire of a fix may take 5% of the period, 44.45 ps,
-the same share that the port budgets allow registers around the mean
-clock arrival (section 14). Two legs stay within it up to *d* = 18 um,
-which is the **reach** of a spare: 18 um of Manhattan distance from the
-cell that a fix mends. A longer leg is driven by the group's BUFx4
-(1.7 ps/fF), which about doubles the reach for that leg.
+A metal-only fix that puts a spare gate into a path at a distance *d*
+from the logic it mends adds two wire legs of about *d* each to that
+path: from the old driver to the spare, and from the spare to the load.
+The first is driven by the logic's own x1 cell and the second by the
+spare, each about 6.9 ps/fF at the slow corner (AO22x1 rising, the
+weakest gate of the mix). The kit's signal wires carry 0.173 fF/um and
+32.3 ohm/um, the platform's average, so a leg costs 1.194 *d* + 0.0028
+*d*\ :sup:`2` ps, with *d* in um. The wire of a fix may take 5% of the
+period, 44.45 ps, the same share that the port budgets allow registers
+around the mean clock arrival (section 14). Two legs stay within it up to
+*d* = 17.8 um, which is the **reach** of a spare gate.
 
-The groups stand on a staggered lattice: columns *P* apart, rows *P*/2
-apart, and every other row shifted by *P*/2. Every point of the lattice's
-plane then lies within *P*/2 of a group, counted in Manhattan distance.
+A spare flop splits the path instead: the leg into its D ends one path,
+and the leg from its QN starts the next, so each leg has a period of its
+own. The QN leg is the weaker, at 8.7 ps/fF (1.505 *d* + 0.0028
+*d*\ :sup:`2` ps), and stays within 44.45 ps up to 28 um, the reach of a
+spare flop. The group's BUFx4 (1.7 ps/fF) drives a long leg about half as
+fast again as a gate.
 
-- Partition: *P* = 18 um. Every cell lies within 9 um of a group, half
-  the reach, so that the next group is still within reach where the
-  nearest one is used up. The lattice gives about 45 groups, 55 um2,
-  1.7% of the partition's 3,182 um2 of standard cells (fill, decap and tap
-  cells aside, release 1.0's routed partition), and 180 groups in the
-  four copies.
-- Top: *P* = 22 um. The top's cells are spread more thinly over the
-  strip and the west zone, so a pitch of 18 um would take 161 groups,
-  2.5% of its 8,011 um2 (placed). At 22 um every cell lies within 11 um of a
-  group, and the lattice gives about 125 groups, 1.9%.
+The groups stand on a staggered lattice over the core, with *P* = 22 um
+at both levels. Rows of points lie at most *P*/2 apart, with the first
+and last on the core's edges. On every other row the points lie at most
+*P* apart, from edge to edge, and the rows between hold the midpoints.
+Every place of the core then lies within *P*/2 = 11 um of a point,
+counted in Manhattan distance. A group may move up to *P*/4 from its
+point to find free sites (section 19.3), so a group's place lies within
+3*P*/4 = 16.5 um of every function cell, and its cells spread about it.
+The release run measures each kind's distance against the reach. Where a
+fix has used up the nearest group, the next one is out of reach for about
+a tenth of the partition's cells (at most 22 um, on the layout of trial
+S7): a pitch of 18 um would have kept it in reach, at 2.5% of the area.
 
-The budget is at most 2% of a level's standard-cell area, the upper end
-of the usual 1% to 2%: the unit's logic is mostly registers and their
-next-state terms, which are the likeliest to change, and the core has the
-room (the partition's cells take 43% of its core, fill aside). The figures
-above come from a lattice laid over the placed layouts; the stage's
-own count is in the run record.
+The budget is about 1.5% of a level's standard-cell area (fill, decap
+and tap cells aside), and at most 2%, the upper end of the usual range:
+the unit's logic is mostly registers and their next-state terms, which
+are the likeliest to change. A pitch of 18 um would cover each cell
+within 9 um, but took 2.5% at both levels on a trial lattice, so the
+pitch is the smallest step above it that stays within the budget. The
+lattice gives 40 groups in the partition (1.5% of its 3,211 um2, and 160
+groups in the four copies) and 141 at the top (1.75% of its 9,856 um2).
+The release run's figures are in the README.
 
 19.3 Where the groups go
 ------------------------
 
 A lattice point gets a group only where function cells lie within *P*/2
-of it, so that no group stands where no logic is to mend. Each cell of
-the group is put into the free run of sites nearest to the point. Free sites are those that fill
-and decap cells hold: the stage finds them by query on the routed
-database and removes only the fill under a spare. No coordinate is typed
-in; the lattice follows from the level's core, and the pitch is the only
-setting.
+of it, so that no group stands where no logic is to mend. The stage finds
+free sites and logic by query on the routed database, and no coordinate
+is typed in.
 
-- In the partition the groups spread over every part of the core that
-  holds logic: the request and response paths through the centre and the
-  logic beside the remap banks and the free-tag FIFO. SRAMs and their
-  halos hold no logic and get none.
-- At the top the logic lies in the strip (the request and response
-  crossbars, the release merge and the request-buffer clusters between
-  the SRAM columns) and in the west zone (the AHB-Lite slave, the TAP and
-  the BIST engine). The lattice covers all of it. A group whose place
-  falls inside the west zone's exclusive region joins the region's group,
-  so that the region still holds only its members.
+- Free sites are those that fill and decap cells hold. Fill has no pins,
+  so the router ran wires over it. A site is free for a spare only where
+  no signal wire or via lies on a layer where the spare has a pin or an
+  obstruction, with two sites of clearance: M1 for the gates and the tie
+  cell, M1 and M2 for the flop, whose cell has M2 shapes.
+- Each input and output pin of a spare, on M1, must have an M2 track
+  above it that is free for three sites on each side, supply rails and
+  their vias counted. The tie net reaches the pin through it, and so does
+  a later fix.
+- The group's anchor is the place nearest its point, within *P*/4, where
+  a window of 8 um by seven rows holds free runs for the whole group.
+  Where none is that near, the anchor stays on the point and the group's
+  cells spread over the nearest free runs, so that no stretch of logic is
+  left far from every spare. Each cell, widest first, takes the free
+  place nearest the anchor.
+- No spare straddles the edge of an exclusive region. A spare inside the
+  west zone's region joins the region's group, so that the region still
+  holds only its members.
+- The OAI21x1 is placed in unflipped rows only. In flipped rows the router
+  reached one of its inputs with an M1 patch that breaks the deck's rule
+  V0.M1.AUX.3 (run S2).
+- Fill is removed only under a spare, and the gaps that spares leave in a
+  run of fill are filled again.
+
+In the partition the groups spread over every part of the core that
+holds logic: the request and response paths through the centre and the
+logic beside the remap banks and the free-tag FIFO. SRAMs hold no logic
+and get none. At the top the logic lies in the strip (the request and
+response crossbars, the release merge and the request-buffer clusters
+between the SRAM columns), in the west zone (the AHB-Lite slave, the TAP
+and the BIST engine) and in the port buffers of the north band and the
+channels. The crossbars run on M2 over the middle of the strip, so free
+sites there are few, and groups near the crossbars spread more than
+elsewhere.
 
 19.4 Ties, outputs and registers
 --------------------------------
@@ -1722,9 +1750,9 @@ high or low, the flop unclocked), and draws leakage alone.
 The spare flops are tied off, not clocked from the tree. Clocked, each
 would add its clock pin (0.48 fF) and a short wire to a leaf of the
 routed and balanced tree, and draw about 1.5 uW at 1.125 GHz (clock-pin
-internal energy and wire), 0.45 mW for the unit's 305 spare flops, 0.3%
+internal energy and wire), 0.45 mW for the unit's 301 spare flops, 0.3%
 of the 152.8 mW of the power-virus workload. The power is small; the
-reason is the tree. Joining 45 flops a partition to its leaves would
+reason is the tree. Joining 40 flops a partition to its leaves would
 route those leaf nets again and move their arrivals, which the release
 1.1 tree was closed on (flat skew, the port-register window of section
 14), and the ECO rule of section 19.6 routes only the new tie nets. A
@@ -1764,8 +1792,16 @@ buildable.
   leave in its runs are filled again.
 - Only the new tie nets are routed, globally and in detail. Every other
   routed net is held while the router runs, as in the release 1.1 stage.
-  The stage fails if the router leaves a marker, rather than routing a
-  held net again.
+  Nets with a non-default rule (the clock tree's root) are held too. The
+  router keeps only the default spacing beside a held wire, so a tie net
+  may pass a root wire inside its rule's wider spacing. A tie net never
+  switches, so there it adds capacitance, which extraction counts, and no
+  noise. The stage lists such wires in its reports. Where the router
+  leaves a marker at a
+  spare, that spare is moved to its next free place and its tie net
+  routed again, in at most three rounds. No held net is ever released.
+- The stage compares the wires of every other net with the start and
+  fails if one changed.
 - The stage fails if the final layout has a router marker or a negative
   setup or hold slack at either corner.
 
@@ -1782,12 +1818,17 @@ that holds the kinds it needs:
 1. Map each new gate of the patch (section 18.1) onto a spare of its kind,
    or of a kind that gives its function with a spare inverter (an AND2 as
    a NAND2 and an INVx2, a 2:1 multiplexer as an AO22x1 and an INVx2).
-2. Take the spare's inputs off the group's tie net, join them to the
-   patch's nets, and join its output to the loads. A spare flop's clock
-   goes to the nearest ``clk`` leaf.
+2. Clear the spare's do-not-touch mark, take its inputs off the group's
+   tie net, join them to the patch's nets, and join its output to the
+   loads. A spare flop's clock goes to the nearest ``clk`` leaf, and the
+   flop goes into the chain ahead of the nearest scan flop or is listed
+   in the scan check with its reason.
 3. Destroy the wires of the nets that changed, route them again with every
-   other net held, and sign off with the frozen check's ``base_layers``
-   kept: the same cells in the same places, fill too.
+   other net held, the clock tree's root too (section 19.6). A net of the
+   fix that switches must keep the root's rule spacing, which the router
+   does not keep beside a held wire, so its wires are checked against it.
+   Sign off with the frozen check's ``base_layers`` kept: the same cells
+   in the same places, fill too.
 
 The gates and the wire of the fix must fit the path's margin; section
 19.2 gives the wire's share.
@@ -1800,8 +1841,10 @@ scripts) reads the final layout of each level. It reports the count of
 groups and spares and their area share, and, for every standard cell of
 the function, the Manhattan distance to the nearest spare of each kind of
 the group's mix. The largest and the 95th-percentile distance of each
-kind are held against the reach of 18 um, and the largest distance to a
-group against the lattice's own bound, *P*/2 and 3 um for the runs of free
-sites, so that a group left out shows even where the reach still holds.
+kind are held against its reach (17.8 um for the gates, the buffer and
+the tie cell, 28 um for the flop), and the largest distance to a
+group (the mean place of its cells) against the lattice's own bound,
+3*P*/4 = 16.5 um, so that a group left out shows even where the reach
+still holds.
 The script also fails on a group that lacks a kind of the mix, on a spare
 input that is not on a tie net, and on a spare output that drives a net.
