@@ -338,11 +338,21 @@ def trace_command(arguments):
     for name, block in blocks.items():
         on_block = {flop for order, _, _ in block.chains.values() for flop in order}
         left += [f"{name}:{flop}" for flop in block.flops() if flop not in on_block]
-    # Flops left off the chains on purpose are named with their reason
+    # Flops left off the chains on purpose are named with their reason, and
+    # only while their clock is still tied off
+    def clock_net(flop):
+        owner, _, name = flop.rpartition(":")
+        pins = blocks[owner].pins if owner else level.pins
+        return pins.get(name, {}).get("CLK")
+
     named = []
     for pattern, reason in arguments.unchained:
         matched = [flop for flop in left if fnmatch.fnmatchcase(flop.split(":")[-1], pattern)]
-        named += [(flop, reason) for flop in matched]
+        clocked = [flop for flop in matched
+                   if not fnmatch.fnmatchcase(clock_net(flop) or "", arguments.unchained_clock)]
+        for flop in clocked:
+            problems.append(f"{flop} matches {pattern} but its clock is on {clock_net(flop)}, not a tie net")
+        named += [(flop, reason) for flop in matched if flop not in clocked]
         left = [flop for flop in left if flop not in matched]
     if left:
         problems.append(f"{len(left)} flops on no chain, first {left[0]}")
@@ -423,6 +433,8 @@ def main():
     trace.add_argument("--mux-suffix", default="_scan_mux")
     trace.add_argument("--unchained", action="append", default=[], type=unchained_flops, metavar="PATTERN=REASON",
                        help="flops whose instance names match PATTERN may lie on no chain, for REASON")
+    trace.add_argument("--unchained-clock", default="spare_g*_lo", metavar="NETPATTERN",
+                       help="net that the clock pin of such a flop must still be on")
     trace.add_argument("--out", required=True)
     trace.add_argument("--shift-cycles", help="file for the shift length: twice the longest chain and 64")
     trace.add_argument("netlist", nargs="+")
