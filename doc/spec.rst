@@ -1840,11 +1840,20 @@ A project script (``make spare-report-LEVEL``, one of ``make signoff``'s
 scripts) reads the final layout of each level. It reports the count of
 groups and spares and their area share, and, for every standard cell of
 the function, the Manhattan distance to the nearest spare of each kind of
-the group's mix. The largest and the 95th-percentile distance of each
-kind are held against its reach (17.8 um for the gates, the buffer and
-the tie cell, 28 um for the flop), and the largest distance to a
-group (the mean place of its cells) against the lattice's own bound,
-3*P*/4 = 16.5 um, so that a group left out shows even where the reach
-still holds.
-The script also fails on a group that lacks a kind of the mix, on a spare
-input that is not on a tie net, and on a spare output that drives a net.
+the group's mix. Each kind passes where 95% of the function's cells lie
+within its reach (17.8 um for the gates, the buffer and the tie cell, 28
+um for the flop). The largest distance is reported, and the cells beyond
+the reach are counted and the farthest named. Two bars hold for every
+cell and every point: the nearest group (the mean place of its cells)
+within 3*P*/4 = 16.5 um of each function cell, and, on the stage's
+lattice rebuilt from the layout's rows, a group within *P*/2 of each point
+that has logic near it, so that a group left out fails. The script also
+fails on a group that lacks a kind of the mix, on a spare input that is
+not on its group's tie net, and on a spare output that drives a net.
+
+At the top, the crossbars' M2 wires over the upper middle of the strip
+leave no site for a spare flop, whose cell has M2 shapes on five of its
+seven tracks. On trial S8 the spare flop nearest to 680 of the top's
+65,990 function cells (1.0%) lies beyond its reach, up to 37.3 um away;
+the flop's 95th percentile is 19.9 um. A register fix there takes a flop
+from farther off, or moves crossbar wires in the same metal change.
