@@ -592,3 +592,98 @@ in one cycle write both logs and add two to ``DED_COUNT``, a drop during
 ``rst_n`` is not logged, and a read in the first cycle after reset returns
 zero. The fields agree bit for bit between the specification, the RTL, the
 model and the bench.
+
+6 Review of release 1.2
+=======================
+
+The fifth review worked the spare plan (specification, section 19) and
+the spare stage through concrete cases: a register fix with an enable at
+the farthest cell, the tie-offs, the west zone's region, the choice of
+free sites, the stage's own guarantees, the spare report and the size
+figures. It read the scripts and the layouts of trials S7 and S8 and ran
+no layout tool. Its cases are listed below.
+
+.. list-table:: Review of release 1.2
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - At the top the stage passed while spare flops lay up to 46 um from
+       their groups and from 5% of the function's cells: only M1 was
+       measured for a group's window, and the crossbars' M2 wires leave
+       the flop no site over the middle of the strip.
+     - High
+     - The flop's M2 shapes are judged track by track (S8). No site is left
+       over the crossbars' upper middle, so 680 cells (1.0%) have their
+       nearest spare flop beyond its reach, up to 37.3 um. The report
+       holds each kind's 95th percentile to its reach and names the cells
+       beyond; section 19.8 states the miss.
+     - ``make spare-report-cidr``, S8 and the release run
+   * - D2
+     - The router changed the wires of 21 clock nets with a non-default rule
+       at the top and of ``clknet_leaf_0_clk`` in the partition, since the
+       routing round did not hold such nets, and the stage's own check of
+       routed nets could not see it.
+     - Medium
+     - The spare stage holds those nets too and compares the wires of
+       every net but the tie nets with the start. Tie-net wires inside a
+       clock rule's spacing are listed (static nets; section 19.6).
+     - ``make eco-fail-spare-wires`` fails with the root free (E5); S8
+   * - D3
+     - Removing one group from the partition still passed the spare report
+       at *P* = 22 um, and the self-test failed its case only because it
+       ran at 18 um.
+     - Medium
+     - The report rebuilds the stage's lattice from the rows and needs a
+       group within *P*/2 of every point with logic. The self-test runs at
+       the levels' pitch. Each of the partition's 40 groups removed in
+       turn now fails.
+     - ``make spare-report-selftest``
+   * - D4
+     - The reach of 18 um took the AO22x1 as the weakest drive, but the
+       flop's QN is weaker (8.7 ps/fF), and two legs of 18 um exceed the
+       5% share by 0.3 ps.
+     - Medium-low
+     - Section 19.2 derives a gate's reach (17.8 um, two legs in one path)
+       and the flop's (28 um, one leg a path, since a register splits the
+       path).
+     - ``make spare-report-LEVEL``
+   * - D5
+     - The stage summaries counted spares among the function's cells
+       (21,540 and 71,350 cells, SLVT 5.5% at the top).
+     - Low-medium
+     - The summary's counts leave spares out and print them apart.
+     - S8 summaries
+   * - D6
+     - The scan check exempted spare flops by name, so a spare flop taken by
+       a fix and left off a chain would pass.
+     - Low-medium
+     - A spare flop is named off the chains only while its clock is on a
+       tie net; otherwise it fails.
+     - Seen to fail on a netlist with one spare clocked (S8)
+   * - D7
+     - The metal-only procedure of section 19.7 would be refused at its
+       second step, since spares are do-not-touch, and its routing left the
+       clock roots free.
+     - Low
+     - Section 19.7 clears the mark on the spares taken and holds the
+       roots, with a fix's switching nets checked against their spacing.
+     - none needed
+   * - D8
+     - At *P* = 22 um the second-nearest group is beyond reach for about a
+       tenth of the partition's cells, which the plan no longer said.
+     - Low
+     - Section 19.2 states the trade-off against the 2% budget.
+     - none needed
+
+The review found the ties and open outputs sound at both levels, every
+spare inside the west zone's region a member of its group, no spare
+straddling the region's edge, every spare's orientation that of its row,
+and the fill under spares removed and filled again. A spare flop with its
+clock, data, scan input and enable low does nothing in shift mode, and its
+unknown output loads nothing.
