@@ -600,7 +600,7 @@ The fifth review worked the spare plan (specification, section 19) and
 the spare stage through concrete cases: a register fix with an enable at
 the farthest cell, the tie-offs, the west zone's region, the choice of
 free sites, the stage's own guarantees, the spare report and the size
-figures. It read the scripts and the layouts of trials S7 and S8 and ran
+figures. It read the scripts and the layouts of trial S8 and ran
 no layout tool. Its cases are listed below.
 
 .. list-table:: Review of release 1.2
@@ -618,12 +618,12 @@ no layout tool. Its cases are listed below.
        measured for a group's window, and the crossbars' M2 wires leave
        the flop no site over the middle of the strip.
      - High
-     - The flop's M2 shapes are judged track by track (S8). No site is left
+     - The flop's M2 shapes are judged track by track (S10). No site is left
        over the crossbars' upper middle, so 680 cells (1.0%) have their
        nearest spare flop beyond its reach, up to 37.3 um. The report
        holds each kind's 95th percentile to its reach and names the cells
        beyond; section 19.8 states the miss.
-     - ``make spare-report-cidr``, S8 and the release run
+     - ``make spare-report-cidr``, S10 and the release run
    * - D2
      - The router changed the wires of 21 clock nets with a non-default rule
        at the top and of ``clknet_leaf_0_clk`` in the partition, since the
@@ -633,7 +633,7 @@ no layout tool. Its cases are listed below.
      - The spare stage holds those nets too and compares the wires of
        every net but the tie nets with the start. Tie-net wires inside a
        clock rule's spacing are listed (static nets; section 19.6).
-     - ``make eco-fail-spare-wires`` fails with the root free (E5); S8
+     - ``make eco-fail-spare-wires`` fails with the root free (E5); S10
    * - D3
      - Removing one group from the partition still passed the spare report
        at *P* = 22 um, and the self-test failed its case only because it
@@ -658,14 +658,14 @@ no layout tool. Its cases are listed below.
        (21,540 and 71,350 cells, SLVT 5.5% at the top).
      - Low-medium
      - The summary's counts leave spares out and print them apart.
-     - S8 summaries
+     - S10 summaries
    * - D6
      - The scan check exempted spare flops by name, so a spare flop taken by
        a fix and left off a chain would pass.
      - Low-medium
      - A spare flop is named off the chains only while its clock is on a
        tie net; otherwise it fails.
-     - Seen to fail on a netlist with one spare clocked (S8)
+     - Seen to fail on a netlist with one spare clocked (S10)
    * - D7
      - The metal-only procedure of section 19.7 would be refused at its
        second step, since spares are do-not-touch, and its routing left the

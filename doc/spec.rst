@@ -1683,7 +1683,7 @@ point to find free sites (section 19.3), so a group's place lies within
 The release run measures each kind's distance against the reach. Where a
 fix has used up the nearest group, the next one is out of reach for about
 a tenth of the partition's cells (at most 22 um, on the layout of trial
-S7): a pitch of 18 um would have kept it in reach, at 2.5% of the area.
+S8): a pitch of 18 um would have kept it in reach, at 2.5% of the area.
 
 The budget is about 1.5% of a level's standard-cell area (fill, decap
 and tap cells aside), and at most 2%, the upper end of the usual range:
@@ -1853,7 +1853,7 @@ not on its group's tie net, and on a spare output that drives a net.
 
 At the top, the crossbars' M2 wires over the upper middle of the strip
 leave no site for a spare flop, whose cell has M2 shapes on five of its
-seven tracks. On trial S8 the spare flop nearest to 680 of the top's
+seven tracks. On trial S10 the spare flop nearest to 680 of the top's
 65,990 function cells (1.0%) lies beyond its reach, up to 37.3 um away;
 the flop's 95th percentile is 19.9 um. A register fix there takes a flop
 from farther off, or moves crossbar wires in the same metal change.

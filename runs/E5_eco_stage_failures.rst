@@ -44,6 +44,6 @@ database::
     Error: spare_eco.tcl, 732 spares: 1 nets other than the tie nets changed their wires, such as clknet_leaf_0_clk
 
 The router-marker branch was not fed a bad input of its own. It shares
-the test and the message with the slack branch, and the spare trials S2
-and S6 ended on it with real markers at the top ("the final layout fails:
+the test and the message with the slack branch, and the spare trials S4
+and S7 ended on it with real markers at the top ("the final layout fails:
 2 router DRC markers", then 46 and 3; ``runs/S1_spare_stage.rst``).

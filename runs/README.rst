@@ -111,14 +111,15 @@ The table lists the runs in the order they were made.
    R5     cidr         GDS         9.6      0.0        8.6       298              0      72.5% without fill
    S1     cidr_host    ECO         n/a      n/a        n/a       n/a              56     n/a
    S2     cidr_host    ECO         15.9     0.0        9.8       n/a              0      n/a
-   S2     cidr         ECO         9.4      0.0        8.6       n/a              2      n/a
+   S2     cidr         ECO         9.4      0.0        8.6       n/a              0      n/a
    S4     cidr_host    ECO         15.9     0.0        9.8       n/a              0      n/a
-   S4     cidr         ECO         9.3      0.0        8.6       n/a              0      n/a
-   S5     cidr         ECO         n/a      n/a        n/a       n/a              n/a    n/a
-   S6     cidr         ECO         9.6      0.0        8.6       n/a              3      n/a
-   S7     cidr         ECO         9.6      0.0        8.6       n/a              0      n/a
-   S8     cidr_host    ECO         16.1     0.0        9.7       n/a              0      n/a
+   S4     cidr         ECO         9.3      0.0        8.6       n/a              2      n/a
+   S5     cidr         ECO         9.3      0.0        8.6       n/a              0      n/a
+   S6     cidr         ECO         n/a      n/a        n/a       n/a              n/a    n/a
+   S7     cidr         ECO         9.6      0.0        8.6       n/a              3      n/a
    S8     cidr         ECO         9.6      0.0        8.6       n/a              0      n/a
+   S10    cidr_host    ECO         16.1     0.0        9.7       n/a              0      n/a
+   S10    cidr         ECO         9.6      0.0        8.6       n/a              0      n/a
    =====  ===========  ==========  =======  =========  ========  ===============  =====  ========================
 
 The slack of P1 is synthesis's own estimate of the layout. Each run was
@@ -154,10 +155,10 @@ no overflow is given. R5 is the run of ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean checkout of ``bb903cd`` that signed
 off release 1.1: its partition row is the ECO stage's, and its top row the
 rebuilt release 1.0's, which release 1.1 keeps.
-S1 to S8 are trials of release 1.2's spare stage on release 1.1 rebuilt
-in this repository (S1 Spare stage), with the stage's own figures; S1
-stopped at extraction on its markers and S5 in detailed routing on pins
-without access. Their partition started from a release 1.1 made at 6
+S1 to S10 are trials of release 1.2's spare stage on release 1.1 rebuilt
+in this repository (S1 to S10 Spare stage trials), with the stage's own
+figures; S1 stopped at extraction on its markers, S6 in detailed routing
+on pins without access, and S9 was stopped. Their partition started from a release 1.1 made at 6
 threads (setup +16.2 ps, hold +9.7 ps), which differs from R5's at 8.
 E5 ran the ECO stages on bad inputs, where each must fail (E5 ECO stages
 on bad inputs).
@@ -193,7 +194,7 @@ The records below tell what each run decided.
    E1 to E4     ``E1_partition_functional_eco.rst``          hold every untouched net but NDR
                                                              nets
    R5           ``R5_signoff.rst``                           release 1.1 signed off
-   S1 to S8     ``S1_spare_stage.rst``                       free sites clear of held wires,
+   S1 to S10    ``S1_spare_stage.rst``                       free sites clear of held wires,
                                                              pin access, clock roots held
    E5           ``E5_eco_stage_failures.rst``                both ECO stages fail on bad inputs
    ===========  ===========================================  ==================================

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ===============================
-S1 to S8 Spare stage trials
+S1 to S10 Spare stage trials
 ===============================
 
 Release 1.2 adds spare groups to both levels as an ECO on release 1.1's
@@ -41,57 +41,70 @@ OAI21x1. The OAI21x1 spares stand in unflipped rows from S3 on.
 S2's lattice stopped half a pitch short of the core's far edges, and a
 group whose point had no free sites nearby scattered its cells over the
 nearest runs. In the partition the port buffers along the north edge
-were 21.8 um from any group; at the top, cells of 31 groups lay more than
-10 um from the rest of their group, up to 72 um. S3 laid rows on both
-edges, took *P* = 22 um (*P* = 18 um cost 2.5% at both levels), and moved
-a group's anchor to the nearest window of 8 um by seven rows that holds
-the whole group. With anchors free to move *P*/2, the groups along the
-partition's south edge moved 9.5 um off the request-input port buffers,
-which were then 19.7 um from a spare. S4 limited the move to *P*/4, and
-the partition met the reach.
+were 21.8 um from any group; at the top, cells of 42 groups lay more than
+6 um from their group's place, up to 72 um. S3 laid rows on both edges,
+took *P* = 22 um in the partition (*P* = 18 um cost 2.5% at both levels),
+and moved a group's anchor to the nearest window of 8 um by seven rows
+that holds the whole group. With anchors free to move *P*/2, the groups
+along the partition's south edge moved 9.5 um off the request-input port
+buffers, which were then 19.7 um from a spare. S4 limited the move to
+*P*/4, and the partition met the reach. At the top, S4 took *P* = 20 um
+(165 groups, 2.05%) and ended on 2 markers: the legalizer had moved a
+spare flop that straddled the west zone's region onto a held M2 wire. S5
+splits free runs at a region's edges, stops if the legalizer moves a
+spare, and takes *P* = 22 um at the top too (141 groups, 1.75%).
 
 At the top, the crossbars run on M2 over the middle of the strip, and
-S4's flops found no site with M2 clear there: the nearest flop was up to
-46 um away. S5 kept only M1 clear for the gates and judged M2 by the
-spare's own shapes. The router then found no access point for 105 pins
-under the held M2 wires (DRT-0073). S6 required each pin to have an M2
-track free above it: 46 end-of-line markers with a reach of 2/3 of a site,
-3 at one OAI21x1 with three sites. S7 moves a spare that the router
-leaves a marker at to its next free place and routes its tie net again;
-the top routed clean in three rounds. S8 judges the flop's M2 shapes
-track by track, which leaves it sites between the crossbar's wires.
+S5's flops found no site with M2 clear there: the nearest flop was up to
+46 um away. S6 kept only M1 clear for the gates, whose cells have no M2
+shapes. The router then found no access point for 105 pins under the held
+M2 wires (DRT-0073). S7 required each pin to have an M2 track free above
+it: 46 end-of-line markers with a reach of 2/3 of a site, 3 at one
+OAI21x1 with three sites. S8 moves a spare that the router leaves a marker
+at to its next free place and routes its tie net again, and the top
+routed clean in three rounds. S10 judges the flop's M2 shapes track by
+track, which brought the farthest cell from 46 to 37.3 um; no flop site
+is left over the crossbars' upper middle.
 
 3 Wires kept
 ============
 
-A review of S7 found that the router had changed 21 clock nets of the top
+A review of S8 found that the router had changed 21 clock nets of the top
 and one leaf net of the partition (``clknet_leaf_0_clk``), all with a
-non-default rule, which release 1.1's routing round does not hold. S8
-holds them and compares the wires of every net but the tie nets with the
-start. Held, a clock root keeps only the default spacing from new wires:
-44 tie-net wires at the top pass a root wire inside its rule's spacing.
-Tie nets never switch, so these add capacitance that extraction counts,
-and the stage lists them.
+non-default rule, which release 1.1's routing round does not hold. S9 held
+them behind routing obstructions of the rule's extra spacing: the router
+then reported 849 markers in the partition between held wires and the
+obstructions and moved 16 spares for nothing, and the trial was stopped.
+S10 holds the clock roots plainly and compares the wires of every net but
+the tie nets with the start. Held, a root keeps only the default spacing
+from new wires: 42 tie-net wires at the top pass a root wire inside its
+rule's spacing. Tie nets never switch, so these add capacitance that
+extraction counts, and the stage lists them.
 
 .. table:: Trials
 
    =====  ======================================  ==================  ==================  ===========================
-   Trial  Change                                  Partition           Top                 Reach (largest, um)
+   Trial  Change                                  Partition           Top                 Farthest cell from a spare
+                                                                                          flop, partition / top (um)
    =====  ======================================  ==================  ==================  ===========================
    S1     fill sites only                         56 markers          not run             not measured
-   S2     M1 and M2 clear, P = 18 and 22          0 markers, 42       114 groups,         21.8 / 45.9
-                                                  groups, V0 faults   2 markers
-   S3     edge rows, anchors within P/2           0 markers, 40       not run             19.7 / not run
-   S4     anchors within P/4, region edges        0 markers           165 groups at       15.98 / 45.95 (flop)
-                                                                      P = 20, 2.05%
-   S5     gates keep M1 clear                     not run             105 pins without    not measured
-                                                                      access
-   S6     M2 track free over each pin             0 markers           46, then 3          not measured
+   S2     M1 and M2 clear, P = 18 and 22          42 groups, 0        114 groups, 0       22.5 / 45.9
+                                                  markers, V0 faults  markers
+   S3     edge rows, anchors within P/2           40 groups, 0        not run             19.7 / not run
+                                                  markers
+   S4     anchors within P/4                      0 markers           165 groups at       15.98 / not measured
+                                                                      P = 20, 2 markers
+   S5     region edges, P = 22 at the top         as S4               141 groups, 0       14.1 / 45.95
                                                                       markers
-   S7     marker rounds                           0 markers           0 after 3 rounds    15.98 / 45.95 (flop)
-   S8     flop's M2 by track, root held           see the README      see the README      see the README
+   S6     gates keep M1 clear                     not run             105 pins without    not measured
+                                                                      access
+   S7     M2 track free over each pin             0 markers           46, then 3          not measured
+                                                                      markers
+   S8     marker rounds                           0 markers           0 after 3 rounds    14.1 / 45.95
+   S9     clock roots behind keep-outs            849 markers         not run             stopped
+   S10    flop's M2 by track, roots held          0 markers           0 after 3 rounds    14.3 / 37.3
    =====  ======================================  ==================  ==================  ===========================
 
-The partition's figures of S4 to S7 come from the same layout, whose
-stage summary gave setup +15.9 ps and hold +9.8 ps. S8's figures are
-those of the release run in the README.
+The partition's stage summaries of S2 to S10 gave setup +15.9 to +16.1 ps
+and hold +9.7 to +9.8 ps, and the top's +9.3 to +9.6 ps and +8.6 ps. The
+release run's figures are in the README.
