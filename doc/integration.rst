@@ -541,6 +541,53 @@ its floorplan and pin plan. The partition's scan chain 2 is 22 flops
 longer (1,179 flops), and the other chains are unchanged. ``make
 release-1.0`` still builds the layouts of release 1.0.
 
+8.2 Changes in release 1.2
+--------------------------
+
+Release 1.2 adds spare cells to both levels, so that a late logic fix can
+be made in the metal layers alone (Heimaey-CIDR specification, section
+19). Nothing that software or the chip's logic sees changes: every spare
+input is tied low, every spare output is open, and equivalence with the
+release 1.1 RTL is proved at both levels.
+
+For integration:
+
+- The partition's pins, pin order, outline and LEF are unchanged, and so
+  are the top's pins, pin order and outline. The top's LEF is written
+  again from its database.
+- Both netlists gain the spare cells and their tie nets, and the
+  Liberty views, SPEF and GDS of both levels are new. No start cell was
+  moved, resized or removed, and no other net's wires changed.
+- Each group holds one scan flop (SDFHx1), two NAND2x1, two NOR2x1, an
+  AO22x1, an OAI21x1, two INVx2 and a BUFx4, all of regular threshold
+  voltage, and the TIELOx1 that ties them. Spares are named
+  ``spare_gNNN_KIND`` and their tie net ``spare_gNNN_lo``, and are marked
+  do-not-touch in the database. A chip flow that re-sizes or removes
+  unloaded cells must keep them.
+- The spare flops are not clocked and lie on no scan chain: the chains'
+  lengths are release 1.1's. A scan tool that counts flops off the chains
+  will count them; the project's scan check names them.
+- The spare cells add their leakage only.
+
+A fix that takes spares follows section 19.7 of the specification: map
+each new gate onto a spare of its kind in the nearest group, clear its
+do-not-touch mark, move its inputs off the group's tie net onto the fix's
+nets, join a spare flop's clock to the nearest ``clk`` leaf, route the
+changed nets with every other net held, and sign off with the base layers
+kept. A spare gate serves within 17.8 um of the logic it mends and a
+spare flop within 28 um (section 19.2). Over the upper middle of the
+top's strip the crossbars' M2 wires leave no site for a spare flop, and
+the nearest lies up to 37 um away (section 19.8).
+
+The groups of each level are listed below with their places, generated
+from the release run's final layouts. A partition's groups appear in all
+four copies, at the same places relative to the copy's origin and
+orientation.
+
+.. include:: generated/spares_cidr_host.rst
+
+.. include:: generated/spares_cidr.rst
+
 9 Estimates
 ===========
 
