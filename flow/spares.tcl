@@ -10,8 +10,7 @@ set SPARE_GROUP {
     {flop   SDFHx1_ASAP7_75t_R  1}
     {nand2  NAND2x1_ASAP7_75t_R 2}
     {nor2   NOR2x1_ASAP7_75t_R  2}
-    {ao22   AO22x1_ASAP7_75t_R  1}
-    {oai21  OAI21x1_ASAP7_75t_R 1}
+    {ao22   AO22x1_ASAP7_75t_R  2}
     {inv    INVx2_ASAP7_75t_R   2}
     {buf    BUFx4_ASAP7_75t_R   1}
     {tielo  TIELOx1_ASAP7_75t_R 1}
@@ -21,9 +20,8 @@ set SPARE_GROUP {
 set SPARE_WINDOW_HALF_WIDTH 4.0
 set SPARE_WINDOW_ROWS       3
 
-# Row orientations allowed for a cell. In flipped rows the router reached
-# an OAI21x1 input with an M1 patch that breaks V0.M1.AUX.3.
-set SPARE_ROW_ORIENT {OAI21x1_ASAP7_75t_R R0}
+# Row orientations allowed for a cell, where a cell needs it
+set SPARE_ROW_ORIENT {}
 
 # Routing rounds, each moving the spares that the router left a marker at
 set SPARE_ROUTE_ROUNDS 3

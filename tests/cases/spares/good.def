@@ -46,30 +46,30 @@ COMPONENTS 44 ;
     - spare_g000_nand2_1 NAND2x1_ASAP7_75t_R + PLACED ( 19656 1350 ) N ;
     - spare_g000_nor2_0 NOR2x1_ASAP7_75t_R + PLACED ( 19980 1350 ) N ;
     - spare_g000_nor2_1 NOR2x1_ASAP7_75t_R + PLACED ( 20304 1350 ) N ;
-    - spare_g000_ao22 AO22x1_ASAP7_75t_R + PLACED ( 20628 1350 ) N ;
-    - spare_g000_oai21 OAI21x1_ASAP7_75t_R + PLACED ( 21114 1350 ) N ;
-    - spare_g000_inv_0 INVx2_ASAP7_75t_R + PLACED ( 21546 1350 ) N ;
-    - spare_g000_inv_1 INVx2_ASAP7_75t_R + PLACED ( 21762 1350 ) N ;
-    - spare_g000_buf BUFx4_ASAP7_75t_R + PLACED ( 21978 1350 ) N ;
-    - spare_g000_tielo TIELOx1_ASAP7_75t_R + PLACED ( 22356 1350 ) N ;
-    - spare_g001_flop SDFHx1_ASAP7_75t_R + PLACED ( 8532 7290 ) N ;
-    - spare_g001_nand2_0 NAND2x1_ASAP7_75t_R + PLACED ( 9882 7290 ) N ;
-    - spare_g001_nand2_1 NAND2x1_ASAP7_75t_R + PLACED ( 10206 7290 ) N ;
-    - spare_g001_nor2_0 NOR2x1_ASAP7_75t_R + PLACED ( 10530 7290 ) N ;
-    - spare_g001_nor2_1 NOR2x1_ASAP7_75t_R + PLACED ( 10854 7290 ) N ;
-    - spare_g001_ao22 AO22x1_ASAP7_75t_R + PLACED ( 11178 7290 ) N ;
-    - spare_g001_oai21 OAI21x1_ASAP7_75t_R + PLACED ( 11664 7290 ) N ;
+    - spare_g000_ao22_0 AO22x1_ASAP7_75t_R + PLACED ( 20628 1350 ) N ;
+    - spare_g000_ao22_1 AO22x1_ASAP7_75t_R + PLACED ( 21114 1350 ) N ;
+    - spare_g000_inv_0 INVx2_ASAP7_75t_R + PLACED ( 21600 1350 ) N ;
+    - spare_g000_inv_1 INVx2_ASAP7_75t_R + PLACED ( 21816 1350 ) N ;
+    - spare_g000_buf BUFx4_ASAP7_75t_R + PLACED ( 22032 1350 ) N ;
+    - spare_g000_tielo TIELOx1_ASAP7_75t_R + PLACED ( 22410 1350 ) N ;
+    - spare_g001_flop SDFHx1_ASAP7_75t_R + PLACED ( 8478 7290 ) N ;
+    - spare_g001_nand2_0 NAND2x1_ASAP7_75t_R + PLACED ( 9828 7290 ) N ;
+    - spare_g001_nand2_1 NAND2x1_ASAP7_75t_R + PLACED ( 10152 7290 ) N ;
+    - spare_g001_nor2_0 NOR2x1_ASAP7_75t_R + PLACED ( 10476 7290 ) N ;
+    - spare_g001_nor2_1 NOR2x1_ASAP7_75t_R + PLACED ( 10800 7290 ) N ;
+    - spare_g001_ao22_0 AO22x1_ASAP7_75t_R + PLACED ( 11124 7290 ) N ;
+    - spare_g001_ao22_1 AO22x1_ASAP7_75t_R + PLACED ( 11610 7290 ) N ;
     - spare_g001_inv_0 INVx2_ASAP7_75t_R + PLACED ( 12096 7290 ) N ;
     - spare_g001_inv_1 INVx2_ASAP7_75t_R + PLACED ( 12312 7290 ) N ;
     - spare_g001_buf BUFx4_ASAP7_75t_R + PLACED ( 12528 7290 ) N ;
     - spare_g001_tielo TIELOx1_ASAP7_75t_R + PLACED ( 12906 7290 ) N ;
-    - spare_g002_flop SDFHx1_ASAP7_75t_R + PLACED ( 27432 7290 ) N ;
-    - spare_g002_nand2_0 NAND2x1_ASAP7_75t_R + PLACED ( 28782 7290 ) N ;
-    - spare_g002_nand2_1 NAND2x1_ASAP7_75t_R + PLACED ( 29106 7290 ) N ;
-    - spare_g002_nor2_0 NOR2x1_ASAP7_75t_R + PLACED ( 29430 7290 ) N ;
-    - spare_g002_nor2_1 NOR2x1_ASAP7_75t_R + PLACED ( 29754 7290 ) N ;
-    - spare_g002_ao22 AO22x1_ASAP7_75t_R + PLACED ( 30078 7290 ) N ;
-    - spare_g002_oai21 OAI21x1_ASAP7_75t_R + PLACED ( 30564 7290 ) N ;
+    - spare_g002_flop SDFHx1_ASAP7_75t_R + PLACED ( 27378 7290 ) N ;
+    - spare_g002_nand2_0 NAND2x1_ASAP7_75t_R + PLACED ( 28728 7290 ) N ;
+    - spare_g002_nand2_1 NAND2x1_ASAP7_75t_R + PLACED ( 29052 7290 ) N ;
+    - spare_g002_nor2_0 NOR2x1_ASAP7_75t_R + PLACED ( 29376 7290 ) N ;
+    - spare_g002_nor2_1 NOR2x1_ASAP7_75t_R + PLACED ( 29700 7290 ) N ;
+    - spare_g002_ao22_0 AO22x1_ASAP7_75t_R + PLACED ( 30024 7290 ) N ;
+    - spare_g002_ao22_1 AO22x1_ASAP7_75t_R + PLACED ( 30510 7290 ) N ;
     - spare_g002_inv_0 INVx2_ASAP7_75t_R + PLACED ( 30996 7290 ) N ;
     - spare_g002_inv_1 INVx2_ASAP7_75t_R + PLACED ( 31212 7290 ) N ;
     - spare_g002_buf BUFx4_ASAP7_75t_R + PLACED ( 31428 7290 ) N ;
@@ -86,17 +86,17 @@ NETS 5 ;
     - spare_g000_lo
       ( spare_g000_tielo L ) ( spare_g000_flop CLK ) ( spare_g000_flop D ) ( spare_g000_flop SE ) ( spare_g000_flop SI ) ( spare_g000_nand2_0 A )
       ( spare_g000_nand2_0 B ) ( spare_g000_nand2_1 A ) ( spare_g000_nand2_1 B ) ( spare_g000_nor2_0 A ) ( spare_g000_nor2_0 B ) ( spare_g000_nor2_1 A )
-      ( spare_g000_nor2_1 B ) ( spare_g000_ao22 A1 ) ( spare_g000_ao22 A2 ) ( spare_g000_ao22 B1 ) ( spare_g000_ao22 B2 ) ( spare_g000_oai21 A1 )
-      ( spare_g000_oai21 A2 ) ( spare_g000_oai21 B ) ( spare_g000_inv_0 A ) ( spare_g000_inv_1 A ) ( spare_g000_buf A ) + USE SIGNAL ;
+      ( spare_g000_nor2_1 B ) ( spare_g000_ao22_0 A1 ) ( spare_g000_ao22_0 A2 ) ( spare_g000_ao22_0 B1 ) ( spare_g000_ao22_0 B2 ) ( spare_g000_ao22_1 A1 )
+      ( spare_g000_ao22_1 A2 ) ( spare_g000_ao22_1 B1 ) ( spare_g000_ao22_1 B2 ) ( spare_g000_inv_0 A ) ( spare_g000_inv_1 A ) ( spare_g000_buf A ) + USE SIGNAL ;
     - spare_g001_lo
       ( spare_g001_tielo L ) ( spare_g001_flop CLK ) ( spare_g001_flop D ) ( spare_g001_flop SE ) ( spare_g001_flop SI ) ( spare_g001_nand2_0 A )
       ( spare_g001_nand2_0 B ) ( spare_g001_nand2_1 A ) ( spare_g001_nand2_1 B ) ( spare_g001_nor2_0 A ) ( spare_g001_nor2_0 B ) ( spare_g001_nor2_1 A )
-      ( spare_g001_nor2_1 B ) ( spare_g001_ao22 A1 ) ( spare_g001_ao22 A2 ) ( spare_g001_ao22 B1 ) ( spare_g001_ao22 B2 ) ( spare_g001_oai21 A1 )
-      ( spare_g001_oai21 A2 ) ( spare_g001_oai21 B ) ( spare_g001_inv_0 A ) ( spare_g001_inv_1 A ) ( spare_g001_buf A ) + USE SIGNAL ;
+      ( spare_g001_nor2_1 B ) ( spare_g001_ao22_0 A1 ) ( spare_g001_ao22_0 A2 ) ( spare_g001_ao22_0 B1 ) ( spare_g001_ao22_0 B2 ) ( spare_g001_ao22_1 A1 )
+      ( spare_g001_ao22_1 A2 ) ( spare_g001_ao22_1 B1 ) ( spare_g001_ao22_1 B2 ) ( spare_g001_inv_0 A ) ( spare_g001_inv_1 A ) ( spare_g001_buf A ) + USE SIGNAL ;
     - spare_g002_lo
       ( spare_g002_tielo L ) ( spare_g002_flop CLK ) ( spare_g002_flop D ) ( spare_g002_flop SE ) ( spare_g002_flop SI ) ( spare_g002_nand2_0 A )
       ( spare_g002_nand2_0 B ) ( spare_g002_nand2_1 A ) ( spare_g002_nand2_1 B ) ( spare_g002_nor2_0 A ) ( spare_g002_nor2_0 B ) ( spare_g002_nor2_1 A )
-      ( spare_g002_nor2_1 B ) ( spare_g002_ao22 A1 ) ( spare_g002_ao22 A2 ) ( spare_g002_ao22 B1 ) ( spare_g002_ao22 B2 ) ( spare_g002_oai21 A1 )
-      ( spare_g002_oai21 A2 ) ( spare_g002_oai21 B ) ( spare_g002_inv_0 A ) ( spare_g002_inv_1 A ) ( spare_g002_buf A ) + USE SIGNAL ;
+      ( spare_g002_nor2_1 B ) ( spare_g002_ao22_0 A1 ) ( spare_g002_ao22_0 A2 ) ( spare_g002_ao22_0 B1 ) ( spare_g002_ao22_0 B2 ) ( spare_g002_ao22_1 A1 )
+      ( spare_g002_ao22_1 A2 ) ( spare_g002_ao22_1 B1 ) ( spare_g002_ao22_1 B2 ) ( spare_g002_inv_0 A ) ( spare_g002_inv_1 A ) ( spare_g002_buf A ) + USE SIGNAL ;
 END NETS
 END DESIGN
