@@ -558,8 +558,8 @@ For integration:
 - Both netlists gain the spare cells and their tie nets, and the
   Liberty views, SPEF and GDS of both levels are new. No start cell was
   moved, resized or removed, and no other net's wires changed.
-- Each group holds one scan flop (SDFHx1), two NAND2x1, two NOR2x1, an
-  AO22x1, an OAI21x1, two INVx2 and a BUFx4, all of regular threshold
+- Each group holds one scan flop (SDFHx1), two NAND2x1, two NOR2x1, two
+  AO22x1, two INVx2 and a BUFx4, all of regular threshold
   voltage, and the TIELOx1 that ties them. Spares are named
   ``spare_gNNN_KIND`` and their tie net ``spare_gNNN_lo``, and are marked
   do-not-touch in the database. A chip flow that re-sizes or removes

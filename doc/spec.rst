@@ -1636,17 +1636,21 @@ path.
    SDFHx1 (scan flop)      1      1.350       a register bit, of the design's own kind
    NAND2x1                 2      0.324       a gate in a next-state or enable term
    NOR2x1                  2      0.324       a gate in a next-state or enable term
-   AO22x1                  1      0.486       a 2:1 multiplexer (with an inverter for
-                                              the select): a hold or load enable
-   OAI21x1                 1      0.432       an and-or term of an enable and a condition
+   AO22x1                  2      0.486       a 2:1 multiplexer (with an inverter for
+                                              the select): a hold or load enable; or an
+                                              and-or term of an enable and a condition,
+                                              with both inputs of one AND on one net
    INVx2                   2      0.216       polarity, a multiplexer select
    BUFx4                   1      0.378       a buffer that splits a load or drives a
                                               long leg
    TIELOx1                 1      0.162       the group's tie cell
    ======================  =====  ==========  ============================================
 
-A group is 4.536 um of row, 1.225 um2. Two-input gates come in pairs,
+A group is 4.590 um of row, 1.239 um2. Two-input gates come in pairs,
 since a fix of an enable most often needs a gate and its complement. The
+and-or term was first an OAI21x1, but the router reached its A2 pin's
+short M1 stub with a patch that breaks the deck's rule V0.M1.AUX.3 in both
+row orientations (trials S2 and S10), so a second AO22x1 serves instead. The
 scan flop is the design's SDFHx1, whose only output is QN, so a fix that
 uses it inverts its data as the design's own registers do.
 
@@ -1721,9 +1725,6 @@ is typed in.
 - No spare straddles the edge of an exclusive region. A spare inside the
   west zone's region joins the region's group, so that the region still
   holds only its members.
-- The OAI21x1 is placed in unflipped rows only. In flipped rows the router
-  reached one of its inputs with an M1 patch that breaks the deck's rule
-  V0.M1.AUX.3 (run S2).
 - Fill is removed only under a spare, and the gaps that spares leave in a
   run of fill are filled again.
 

@@ -155,8 +155,8 @@ no overflow is given. R5 is the run of ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean checkout of ``bb903cd`` that signed
 off release 1.1: its partition row is the ECO stage's, and its top row the
 rebuilt release 1.0's, which release 1.1 keeps.
-S1 to S10 are trials of release 1.2's spare stage on release 1.1 rebuilt
-in this repository (S1 to S10 Spare stage trials), with the stage's own
+S1 to S11 are trials of release 1.2's spare stage on release 1.1 rebuilt
+in this repository (S1 to S11 Spare stage trials), with the stage's own
 figures; S1 stopped at extraction on its markers, S6 in detailed routing
 on pins without access, and S9 was stopped. Their partition started from a release 1.1 made at 6
 threads (setup +16.2 ps, hold +9.7 ps), which differs from R5's at 8.
@@ -194,7 +194,7 @@ The records below tell what each run decided.
    E1 to E4     ``E1_partition_functional_eco.rst``          hold every untouched net but NDR
                                                              nets
    R5           ``R5_signoff.rst``                           release 1.1 signed off
-   S1 to S10    ``S1_spare_stage.rst``                       free sites clear of held wires,
+   S1 to S11    ``S1_spare_stage.rst``                       free sites clear of held wires,
                                                              pin access, clock roots held
    E5           ``E5_eco_stage_failures.rst``                both ECO stages fail on bad inputs
    ===========  ===========================================  ==================================

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ===============================
-S1 to S10 Spare stage trials
+S1 to S11 Spare stage trials
 ===============================
 
 Release 1.2 adds spare groups to both levels as an ECO on release 1.1's
@@ -102,9 +102,23 @@ extraction counts, and the stage lists them.
                                                                       markers
    S8     marker rounds                           0 markers           0 after 3 rounds    14.1 / 45.95
    S9     clock roots behind keep-outs            849 markers         not run             stopped
-   S10    flop's M2 by track, roots held          0 markers           0 after 3 rounds    14.3 / 37.3
+   S10    flop's M2 by track, roots held          0 markers, V0       0 after 3 rounds    14.3 / 37.3
+                                                  faults
+   S11    second AO22x1 for the OAI21x1           see the README      see the README      see the README
    =====  ======================================  ==================  ==================  ===========================
 
-The partition's stage summaries of S2 to S10 gave setup +15.9 to +16.1 ps
+4 The and-or cell
+=================
+
+S10's sign-off run of the partition found ``V0.M1.AUX.3`` again, at four
+OAI21x1 spares that now stood in unflipped rows, each at 0.24 um by
+0.136 um from the cell's origin: the short horizontal stub of its A2 pin,
+which the router reached with an M1 patch. No OAI21x1 of the function was
+flagged in the windows that the runs drew. S11 gives each group a second AO22x1 in its place (an and-or
+term with both inputs of one AND on one net), and the row-orientation
+rule is dropped. The AO22x1 had stood in every trial's groups with no
+marker.
+
+The partition's stage summaries of S2 to S11 gave setup +15.9 to +16.1 ps
 and hold +9.7 to +9.8 ps, and the top's +9.3 to +9.6 ps and +8.6 ps. The
 release run's figures are in the README.
