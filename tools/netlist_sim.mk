@@ -4,7 +4,9 @@
 
 NETSIM_TOOL    := poppy
 NETSIM_THREADS ?= 4
-NETSIM_SECONDS ?= 600
+# The top's scan shift with release 1.2's spares took 590 s in run R6, and
+# timed out at 600 s on a loaded machine
+NETSIM_SECONDS ?= 1200
 
 # ----------------------------------------------------------------------------
 # Run
