@@ -1159,15 +1159,16 @@ Sign-off runs the power virus as the bench's ``workload`` on each level's
 final netlist, with
 extracted wires, at the typical corner. In release 1.1 it also drops
 responses for double-bit errors on both halves of every partition, so the
-new log registers toggle. Its activity annotates 100% of the top's 238,547
-pins and of the partition's 86,792 (R5), and it measures 152.8 mW for the
-unit, each partition counting 23.6 mW (153.2 mW in R4).
+new log registers toggle. Its activity annotates 100% of the top's 241,931
+pins and of the partition's 87,752 (R6, with the spares' pins), and it
+measures 152.8 mW for the unit, each partition counting 23.6 mW (152.8 mW
+in R5, 153.2 mW in R4).
 
 The hot spots were found in the sign-off command's voltage files by
 ``make ir-record-cidr`` and ``make ir-record-cidr_host`` (every node within
 80% of a net's worst drop) and are listed below. R4 is release 1.0's
-layout, after the last grid change, and R5 release 1.1's, whose grid is
-R4's; the rows before R4 are R3's outline.
+layout, after the last grid change, R5 release 1.1's and R6 release
+1.2's, whose grid is R4's; the rows before R4 are R3's outline.
 
 .. table:: Hot spots of the top
 
@@ -1192,11 +1193,12 @@ R4's; the rows before R4 are R3's outline.
         lowest rows, hold buffers of device 3 (293
         to 333, 1 to 39 um)
    R5   the same places as R4                       1.39%     1.44%     none needed: within 1.9%
+   R6   the same places as R4                       1.39%     1.44%     none needed: within 1.9%
    ===  ==========================================  ========  ========  ==================================
 
 The partition's own record is below, at the partition's power-virus power
-of 23.6 mW (R4 and R5). Its layout is the same in R3 and R4, and R5 adds
-the ECO's cells to it.
+of 23.6 mW (R4 to R6). Its layout is the same in R3 and R4, R5 adds the
+ECO's cells to it and R6 the spare cells.
 
 .. table:: Hot spots of the partition
 
@@ -1214,6 +1216,7 @@ the ECO's cells to it.
         of remap bank 0 (11.2, 120.2 um) for VSS
    R4   the same cells as R3                        0.33%          0.40%          none needed: within 0.5%
    R5   the same cells as R3                        0.33%          0.40%          none needed: within 0.5%
+   R6   the same cells as R3                        0.33%          0.40%          none needed: within 0.5%
    ===  ==========================================  =============  =============  ================================
 
 On R3's outline every hot spot lay in the strip's lowest rows, under the
@@ -1234,7 +1237,7 @@ lane 1, x = 325 to 333 um) stands beyond the outer column. Both are within
 the top's 1.9%, and no grid change followed R4. The maps are
 ``doc/figures/ir_cidr_VDD.png``, ``doc/figures/ir_cidr_VSS.png`` and those
 of the partition, ``doc/figures/ir_cidr_host_VDD.png`` and
-``doc/figures/ir_cidr_host_VSS.png``, all from R5.
+``doc/figures/ir_cidr_host_VSS.png``, all from R6.
 
 14 Clock tree and threshold voltages
 ====================================
@@ -1696,7 +1699,7 @@ are the likeliest to change. A pitch of 18 um would cover each cell
 within 9 um, but took 2.5% at both levels on a trial lattice, so the
 pitch is the smallest step above it that stays within the budget. The
 lattice gives 40 groups in the partition (1.5% of its 3,211 um2, and 160
-groups in the four copies) and 141 at the top (1.75% of its 9,856 um2).
+groups in the four copies) and 141 at the top (1.8% of its 9,856 um2).
 The release run's figures are in the README.
 
 19.3 Where the groups go
@@ -1854,7 +1857,7 @@ not on its group's tie net, and on a spare output that drives a net.
 
 At the top, the crossbars' M2 wires over the upper middle of the strip
 leave no site for a spare flop, whose cell has M2 shapes on five of its
-seven tracks. On trial S10 the spare flop nearest to 680 of the top's
+seven tracks. In run R6 the spare flop nearest to 680 of the top's
 65,990 function cells (1.0%) lies beyond its reach, up to 37.3 um away;
 the flop's 95th percentile is 19.9 um. A register fix there takes a flop
 from farther off, or moves crossbar wires in the same metal change.

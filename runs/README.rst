@@ -120,6 +120,8 @@ The table lists the runs in the order they were made.
    S8     cidr         ECO         9.6      0.0        8.6       n/a              0      n/a
    S10    cidr_host    ECO         16.1     0.0        9.7       n/a              0      n/a
    S10    cidr         ECO         9.6      0.0        8.6       n/a              0      n/a
+   R6     cidr_host    ECO         22.9     0.0        10.3      n/a              0      n/a
+   R6     cidr         ECO         23.9     0.0        8.5       n/a              0      n/a
    =====  ===========  ==========  =======  =========  ========  ===============  =====  ========================
 
 The slack of P1 is synthesis's own estimate of the layout. Each run was
@@ -161,7 +163,9 @@ figures; S1 stopped at extraction on its markers, S6 in detailed routing
 on pins without access, and S9 was stopped. Their partition started from a release 1.1 made at 6
 threads (setup +16.2 ps, hold +9.7 ps), which differs from R5's at 8.
 E5 ran the ECO stages on bad inputs, where each must fail (E5 ECO stages
-on bad inputs).
+on bad inputs). R6 is the run of ``make signoff SIGNOFF_FLAGS=--record``
+from a clean checkout of ``d8d51d3`` that signed off release 1.2; its rows
+give sign-off's slack of the spare stages' layouts.
 ``signoff.csv`` holds the figures of the last whole sign-off runs, written
 by the sign-off command's ``--record``.
 
@@ -197,4 +201,5 @@ The records below tell what each run decided.
    S1 to S11    ``S1_spare_stage.rst``                       free sites clear of held wires,
                                                              pin access, clock roots held
    E5           ``E5_eco_stage_failures.rst``                both ECO stages fail on bad inputs
+   R6           ``R6_signoff.rst``                           release 1.2 signed off
    ===========  ===========================================  ==================================
