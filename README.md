@@ -29,7 +29,7 @@ signoff`) makes release 1.2 from release 1.1's routed databases.
 |---|---|---|---|
 | 1.0 | `884d1de` | R4, `make signoff` from a clean checkout of `6a3859f` | the unit as specified, RTL frozen at `ecdebd0` |
 | 1.1 | `509d0a0` | R5, `make signoff` from a clean checkout of `bb903cd` | 1.0 with the double-bit error logs `DED_LOG0` and `DED_LOG1` of each partition, added as a functional ECO on 1.0's routed databases |
-| 1.2 | this commit | R6, `make signoff` from a clean checkout of `d8d51d3` | 1.1 with spare cells at both levels, placed as an ECO on 1.1's routed databases |
+| 1.2 | `87410e1` | R6, `make signoff` from a clean checkout of `d8d51d3` | 1.1 with spare cells at both levels, placed as an ECO on 1.1's routed databases |
 
 ## Status
 
