@@ -42,7 +42,9 @@ stage of each level, and gave SIGNOFF PASS for the partition `cidr_host`
 every project script passed. `signoff run --release` passed at both
 levels on R6's build, and `make handoff` built the views of both levels
 from it. `signoff/pending` lists nothing. The release commit differs from
-`d8d51d3` in documents and the sign-off record only.
+`d8d51d3` in documents and the sign-off record, and in the time-out of a
+gate-level run, raised from 600 to 1,200 s after the top's scan shift
+took 590 s in R6.
 
 Release 1.2 adds spare cells to both levels as an ECO on release 1.1's
 routed databases, so that a late fix can be made in the metal layers
