@@ -312,8 +312,12 @@ address ``cfg_addr`` at byte offset ``4*cfg_addr``.
    0x014    ``BIST_FAIL``       RO      [5h+m] SRAM ``m`` of host ``h``, [20+2d+l] buffer of device
                                         ``d`` lane ``l``
    0x018    ``OVERFLOW_COUNT``  RO      [15:0] device requests dropped at ingress
-   0x01C    ``PARAMS``          RO      [15:0] ``TAGS_PER_HOST``, 768
+   0x01C    ``PARAMS``          RO      [15:0] ``TAGS_PER_HOST``, 768; [23:16] ``REVISION``, 0x13
    =======  ==================  ======  ===========================================================
+
+``PARAMS.REVISION`` gives the release of the unit's metal layers: 0x13
+in release 1.3, and zero in releases 1.0 to 1.2, which lack the field.
+Bits [31:24] read zero.
 
 In a partition, SRAM ``m`` is remap bank ``m`` for ``m`` = 0 to 3 and the
 free-tag FIFO for ``m`` = 4. The remap entry of a tag lies in the bank
@@ -346,8 +350,8 @@ Counters are 16 bits wide, wrap, reset to zero and read zero-extended.
    0x27        ``SEC_COUNT``       RO      single-bit errors corrected
    0x28        ``DED_COUNT``       RO      double-bit errors, responses dropped
    0x29        ``DRAIN_DROPS``     RO      responses dropped in the drain window
-   0x2A        ``DED_LOG0``        RO      last response of half 0 dropped for a double-bit error
-   0x2B        ``DED_LOG1``        RO      last response of half 1 dropped for a double-bit error
+   0x2A        ``DED_LOG0``        RO, WC  last response of half 0 dropped for a double-bit error
+   0x2B        ``DED_LOG1``        RO, WC  last response of half 1 dropped for a double-bit error
    0x30        ``FREE0``           RO      [9:0] free tags of half 0
    0x31        ``FREE1``           RO      [9:0] free tags of half 1
    0x32        ``OUTSTANDING0``    RO      [9:0] outstanding tags of half 0
@@ -363,22 +367,30 @@ reset each ``FREEl`` reads 384 and each ``OUTSTANDINGl`` reads 0.
 
 ``DED_LOGl`` holds the response that half ``l`` dropped last for a
 double-bit error in its remap entry. It is written by every such drop and
-cleared only by ``rst_n``, and it reads zero until the first drop after
-reset. A word address with no register reads zero.
+reads zero until the first drop after reset. Its fields are read-only, and
+a write to it (WC) clears ``VALID`` and ``OVERRUN`` whatever the write's
+data, while ``TAG`` and ``FINAL`` keep their values. Software reads the
+log, handles the drop and then writes the log, so that the next drop is
+seen as new. A drop that finds ``VALID`` at 1 overwrites the log and sets
+``OVERRUN``, which tells software that a drop was lost to it. Before
+release 1.3 the log had no ``OVERRUN`` field and was cleared only by
+``rst_n``. A word address with no register reads zero.
 
 .. table:: DED_LOG fields
 
-   =======  =========  ===============================================================
-   Bits     Field      Meaning
-   =======  =========  ===============================================================
-   [9:0]    ``TAG``    the tag as the response carried it (CQID bits [9:0]); bit 9
-                       equals ``l``
-   [15:10]  reserved   zero
-   [16]     ``FINAL``  1 if the dropped response was final, 0 if it was not
-   [30:17]  reserved   zero
-   [31]     ``VALID``  1 once half ``l`` has dropped a response for a double-bit
-                       error since reset
-   =======  =========  ===============================================================
+   =======  ===========  ==============================================================
+   Bits     Field        Meaning
+   =======  ===========  ==============================================================
+   [9:0]    ``TAG``      the tag as the response carried it (CQID bits [9:0]); bit 9
+                         equals ``l`` from the first drop after reset
+   [15:10]  reserved     zero
+   [16]     ``FINAL``    1 if the dropped response was final, 0 if it was not
+   [29:17]  reserved     zero
+   [30]     ``OVERRUN``  1 once a drop has been logged while ``VALID`` was 1, until
+                         reset or a write to the log
+   [31]     ``VALID``    1 once half ``l`` has dropped a response for a double-bit
+                         error, since reset or the last write to the log
+   =======  ===========  ==============================================================
 
 A dropped response that was final has had its tag freed inside the
 partition, and its device will never get a response to that request. A
@@ -526,6 +538,12 @@ Where requests meet on one resource, the outcome is as below.
                                                earlier, and the value before the drop if the
                                                pulse comes one cycle later, as the register is
                                                written
+   A ``DED_LOGl`` write and a drop of half     the write clears the log as its ``cfg_ack``
+   ``l``                                       pulse rises: a drop whose ``err_event[2]`` pulse
+                                               falls in the cycle of the ``cfg_ack`` or later is
+                                               logged after the clear (the first in that cycle
+                                               sets ``VALID`` and leaves ``OVERRUN`` at 0), and an
+                                               earlier drop is cleared
    ==========================================  ====================================================
 
 11 Performance
