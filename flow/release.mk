@@ -2,11 +2,15 @@
 # release.mk  Release 1.1 as a functional ECO on release 1.0
 # ============================================================================
 
-# Release 1.0 is built from its own copies of the files that 1.1 changed,
-# and its routed databases are the start of the ECO. Release 1.1 is the
-# partition patched by the ECO and the top merged with it.
-RELEASE_BASE  := release/1.0
-release_files  = $(foreach file,$(1),$(if $(wildcard $(RELEASE_BASE)/$(file)),$(RELEASE_BASE)/$(file),$(file)))
+# Each release is built from its own copies of the files that later
+# releases changed: release/1.0 holds those of 1.0, and release/1.2 those
+# of 1.1 and 1.2, which share them. Release 1.0's routed databases are the
+# start of the ECO. Release 1.1 is the partition patched by the ECO and
+# the top merged with it.
+RELEASE_BASE   := release/1.0
+released_files  = $(foreach file,$(2),$(firstword $(foreach release,$(1),$(wildcard release/$(release)/$(file))) $(file)))
+release_files   = $(call released_files,1.0 1.2,$(1))
+RTL_1.1         = $(call released_files,1.2,$(RTL_$(1)))
 
 ECO_LEVEL     := cidr_host
 ECO_SYNTH     := $(BUILD)/$(ECO_LEVEL)_1.1
@@ -26,10 +30,10 @@ release-1.1: eco-cidr_host eco-cidr
 # ----------------------------------------------------------------------------
 # Partition: the changed RTL, synthesized as the released one was
 # ----------------------------------------------------------------------------
-$(ECO_SYNTH)/1_synth.v: $(RTL_$(ECO_LEVEL)) $(CONSTRAINTS) tools/synth.tcl
+$(ECO_SYNTH)/1_synth.v: $(call RTL_1.1,$(ECO_LEVEL)) $(CONSTRAINTS) tools/synth.tcl
 	mkdir -p $(@D)
 	SYNTH_BLACKBOXES= SYNTH_BLOCK_LIBS= \
-	$(SYNTHESIZE) $(ECO_LEVEL) constraints/$(ECO_LEVEL).func.sdc $(@D) $(THREADS) $(RTL_$(ECO_LEVEL)) > $(@D)/1_synth.log 2>&1
+	$(SYNTHESIZE) $(ECO_LEVEL) constraints/$(ECO_LEVEL).func.sdc $(@D) $(THREADS) $(call RTL_1.1,$(ECO_LEVEL)) > $(@D)/1_synth.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Partition: the patch and its layout stage
@@ -74,12 +78,16 @@ $(eval $(call product_targets,cidr,$(TOP_ECO_DIR),_eco))
 RELEASE_DIGESTS := release/1.0/layout.sha256
 RELEASE_LAYOUT  := $(foreach level,$(LEVELS),$(BUILD)/$(level)_route/6_final.def $(BUILD)/$(level)_route/6_final.v)
 
-# Release 1.0's layouts must be synthesized from its own copies
+# Releases 1.0 and 1.1 must be synthesized from their own copies
 .PHONY: check-release-sources
 check-release-sources:
 	$(MAKE) -n -B $(BUILD)/cidr_host/1_synth.v | grep -q ' $(RELEASE_BASE)/rtl/host/cidr_host_regs.sv '
 	! $(MAKE) -n -B $(BUILD)/cidr_host/1_synth.v | grep -q ' rtl/host/cidr_host_regs.sv '
-	echo "release 1.0 is synthesized from $(RELEASE_BASE)"
+	$(MAKE) -n -B $(ECO_SYNTH)/1_synth.v | grep -q ' release/1.2/rtl/host/cidr_host_regs.sv '
+	! $(MAKE) -n -B $(ECO_SYNTH)/1_synth.v | grep -q ' rtl/host/cidr_host_regs.sv '
+	$(MAKE) -n -B $(BUILD)/cidr/1_synth.v BLOCK_VIEWS= | grep -q ' release/1.2/rtl/top/cidr_regs.sv '
+	! $(MAKE) -n -B $(BUILD)/cidr/1_synth.v BLOCK_VIEWS= | grep -q ' rtl/top/cidr_regs.sv '
+	echo "releases 1.0 and 1.1 are synthesized from their own copies under release/"
 
 .PHONY: record-release-1.0 check-release-1.0
 record-release-1.0:

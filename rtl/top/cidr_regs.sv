@@ -51,6 +51,7 @@ module cidr_regs
   // Register map
   // --------------------------------------------------------------------------
   localparam logic [31:0] ID_VALUE         = 32'h4349_4452;
+  localparam logic [7:0]  REVISION         = 8'h13;
 
   localparam logic [2:0]  WORD_ID          = 3'd0;
   localparam logic [2:0]  WORD_CTRL        = 3'd1;
@@ -276,7 +277,7 @@ module cidr_regs
         WORD_IRQ_ENABLE: global_rdata = {{(32-IRQ_BITS){1'b0}}, irq_enable};
         WORD_BIST_FAIL:  global_rdata = {4'd0, bist_fail};
         WORD_OVERFLOW:   global_rdata = {16'd0, overflow_count};
-        WORD_PARAMS:     global_rdata = {16'd0, 16'(TAGS_PER_HOST)};
+        WORD_PARAMS:     global_rdata = {8'd0, REVISION, 16'(TAGS_PER_HOST)};
         default:         global_rdata = '0;
       endcase
     end
