@@ -1520,6 +1520,20 @@ and no port, clock or memory. The top's RTL is unchanged. The released
 copies of the two files stay under ``release/1.0``, so the repository
 builds release 1.0 too.
 
+Release 1.3 makes the second RTL change after the freeze, at both levels
+(Heimaey-CIDR interface specification, sections 6.1, 6.2 and 10).
+Software could not tell a new double-bit drop from one that it had read,
+nor whether a drop that it never saw was overwritten, so ``DED_LOGl``
+gets ``OVERRUN`` and a write clears its ``VALID`` and ``OVERRUN``. Tag
+bit 9 of half 1 follows a new register that the half's first drop after
+reset sets, so that a clear leaves the tag as it read. At the top,
+``PARAMS.REVISION`` reads 0x13. The change is confined to
+``cidr_host_regs.sv`` and ``cidr_regs.sv``, adds three registers to the
+partition and none to the top, and adds no port, clock or memory. The
+copies of the two files that releases 1.1 and 1.2 use stay under
+``release/1.2``, and release 1.0's top uses the same copy of
+``cidr_regs.sv``.
+
 18 Release 1.1 ECO
 ==================
 
@@ -1861,3 +1875,216 @@ seven tracks. In run R6 the spare flop nearest to 680 of the top's
 65,990 function cells (1.0%) lies beyond its reach, up to 37.3 um away;
 the flop's 95th percentile is 19.9 um. A register fix there takes a flop
 from farther off, or moves crossbar wires in the same metal change.
+
+20 Release 1.3 metal-only ECO
+=============================
+
+Release 1.3 makes the change of section 17 in the metal layers alone, on
+the spares of release 1.2 (section 19). The start of each level is its
+release 1.2 routed database, rebuilt from the repository as ``make
+signoff`` does. No cell is added, removed, moved or resized, fill
+included; only connections, wires and vias change.
+
+20.1 Patch
+----------
+
+The patch of each level is written by hand as gates of the spare mix
+(``eco/1.3/cidr_host.patch`` and ``eco/1.3/cidr.patch``), not found by
+random simulation. Each gate's inputs are named by their function over
+registers and ports, for example the complement of ``request & write``,
+and a script (``scripts/metal_patch.py``) finds the layout's nets that
+compute it by evaluating every net whose support lies within the named
+registers and ports on all input patterns. It then applies the patch to
+the layout's netlist and proves, again on all patterns of their support,
+the next state of each changed register against the written function.
+Where a register's support is too wide (its read multiplexer), the
+rewired gate input is proved instead, and the register is held on random
+patterns. Every other register input and output port is compared with
+the start on random patterns and must not change. The sign-off command's
+``equiv`` then proves the final netlist against the synthesis of release
+1.3's RTL. A gate of a kind that the mix lacks stops the script and the
+stage.
+
+The partition's patch, per half ``l`` (WRITE\ :sub:`l` is ``request &
+write`` at the log's address, READ\ :sub:`l` the read select of the log
+with reset and ``write`` folded in, as the layout has it):
+
+.. table:: Patch of the partition
+
+   ==================  ======  ============================================  ==================
+   Cell                Kind    Function                                      Use
+   ==================  ======  ============================================  ==================
+   ``clear_l``         NOR2    WRITE\ :sub:`l`                               clear of the log
+   ``keep_l``          AO22    ``rst_n`` & ~WRITE\ :sub:`l`                  OVERRUN kept
+   ``hold_l``          NOR2    VALID & ~WRITE\ :sub:`l`                      VALID kept
+   ``hold_l_n``        INV     its complement, into the VALID register's     VALID next state
+                               next-state gate in place of ~VALID
+   ``again_l``         NOR2    drop & VALID                                  a drop over a drop
+   ``overrun_l_q``     INV     OVERRUN                                       read and hold
+   ``overrun_l_next``  AO22    keep & (OVERRUN | again)                      OVERRUN next state
+   ``overrun_l``       SDFH    the OVERRUN register                          new register
+   ``log_l_read``      INV     READ\ :sub:`l`                                read select
+   ``read30``          AO22    READ0 & OVERRUN0 | READ1 & OVERRUN1           read data bit 30
+   ``logged1_set``     NAND2   drop1 | logged1                               tag bit 9
+   ``logged1_next``    AO22    ``rst_n`` & (drop1 | logged1), second pair    tag bit 9
+                               tied low
+   ``logged1``         SDFH    set by half 1's first drop after reset        new register
+   ``logged1_q``       INV     logged1                                       tag bit 9
+   ``tag9_n``          NAND2   ~(READ1 & logged1), into the bit 9 term of    read data bit 9
+                               the read multiplexer in place of
+                               ~(READ1 & VALID1)
+   ==================  ======  ============================================  ==================
+
+Read data bit 30 was a register with its input tied low; its input now
+takes ``read30``, and its tie cell is left without a load. The patch uses
+21 gates and 3 registers, and each register's scan input goes through a
+spare buffer (section 20.3): 27 spares in all.
+
+At the top, a read of ``PARAMS`` loads ``ahb_hrdata`` from the global
+read multiplexer in the first data-phase cycle. The layout holds the
+complement of that load condition without the word's bits, and the
+complements of the three word bits, so two NOR2 give the load of word 7,
+and for each of bits 16, 17 and 20 an AO22 with both inputs of one pair
+on the register's old next-state net adds the load: ``D = old | (low &
+high)``. The top uses 5 gates and no register.
+
+20.2 Spares taken
+-----------------
+
+Each new cell belongs at the mean place of what it joins: the drivers of
+its inputs, the start cells whose inputs it takes over, and its
+neighbours in the patch, relaxed in turns so that a chain of new cells
+spreads along its path. A signal that many nets compute (a reset tree)
+places nothing, and its pin joins the net whose driver lies nearest to
+the spare. Each cell then takes the free spare of its kind nearest to its
+place, in the patch's order. The table lists the spares that the stage
+took in trial M3 (``runs/M1_metal_stage.rst``).
+
+.. table:: Spares taken, by group
+
+   ==========  ======================================================  ======================================
+   Group       Cells taken                                             Patch cells
+   ==========  ======================================================  ======================================
+   g012        INV                                                     ``hold1_n``
+   g015        NOR2, AO22, two INV, BUF, SDFH                          ``again1``, ``logged1_next``,
+                                                                       ``hold0_n``, ``logged1_q``,
+                                                                       ``logged1``
+   g016        both NOR2, NAND2, both AO22, both INV, BUF, SDFH        ``again0``, ``hold1``, ``logged1_set``,
+                                                                       ``read30``, ``overrun1_next``,
+                                                                       ``log0_read``, ``log1_read``,
+                                                                       ``overrun1``
+   g019        both NOR2, NAND2, both AO22, both INV, BUF, SDFH        ``clear0``, ``hold0``, ``tag9_n``,
+                                                                       ``keep0``, ``overrun0_next``,
+                                                                       ``overrun0_q``, ``overrun1_q``,
+                                                                       ``overrun0``
+   g022        NOR2, AO22                                              ``clear1``, ``keep1``
+   g080 (top   both NOR2, both AO22                                    ``params_low``, ``params_high``,
+                                                                       ``revision16``, ``revision17``
+   g096 (top   AO22                                                    ``revision20``
+   ==========  ======================================================  ======================================
+
+The partition takes 27 of its 440 spares from 5 groups, and the top 5 of
+its 1,551 from 2. Groups g016 and g019 lie beside the registers of the
+logs; the partition's register block stretches over about 60 um of the
+core, from the logs to the read data registers.
+
+20.3 Clock and scan of a taken flop
+-----------------------------------
+
+A taken spare flop is clocked from the leaf net of the ``clk`` tree whose
+register sinks lie nearest to it, reached through buffers and inverters
+from the ``clk`` port and never through a clock gate: the three new
+registers are clocked every cycle, as their RTL is. In trial M3 the nearest
+sinks lay 0.3 to 1.8 um away. Each flop goes into the scan chain ahead of
+the nearest function scan flop and takes that flop's scan enable. The new
+link from the previous flop is short and the new flop sits on another
+leaf, so the first layout left 2.7 ps of hold on it at the fast corner.
+The nearest free spare buffer therefore goes into each new scan link,
+which gives it 20.9 ps or more. A chain with an odd number of new flops
+changes its polarity after them, which the scan check reads from the
+netlist.
+
+20.4 Layers
+-----------
+
+The change may use the signal layers of the level's routing, M1 to M6 in
+the partition and M1 to M7 at the top, with their vias. M1 is needed to
+reach the spares' pins. The supply grid, the layers above and every base
+layer stay as they are. A project script compares the GDS of releases
+1.2 and 1.3 layer by layer (section 20.7).
+
+20.5 Timing against the reach
+-----------------------------
+
+Most new cells lie within the 17.8 um reach of section 19.2 of the logic
+that they join, but the two ends of each path are fixed. The logs'
+registers, the drop registers and the address decode lie near groups
+g016 and g019, while the read data registers lie about 50 um away, so
+the legs of ``read30`` and of the read selects are 20 to 53 um long and
+cost up to about 65 ps of wire. The paths through the patch had slack to
+spare in release 1.2, so the legs are kept rather than taking more
+spares; the slack through every new net in trial M3 is below.
+
+.. table:: Slack through the patch's nets (trial M3, extracted)
+
+   =====================================  =============  =============
+   Paths through                          Setup, slow    Hold, fast
+   =====================================  =============  =============
+   read data bit 30 and its selects       +79.6 ps       +76.9 ps
+   read data bit 9 (``tag9_n``)           +91.8 ps       +96.4 ps
+   VALID and OVERRUN next states          +119.2 ps      +57.7 ps
+   tag bit 9 register                     +373.5 ps      +47.8 ps
+   scan links of the new flops            +660.4 ps      +20.9 ps
+   top, ``ahb_hrdata`` bits 16, 17, 20    +40.0 ps       +65.2 ps
+   =====================================  =============  =============
+
+Each level's worst slack stays that of its own logic (section 20.6).
+
+At the top, the crossbars' M2 wires over the upper middle of the strip
+leave no spare flop within 28 um of 680 cells (section 19.8). A register
+fix there would take a flop up to 37.3 um away, whose QN leg costs about
+60 ps, more than the 44.45 ps share of section 19.2. It would suit a path
+with that much slack, and else needs the crossbar wires over a nearer
+site moved in the same metal change. Release 1.3's top patch lies in the
+west zone and needs no flop.
+
+20.6 Stage
+----------
+
+The stage (``flow/metal_eco.tcl``) runs at each level beside the
+functional and spare stages. It reads the patch that the script wrote
+from the level's release 1.2 netlist and finds cells, nets and spares by
+query; no coordinate is typed in.
+
+- A spare taken loses its do-not-touch mark, its used inputs leave the
+  group's tie net, and its output drives a new net. Unused inputs stay
+  tied low.
+- Only nets whose pins changed lose their wires and are routed again,
+  globally and in detail: the new nets, the nets that they join, the
+  clock leaves, the scan links and the tie nets that lost a pin. Every
+  other net is held, the clock tree's root too, and its wires are
+  compared with the start.
+- The router keeps only the default spacing beside a held wire, so each
+  root wire gets a routing blockage on its layer, wider than the wire by
+  its rule's spacing less the default, while the nets are routed. The
+  blockages are removed before the database is written, and the stage
+  checks every switching net of the fix against the rule spacing.
+- The stage fails on a router marker, a negative setup or hold slack at
+  either corner, a changed held wire, a cell added, removed, moved or
+  resized, a spacing breach, and a patch cell that no spare gives.
+
+The partition's views are written again from its database. The top's
+stage runs on release 1.2's top with the partition views of release 1.3,
+and its GDS is merged with the partition's new GDS. The sign-off
+configurations name release 1.2's routed DEF as the start of the frozen
+check and keep ``base_layers``, pins, pin order and outline.
+
+20.7 Masks
+----------
+
+A project script (``make mask-diff-LEVEL``, one of ``make signoff``'s
+scripts) compares the GDS of release 1.2 and release 1.3 of a level layer
+by layer, flattened from the top cell, and lists the layers that differ.
+It fails if any layer below M1 differs: wells, fins, gates, active,
+implants, threshold layers, local interconnect and V0. The hand-off
+notes list the changed masks of each level from its output.
