@@ -264,7 +264,7 @@ def tie_net_name(number):
     return f"spare_g{number:03d}_lo"
 
 
-def check_ties(groups, nets, macros, masters, failures):
+def pin_lookup(nets):
     pin_nets = defaultdict(list)
     for net, connections in nets.items():
         for instance, pin in connections:
@@ -272,6 +272,26 @@ def check_ties(groups, nets, macros, masters, failures):
 
     def nets_of(cell, pin):
         return pin_nets.get((cell.name, pin), []) + pin_nets.get(("*", pin), [])
+    return nets_of
+
+
+def taken_spares(groups, nets, macros):
+    """Spares that a metal-only fix has taken: those whose output drives a net."""
+    nets_of = pin_lookup(nets)
+    taken = {}
+    for cells in groups.values():
+        for cell in cells:
+            if kind(cell.master) == TIE_KIND:
+                continue
+            outputs = [net for pin, direction in macros[cell.master].pins.items() if direction == "OUTPUT"
+                       for net in nets_of(cell, pin)]
+            if outputs:
+                taken[cell.name] = outputs[0]
+    return taken
+
+
+def check_ties(groups, nets, macros, masters, failures, taken):
+    nets_of = pin_lookup(nets)
 
     for number, cells in groups.items():
         tie_net = tie_net_name(number)
@@ -279,6 +299,15 @@ def check_ties(groups, nets, macros, masters, failures):
         ties = [cell for cell in cells if kind(cell.master) == TIE_KIND]
 
         for cell in cells:
+            # A taken spare's inputs are the fix's; those it leaves unused stay tied
+            if cell.name in taken:
+                inputs = [pin for pin, direction in macros[cell.master].pins.items() if direction != "OUTPUT"]
+                for pin in inputs:
+                    if not nets_of(cell, pin):
+                        failures.append(("floating input", f"{cell.name} {pin} is on no net"))
+                if all(nets_of(cell, pin) == [tie_net] for pin in inputs):
+                    failures.append(("output on a net", f"{cell.name} drives {taken[cell.name]} with every input on {tie_net}"))
+                continue
             for pin, direction in macros[cell.master].pins.items():
                 on = nets_of(cell, pin)
                 if cell in ties:
@@ -474,7 +503,9 @@ def report(args):
     failures = []
     groups = group_cells(spares, failures)
     check_mix(groups, failures)
-    check_ties(groups, nets, macros, {name: master for name, master, *_ in components}, failures)
+    taken = taken_spares(groups, nets, macros)
+    check_ties(groups, nets, macros, {name: master for name, master, *_ in components}, failures, taken)
+    left = [cell for cell in spares if cell.name not in taken]
 
     group_bar = args.pitch / 2 + args.pitch * ANCHOR_SHARE
     point_bar = args.pitch / 2
@@ -498,6 +529,10 @@ def report(args):
         f"{'Function cells':<24} {len(function):>10}",
         f"{'Function area (um2)':<24} {function_area:>10.3f}",
         f"{'Spare share (%)':<24} {100 * spare_area / function_area:>10.2f}",
+        f"{'Spares taken by a fix':<24} {len(taken):>10}",
+        f"{'Spares left':<24} {len(spares) - len(taken):>10}",
+        "",
+        "Reach is measured to the spares left; the groups and the lattice count every group",
         "",
         f"{'Nearest':<16} {'Count':>6} {'Largest':>8} {f'{PERCENTILE}th pct':>8} {'Bar':>7} {'Beyond':>7}  {'Result':<6}  Farthest cell",
     ]
@@ -526,7 +561,7 @@ def report(args):
                      f"{'pass' if passed else 'FAIL':<6}  {farthest}")
 
     for name in GROUP_MIX:
-        targets = [(cell.x, cell.y) for cell in spares if kind(cell.master) == name]
+        targets = [(cell.x, cell.y) for cell in left if kind(cell.master) == name]
         reach = args.flop_reach if name == FLOP_KIND else args.reach
         add_row(name, len(targets), targets, reach, "reach", False)
     places = {number: group_place(cells) for number, cells in groups.items()}
@@ -550,6 +585,14 @@ def report(args):
         distance, (x, y) = farthest
         lines.append(f"{'group':<16} {len(points):>6} {distance:>8.2f} {point_bar:>7.2f}  "
                      f"{'pass' if distance <= point_bar else 'FAIL':<6}  ({x:.3f}, {y:.3f})")
+
+    # Spares taken, by group
+    if taken:
+        lines += ["", f"{'Taken spare':<24} {'Kind':<8} Output net"]
+        for cell in sorted((cell for cell in spares if cell.name in taken), key=lambda cell: cell.name):
+            lines.append(f"{cell.name:<24} {kind(cell.master):<8} {taken[cell.name]}")
+        used = sorted({SPARE_NAME.match(name).group(1) for name in taken})
+        lines.append(f"{len(taken)} spares taken from {len(used)} groups: {', '.join('g' + number for number in used)}")
 
     # Cells beyond a kind's reach, where the kind still passes
     for label, bar, beyond in beyond_reach:
