@@ -30,10 +30,10 @@ BLOCKS_cidr      := cidr_host
 BLOCK_VIEWS      ?= _route
 export BLOCK_VIEWS
 
-# The released layouts: release 1.2, the spare cells of both levels on
-# release 1.1 (flow/release.mk), in the folders of this suffix
-FINAL         := _spare
-FINAL_TARGET  := release-1.2
+# The released layouts: release 1.3, the metal-only ECO of both levels on
+# release 1.2's spares (flow/release.mk), in the folders of this suffix
+FINAL         := _metal
+FINAL_TARGET  := release-1.3
 
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/common.tcl flow/$$*.settings.tcl
@@ -244,6 +244,7 @@ include scripts/netlist_checks.mk
 include scripts/unit_checks.mk
 include scripts/flat_checks.mk
 include scripts/spare_checks.mk
+include scripts/mask_checks.mk
 
 # Hand-off folders of both signed-off levels (make handoff)
 include flow/handoff.mk
@@ -253,17 +254,18 @@ include flow/handoff.mk
 # ----------------------------------------------------------------------------
 # Release 1.0 is rebuilt from its sources to GDS at both levels and
 # checked against its recorded digests, release 1.1 is made from it by the
-# partition's functional ECO and the top's merge, and release 1.2 from that
-# by the spare stage of each level. The sign-off command runs on release
-# 1.2 in full, the partition first since the top's run
-# reads its report. The project's own checks follow. Each step runs
+# partition's functional ECO and the top's merge, release 1.2 from that by
+# the spare stage of each level, and release 1.3 from release 1.2 by the
+# metal-only stage of each level. The sign-off command runs on release 1.3
+# in full, the partition first since the top's run reads its report. The project's own checks follow. Each step runs
 # whatever failed before it, and the target fails at the end if any step
 # did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_PRODUCTS := $(foreach level,$(LEVELS),$(BUILD)/$(level) $(BUILD)/$(level)_route $(BUILD)/$(level)_eco $(BUILD)/$(level)$(FINAL)) \
+SIGNOFF_PRODUCTS := $(foreach level,$(LEVELS),$(BUILD)/$(level) $(BUILD)/$(level)_route $(BUILD)/$(level)_eco $(BUILD)/$(level)_spare \
+                                      $(BUILD)/$(level)$(FINAL) $(BUILD)/$(level)_1.3) \
                     $(BUILD)/cidr_host_1.1 $(BUILD)/views $(BUILD)/netsim $(BUILD)/flat $(BUILD)/unit_checks \
                     $(foreach level,$(LEVELS),$(BUILD)/signoff/full_$(level))
 SIGNOFF_SCRIPTS  := check-top-kept check-bump-sources netlist-checks flat-checks slvt-share \
-                    $(foreach level,$(LEVELS),ir-record-$(level) check-floorplan-$(level) spare-report-$(level))
+                    $(foreach level,$(LEVELS),ir-record-$(level) check-floorplan-$(level) spare-report-$(level) mask-diff-$(level))
 
 .PHONY: signoff
 signoff:
@@ -283,7 +285,7 @@ signoff:
 ci:
 	$(MAKE) model-tests
 	$(MAKE) check-release-sources kept-selftest
-	$(MAKE) unit-checks-selftest flat-checks-selftest spare-report-selftest
+	$(MAKE) unit-checks-selftest flat-checks-selftest spare-report-selftest mask-diff-selftest
 	$(MAKE) mutant-equivalence mutant-equivalence-bad
 	$(MAKE) signoff-function-cidr_host
 	$(MAKE) signoff-function-cidr

@@ -1,5 +1,5 @@
 # ============================================================================
-# release.mk  Release 1.1 as a functional ECO on release 1.0
+# release.mk  Releases 1.1 to 1.3, ECOs on release 1.0
 # ============================================================================
 
 # Each release is built from its own copies of the files that later
@@ -207,3 +207,111 @@ define expect_eco_failure
 	grep -E 'ECO: the final layout fails: .*setup slack -' $(2)/6_final.log
 	echo "$(1) failed on the bad input, as it must"
 endef
+
+# ============================================================================
+# Release 1.3: a metal-only ECO on release 1.2's spares
+# ============================================================================
+# The patch of each level is written in eco/1.3 and found on release 1.2's
+# layout netlist; the stage takes spares for it and routes only the nets
+# that it touches. The top's stage reads the partition views of release
+# 1.3, and its GDS is merged with the partition's new GDS.
+METAL_START_cidr_host  := $(BUILD)/cidr_host_spare
+METAL_START_cidr       := $(BUILD)/cidr_spare
+METAL_VIEWS_cidr_host  := _route
+METAL_VIEWS_cidr       := _metal
+METAL_INPUTS_cidr_host :=
+METAL_INPUTS_cidr      := $(foreach corner,slow typical fast,$(BUILD)/cidr_host_metal/cidr_host_$(corner).lib) \
+                          $(BUILD)/cidr_host_metal/cidr_host.lef
+
+.PHONY: metal-patch-cidr_host metal-patch-cidr metal-cidr_host metal-cidr release-1.3
+metal-patch-cidr_host: $(BUILD)/cidr_host_metal/patch.tcl
+metal-patch-cidr:      $(BUILD)/cidr_metal/patch.tcl
+metal-cidr_host: $(BUILD)/cidr_host_metal/6_final.gds $(BUILD)/cidr_host_metal/cidr_host_slow.lib $(BUILD)/cidr_host_metal/images/6_final.png
+metal-cidr:      $(BUILD)/cidr_metal/6_final.gds $(BUILD)/cidr_metal/cidr_slow.lib $(BUILD)/cidr_metal/images/6_final.png
+release-1.3:     metal-cidr_host metal-cidr
+
+# Each level's RTL of release 1.3, synthesized as the released one was,
+# for the equivalence of the final netlist. The top takes the partition as
+# a block, by release 1.0's views, as its own synthesis did.
+define synth_1.3
+$(BUILD)/$(1)_1.3/1_synth.v: $(RTL_$(1)) $(CONSTRAINTS) tools/synth.tcl $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)_route/$(block)_slow.lib)
+	mkdir -p $$(@D)
+	SYNTH_BLACKBOXES="$(BLOCKS_$(1))" \
+	SYNTH_BLOCK_LIBS="$(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)_route/$(block)_slow.lib)" \
+	$$(SYNTHESIZE) $(1) constraints/$(1).func.sdc $$(@D) $(THREADS) $(RTL_$(1)) > $$(@D)/1_synth.log 2>&1
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_1.3,$(level))))
+
+.PHONY: synth-1.3
+synth-1.3: $(foreach level,$(LEVELS),$(BUILD)/$(level)_1.3/1_synth.v)
+release-1.3: synth-1.3
+
+define metal_targets
+$(BUILD)/$(1)_metal/patch.tcl: $(METAL_START_$(1))/6_final.odb eco/1.3/$(1).patch scripts/metal_patch.py scripts/eco_patch.py flow/spares.tcl
+	mkdir -p $$(@D)/reports
+	$(PYTHON) scripts/metal_patch.py --layout $(METAL_START_$(1))/6_final.v --patch eco/1.3/$(1).patch --spares flow/spares.tcl \
+	    --tcl $$@.part --report $$(@D)/reports/patch.txt
+	mv $$@.part $$@
+
+$(BUILD)/$(1)_metal/6_start.odb: $(METAL_START_$(1))/6_final.odb
+	mkdir -p $$(@D)
+	cp $(METAL_START_$(1))/6_final.def $$(@D)/6_start.def
+	cp $$< $$@
+
+$(BUILD)/$(1)_metal/6_final.odb: $(BUILD)/$(1)_metal/6_start.odb $(BUILD)/$(1)_metal/patch.tcl $(METAL_INPUTS_$(1)) \
+        $(call STAGE_COMMON,$(1)) flow/metal_eco.tcl flow/spares.tcl flow/eco_common.tcl $(CONSTRAINTS)
+	LEVEL=$(1) BUILD_DIR=$$(@D) BLOCK_VIEWS=$(METAL_VIEWS_$(1)) $$(PNR_RUN) flow/metal_eco.tcl > $$(@D)/6_final.log 2>&1
+
+$(call product_targets,$(1),$(BUILD)/$(1)_metal,$(METAL_VIEWS_$(1)))
+endef
+$(foreach level,$(LEVELS),$(eval $(call metal_targets,$(level))))
+
+# ----------------------------------------------------------------------------
+# Failure of the metal-only stage on a bad input
+# ----------------------------------------------------------------------------
+# A patch whose gate is a kind that the spare mix lacks must stop the patch
+# script and the stage. With the spares' tie nets counted as switching, the
+# top's stage meets the tie wires inside a clock root's rule spacing that
+# release 1.2 left, and must stop on the breach.
+METAL_FAIL_DIR := $(BUILD)/metal_fail
+
+.PHONY: metal-fail metal-fail-kind metal-fail-spacing
+metal-fail: metal-fail-kind metal-fail-spacing
+
+metal-fail-kind: $(BUILD)/cidr_host_metal/6_start.odb $(BUILD)/cidr_host_metal/patch.tcl
+	rm -rf $(METAL_FAIL_DIR)/kind
+	mkdir -p $(METAL_FAIL_DIR)/kind/reports
+	sed 's/^gate \(read30 *\)AO22 /gate \1OAI21 /' eco/1.3/cidr_host.patch > $(METAL_FAIL_DIR)/kind/cidr_host.patch
+	! cmp -s eco/1.3/cidr_host.patch $(METAL_FAIL_DIR)/kind/cidr_host.patch
+	if $(PYTHON) scripts/metal_patch.py --layout $(METAL_START_cidr_host)/6_final.v --patch $(METAL_FAIL_DIR)/kind/cidr_host.patch \
+	        --spares flow/spares.tcl --tcl $(METAL_FAIL_DIR)/kind/script_patch.tcl --report $(METAL_FAIL_DIR)/kind/patch.txt \
+	        > $(METAL_FAIL_DIR)/kind/patch.log 2>&1; then \
+	    echo "metal_patch.py took a gate that no spare gives"; exit 1; \
+	fi
+	grep 'gate read30 needs a OAI21, which no spare gives' $(METAL_FAIL_DIR)/kind/patch.log
+	cp $(BUILD)/cidr_host_metal/6_start.odb $(BUILD)/cidr_host_metal/6_start.def $(METAL_FAIL_DIR)/kind/
+	sed 's/{read30 AO22 AO22x1_ASAP7_75t_R /{read30 OAI21 OAI21x1_ASAP7_75t_R /' $(BUILD)/cidr_host_metal/patch.tcl > $(METAL_FAIL_DIR)/kind/patch.tcl
+	! cmp -s $(BUILD)/cidr_host_metal/patch.tcl $(METAL_FAIL_DIR)/kind/patch.tcl
+	if LEVEL=cidr_host BUILD_DIR=$(METAL_FAIL_DIR)/kind BLOCK_VIEWS=_route \
+	        $(PNR_RUN) flow/metal_eco.tcl > $(METAL_FAIL_DIR)/kind/6_final.log 2>&1; then \
+	    echo "metal_eco.tcl took a gate that no spare gives"; exit 1; \
+	fi
+	grep 'metal: read30 needs a OAI21 (OAI21x1_ASAP7_75t_R), which no spare gives' $(METAL_FAIL_DIR)/kind/6_final.log
+	echo "the patch script and the stage failed on a kind that the mix lacks, as they must"
+
+metal-fail-spacing: $(BUILD)/cidr_metal/6_start.odb $(BUILD)/cidr_metal/patch.tcl $(METAL_INPUTS_cidr)
+	rm -rf $(METAL_FAIL_DIR)/spacing
+	mkdir -p $(METAL_FAIL_DIR)/spacing/reports
+	cp $(BUILD)/cidr_metal/6_start.odb $(BUILD)/cidr_metal/6_start.def $(BUILD)/cidr_metal/patch.tcl $(METAL_FAIL_DIR)/spacing/
+	if LEVEL=cidr BUILD_DIR=$(METAL_FAIL_DIR)/spacing BLOCK_VIEWS=_metal METAL_CHECK_TIES=1 \
+	        $(PNR_RUN) flow/metal_eco.tcl > $(METAL_FAIL_DIR)/spacing/6_final.log 2>&1; then \
+	    echo "metal_eco.tcl passed with wires inside a clock root's rule spacing"; exit 1; \
+	fi
+	grep -E "metal: [0-9]+ switching wires inside a clock root's rule spacing" $(METAL_FAIL_DIR)/spacing/6_final.log
+	echo "metal_eco.tcl failed on the spacing breach, as it must"
+
+# Slack through each net of the patch, at the slow and the fast corner
+.PHONY: metal-paths-cidr_host metal-paths-cidr
+metal-paths-cidr_host metal-paths-cidr: metal-paths-%: $(BUILD)/%_metal/6_final.odb
+	LEVEL=$* BUILD_DIR=$(BUILD)/$*_metal BLOCK_VIEWS=$(METAL_VIEWS_$*) $(PNR_RUN) flow/metal_paths.tcl > $(BUILD)/$*_metal/metal_paths.log 2>&1
+	cat $(BUILD)/$*_metal/reports/metal_paths.txt

@@ -6,26 +6,25 @@ include  = ["signoff/cidr.limits.toml", "signoff/cidr.bumps.toml"]
 design   = "design.json"
 patience = 3
 
-# Views of the partition of release 1.2; early checks in CI point them at
+# Views of the partition of release 1.3; early checks in CI point them at
 # the placed views
 [vars]
-host_views       = "build/cidr_host_spare"
-host_lib_slow    = "build/cidr_host_spare/cidr_host_slow.lib"
-host_lib_typical = "build/cidr_host_spare/cidr_host_typical.lib"
-host_lib_fast    = "build/cidr_host_spare/cidr_host_fast.lib"
+host_views       = "build/cidr_host_metal"
+host_lib_slow    = "build/cidr_host_metal/cidr_host_slow.lib"
+host_lib_typical = "build/cidr_host_metal/cidr_host_typical.lib"
+host_lib_fast    = "build/cidr_host_metal/cidr_host_fast.lib"
 
-# Release 1.2: the top of release 1.1 with spare cells, merged with the
-# partition of release 1.2
+# Release 1.3: the top of release 1.2 with a metal-only patch on its spare
+# cells, merged with the partition of release 1.3
 [files]
-synth = "build/cidr/1_synth.v"
-def   = "build/cidr_spare/6_final.def"
-gds   = "build/cidr_spare/6_final.gds"
+synth = "build/cidr_1.3/1_synth.v"
+def   = "build/cidr_metal/6_final.def"
+gds   = "build/cidr_metal/6_final.gds"
 
 [frozen]
-start  = "build/cidr_eco/6_final.def"
-keep   = ["placement", "pins", "pin_order", "outline", "clock_tree", "logic"]
-except = ["spare_g*_flop"]
-reason = "release 1.2 adds spare cells and their tie nets as an ECO on the routed release 1.1, whose cells, clock tree, logic, pins and outline stay; the spare flops are added registers with their clock tied low, which the clock-tree and logic items count as changes"
+start  = "build/cidr_spare/6_final.def"
+keep   = ["base_layers", "pins", "pin_order", "outline"]
+reason = "release 1.3 is a metal-only change on release 1.2: spare cells already placed get new connections, so cells, places, fill, pins and outline stay, and only wires and vias change"
 
 # ----------------------------------------------------------------------------
 # Modes

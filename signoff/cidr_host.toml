@@ -5,18 +5,17 @@
 include = "signoff/cidr_host.limits.toml"
 design  = "designs/cidr_host.json"
 
-# Release 1.2: release 1.1's routed layout with spare cells, judged against
-# the netlist synthesized from release 1.1's RTL, which 1.2 leaves as it is
+# Release 1.3: release 1.2's routed layout with a metal-only patch on its
+# spare cells, judged against the netlist synthesized from release 1.3's RTL
 [files]
-synth = "build/cidr_host_1.1/1_synth.v"
-def   = "build/cidr_host_spare/6_final.def"
-gds   = "build/cidr_host_spare/6_final.gds"
+synth = "build/cidr_host_1.3/1_synth.v"
+def   = "build/cidr_host_metal/6_final.def"
+gds   = "build/cidr_host_metal/6_final.gds"
 
 [frozen]
-start  = "build/cidr_host_eco/6_final.def"
-keep   = ["placement", "pins", "pin_order", "outline", "clock_tree", "logic"]
-except = ["spare_g*_flop"]
-reason = "release 1.2 adds spare cells and their tie nets as an ECO on the routed release 1.1, whose cells, clock tree, logic, pins and outline stay; the spare flops are added registers with their clock tied low, which the clock-tree and logic items count as changes"
+start  = "build/cidr_host_spare/6_final.def"
+keep   = ["base_layers", "pins", "pin_order", "outline"]
+reason = "release 1.3 is a metal-only change on release 1.2: spare cells already placed get new connections, so cells, places, fill, pins and outline stay, and only wires and vias change"
 
 # ----------------------------------------------------------------------------
 # Modes
