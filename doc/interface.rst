@@ -224,6 +224,12 @@ AHB-Lite slave.
 
 ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
 
+The top registers a partition's answer and events once. An access to a
+partition's registers ends with ``ahb_hreadyout`` high in the second cycle
+after the partition's ``cfg_ack`` pulse. An ``err_event`` pulse of a
+partition sets its ``IRQ_STATUS`` bit in the second cycle after the pulse,
+and ``irq``, where the bit is enabled, rises in the third.
+
 5 Partition ports
 =================
 
