@@ -273,41 +273,43 @@ $(foreach level,$(LEVELS),$(eval $(call metal_targets,$(level))))
 # script and the stage. With the spares' tie nets counted as switching, the
 # top's stage meets the tie wires inside a clock root's rule spacing that
 # release 1.2 left, and must stop on the breach.
+# Each run's folder stands beside the level's builds, where the top finds
+# the partition's views
 METAL_FAIL_DIR := $(BUILD)/metal_fail
 
 .PHONY: metal-fail metal-fail-kind metal-fail-spacing
 metal-fail: metal-fail-kind metal-fail-spacing
 
 metal-fail-kind: $(BUILD)/cidr_host_metal/6_start.odb $(BUILD)/cidr_host_metal/patch.tcl
-	rm -rf $(METAL_FAIL_DIR)/kind
-	mkdir -p $(METAL_FAIL_DIR)/kind/reports
-	sed 's/^gate \(read30 *\)AO22 /gate \1OAI21 /' eco/1.3/cidr_host.patch > $(METAL_FAIL_DIR)/kind/cidr_host.patch
-	! cmp -s eco/1.3/cidr_host.patch $(METAL_FAIL_DIR)/kind/cidr_host.patch
-	if $(PYTHON) scripts/metal_patch.py --layout $(METAL_START_cidr_host)/6_final.v --patch $(METAL_FAIL_DIR)/kind/cidr_host.patch \
-	        --spares flow/spares.tcl --tcl $(METAL_FAIL_DIR)/kind/script_patch.tcl --report $(METAL_FAIL_DIR)/kind/patch.txt \
-	        > $(METAL_FAIL_DIR)/kind/patch.log 2>&1; then \
+	rm -rf $(METAL_FAIL_DIR)_kind
+	mkdir -p $(METAL_FAIL_DIR)_kind/reports
+	sed 's/^gate \(read30 *\)AO22 /gate \1OAI21 /' eco/1.3/cidr_host.patch > $(METAL_FAIL_DIR)_kind/cidr_host.patch
+	! cmp -s eco/1.3/cidr_host.patch $(METAL_FAIL_DIR)_kind/cidr_host.patch
+	if $(PYTHON) scripts/metal_patch.py --layout $(METAL_START_cidr_host)/6_final.v --patch $(METAL_FAIL_DIR)_kind/cidr_host.patch \
+	        --spares flow/spares.tcl --tcl $(METAL_FAIL_DIR)_kind/script_patch.tcl --report $(METAL_FAIL_DIR)_kind/patch.txt \
+	        > $(METAL_FAIL_DIR)_kind/patch.log 2>&1; then \
 	    echo "metal_patch.py took a gate that no spare gives"; exit 1; \
 	fi
-	grep 'gate read30 needs a OAI21, which no spare gives' $(METAL_FAIL_DIR)/kind/patch.log
-	cp $(BUILD)/cidr_host_metal/6_start.odb $(BUILD)/cidr_host_metal/6_start.def $(METAL_FAIL_DIR)/kind/
-	sed 's/{read30 AO22 AO22x1_ASAP7_75t_R /{read30 OAI21 OAI21x1_ASAP7_75t_R /' $(BUILD)/cidr_host_metal/patch.tcl > $(METAL_FAIL_DIR)/kind/patch.tcl
-	! cmp -s $(BUILD)/cidr_host_metal/patch.tcl $(METAL_FAIL_DIR)/kind/patch.tcl
-	if LEVEL=cidr_host BUILD_DIR=$(METAL_FAIL_DIR)/kind BLOCK_VIEWS=_route \
-	        $(PNR_RUN) flow/metal_eco.tcl > $(METAL_FAIL_DIR)/kind/6_final.log 2>&1; then \
+	grep 'gate read30 needs a OAI21, which no spare gives' $(METAL_FAIL_DIR)_kind/patch.log
+	cp $(BUILD)/cidr_host_metal/6_start.odb $(BUILD)/cidr_host_metal/6_start.def $(METAL_FAIL_DIR)_kind/
+	sed 's/{read30 AO22 AO22x1_ASAP7_75t_R /{read30 OAI21 OAI21x1_ASAP7_75t_R /' $(BUILD)/cidr_host_metal/patch.tcl > $(METAL_FAIL_DIR)_kind/patch.tcl
+	! cmp -s $(BUILD)/cidr_host_metal/patch.tcl $(METAL_FAIL_DIR)_kind/patch.tcl
+	if LEVEL=cidr_host BUILD_DIR=$(METAL_FAIL_DIR)_kind BLOCK_VIEWS=_route \
+	        $(PNR_RUN) flow/metal_eco.tcl > $(METAL_FAIL_DIR)_kind/6_final.log 2>&1; then \
 	    echo "metal_eco.tcl took a gate that no spare gives"; exit 1; \
 	fi
-	grep 'metal: read30 needs a OAI21 (OAI21x1_ASAP7_75t_R), which no spare gives' $(METAL_FAIL_DIR)/kind/6_final.log
+	grep 'metal: read30 needs a OAI21 (OAI21x1_ASAP7_75t_R), which no spare gives' $(METAL_FAIL_DIR)_kind/6_final.log
 	echo "the patch script and the stage failed on a kind that the mix lacks, as they must"
 
 metal-fail-spacing: $(BUILD)/cidr_metal/6_start.odb $(BUILD)/cidr_metal/patch.tcl $(METAL_INPUTS_cidr)
-	rm -rf $(METAL_FAIL_DIR)/spacing
-	mkdir -p $(METAL_FAIL_DIR)/spacing/reports
-	cp $(BUILD)/cidr_metal/6_start.odb $(BUILD)/cidr_metal/6_start.def $(BUILD)/cidr_metal/patch.tcl $(METAL_FAIL_DIR)/spacing/
-	if LEVEL=cidr BUILD_DIR=$(METAL_FAIL_DIR)/spacing BLOCK_VIEWS=_metal METAL_CHECK_TIES=1 \
-	        $(PNR_RUN) flow/metal_eco.tcl > $(METAL_FAIL_DIR)/spacing/6_final.log 2>&1; then \
+	rm -rf $(METAL_FAIL_DIR)_spacing
+	mkdir -p $(METAL_FAIL_DIR)_spacing/reports
+	cp $(BUILD)/cidr_metal/6_start.odb $(BUILD)/cidr_metal/6_start.def $(BUILD)/cidr_metal/patch.tcl $(METAL_FAIL_DIR)_spacing/
+	if LEVEL=cidr BUILD_DIR=$(METAL_FAIL_DIR)_spacing BLOCK_VIEWS=_metal METAL_CHECK_TIES=1 \
+	        $(PNR_RUN) flow/metal_eco.tcl > $(METAL_FAIL_DIR)_spacing/6_final.log 2>&1; then \
 	    echo "metal_eco.tcl passed with wires inside a clock root's rule spacing"; exit 1; \
 	fi
-	grep -E "metal: [0-9]+ switching wires inside a clock root's rule spacing" $(METAL_FAIL_DIR)/spacing/6_final.log
+	grep -E "metal: [0-9]+ switching wires inside a clock root's rule spacing" $(METAL_FAIL_DIR)_spacing/6_final.log
 	echo "metal_eco.tcl failed on the spacing breach, as it must"
 
 # Slack through each net of the patch, at the slow and the fast corner

@@ -44,8 +44,9 @@ spare-report-cidr_host spare-report-cidr: spare-report-%:
 spare-list-cidr_host spare-list-cidr: spare-list-%:
 	mkdir -p $(SPARE_CHECKS_DIR) doc/generated
 	$(PYTHON) scripts/spare_report.py --level $* --def $(SPARE_DEF_$*) --pitch $(SPARE_PITCH_$*) --reach $(SPARE_REACH) --flop-reach $(SPARE_FLOP_REACH) \
-	    $(SPARE_CELLS) --out $(SPARE_CHECKS_DIR)/$*.txt --list doc/generated/spares_$*.rst
+	    $(SPARE_CELLS) --out $(SPARE_CHECKS_DIR)/$*.txt --list doc/generated/spares_$*.rst --taken-list doc/generated/metal_$*.rst
 	$(call spare_rst_check,doc/generated/spares_$*.rst,$(SPARE_CHECKS_DIR)/spares_$*_check.rst)
+	$(call spare_rst_check,doc/generated/metal_$*.rst,$(SPARE_CHECKS_DIR)/metal_$*_check.rst)
 
 # ----------------------------------------------------------------------------
 # Self-test
