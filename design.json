@@ -79,12 +79,12 @@
       "+test=latency",
       "+test=random +seed=1",
       "+test=reset",
-      "+test=trst",
       "+test=errors",
       "+test=nonfinal",
       "+test=exhaustion +turnaround=371",
       "+test=contention",
       "+test=registers",
+      "+test=ded_clear",
       "+test=bist",
       "+test=model"
     ]

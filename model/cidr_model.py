@@ -44,6 +44,11 @@ EVENT_SEC = 3
 IRQ_OVERFLOW = 16
 
 ID_VALUE = 0x43494452
+REVISION = 0x13
+
+# DED_LOG flags
+LOG_VALID = 1 << 31
+LOG_OVERRUN = 1 << 30
 
 # Global registers, byte offsets
 REG_ID = 0x000
@@ -136,8 +141,8 @@ def map_entry(valid, device, cache_id):
     return (valid & 1) | ((device & 3) << 1) | ((cache_id & 0xF) << 4)
 
 
-def ded_log(tag, final):
-    return 1 << 31 | int(final) << 16 | tag & ((1 << TAG_BITS) - 1)
+def ded_log(tag, final, overrun=False):
+    return LOG_VALID | (LOG_OVERRUN if overrun else 0) | int(final) << 16 | tag & ((1 << TAG_BITS) - 1)
 
 
 # ----------------------------------------------------------------------------
@@ -290,7 +295,7 @@ class Partition:
                 raise ValueError("more than two flipped bits are not specified")
             self.count("ded")
             self.event(EVENT_DED)
-            self.ded_log[lane] = ded_log(tag, final)
+            self.ded_log[lane] = ded_log(tag, final, overrun=bool(self.ded_log[lane] & LOG_VALID))
             if final:
                 self.free(lane, [], [tag])
             return Dropped(self.host, "ded")
@@ -347,6 +352,8 @@ class Partition:
             self.inject_mask = value & 0x1FFFFFFF
         elif word == WORD_INJ_CTRL:
             self.inject_armed = [bool(value & 1), bool(value & 2)]
+        elif word in WORD_DED_LOG:
+            self.ded_log[WORD_DED_LOG.index(word)] &= ~(LOG_VALID | LOG_OVERRUN)
 
 
 # ----------------------------------------------------------------------------
@@ -412,6 +419,17 @@ class Unit:
     def release(self, host, tag):
         return self.partitions[host].release(tag)
 
+    # A register write and a host response close together. Offset counts the
+    # cycles from the write's cfg_ack to the response's err_event pulse, and a
+    # pulse in the cycle of the cfg_ack or later comes after the write.
+    def write_and_response(self, address, value, host, lane, data, offset):
+        if offset >= 0:
+            self.write(address, value)
+            return self.host_response(host, lane, data)
+        outcome = self.host_response(host, lane, data)
+        self.write(address, value)
+        return outcome
+
     def status(self):
         return (int(self.drain_ended) | (int(self.credits_started) << 1) | (int(self.ports_closed) << 2)
                 | (int(self.bist_done) << 4))
@@ -436,7 +454,7 @@ class Unit:
         if address == REG_OVERFLOW_COUNT:
             return self.overflow_count
         if address == REG_PARAMS:
-            return TAGS_PER_HOST
+            return REVISION << 16 | TAGS_PER_HOST
         return 0
 
     def write(self, address, value):

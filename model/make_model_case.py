@@ -223,6 +223,8 @@ def build(seed=7):
     case.sync(8)
     case.read(m.partition_address(3, m.WORD_OUTSTANDING[0]), 0x3FF)
     case.read(m.partition_address(3, m.WORD_DED_LOG[0]))
+    case.write(m.partition_address(3, m.WORD_DED_LOG[0]), 0xFFFF_FFFF)
+    case.read(m.partition_address(3, m.WORD_DED_LOG[0]))
 
     case.arm(0, 1, 1 << 16)
     tag = issue(device_of(0, 3), 1, 0, cache_id_of(0, 3))
@@ -268,6 +270,7 @@ def build(seed=7):
             case.read(m.partition_address(host, word), 0x3FF)
     case.read(m.REG_IRQ_STATUS, 0x1FFFF)
     case.read(m.REG_OVERFLOW_COUNT, 0xFFFF)
+    case.read(m.REG_PARAMS)
     case.write(m.REG_IRQ_STATUS, 0x0000F)
     case.read(m.REG_IRQ_STATUS, 0x1FFFF)
     case.read(m.REG_STATUS, 0x1F)

@@ -280,7 +280,7 @@ def test_ded_log_final_flag_of_write_pull_then_go(unit):
     answer(unit, 0, 0, tag, opcode=m.WRITE_PULL)
     assert ded_logs(unit, 0)[0] == 1 << 31 | tag
     answer(unit, 0, 0, tag, opcode=0b0100)
-    assert ded_logs(unit, 0)[0] == 1 << 31 | 1 << 16 | tag
+    assert ded_logs(unit, 0)[0] == 1 << 31 | 1 << 30 | 1 << 16 | tag
 
 
 def test_ded_log_keeps_the_last_drop_of_each_half(unit):
@@ -293,7 +293,7 @@ def test_ded_log_keeps_the_last_drop_of_each_half(unit):
     for half in range(m.LANES):
         answer(unit, 1, half, first[half], opcode=m.FAST_GO_WRITE_PULL, local_id=2)
     answer(unit, 1, 0, second, local_id=2)
-    assert ded_logs(unit, 1) == [m.ded_log(second, True), m.ded_log(first[1], False)]
+    assert ded_logs(unit, 1) == [m.ded_log(second, True, overrun=True), m.ded_log(first[1], False)]
     assert counter(unit, 1, m.WORD_DED_COUNT) == 3
 
 
@@ -312,18 +312,101 @@ def test_other_drops_leave_the_ded_log(unit):
     assert ded_logs(unit, 2) == logged
 
 
-def test_ded_log_is_read_only_and_kept_until_reset(unit):
+def test_ded_log_kept_by_other_writes_and_bist_until_reset(unit):
     arm(unit, 0, 1, 0b11)
     tag = stamp(unit, 0, 1, 0, 4).tag
     answer(unit, 0, 1, tag)
     logged = ded_logs(unit, 0)
-    for word in m.WORD_DED_LOG:
-        unit.write(m.partition_address(0, word), 0)
+    unit.write(m.partition_address(0, m.WORD_DED_COUNT), 0)
+    unit.write(m.partition_address(0, m.WORD_DED_LOG[0] - 1), 0)
+    unit.write(m.partition_address(1, m.WORD_DED_LOG[1]), 0)
     unit.write(m.REG_IRQ_STATUS, 0x1FFFF)
     unit.run_bist()
     assert ded_logs(unit, 0) == logged
     unit.reset()
     assert ded_logs(unit, 0) == [0, 0]
+
+
+def ded_drop(unit, host, half, opcode=0b0100, mask=0b11):
+    arm(unit, host, half, mask)
+    tag = stamp(unit, host % 4, half, host, 4 + host % 4).tag
+    answer(unit, host, half, tag, opcode=opcode, local_id=host % 4)
+    return tag
+
+
+def clear(unit, host, half, value=0):
+    unit.write(m.partition_address(host, m.WORD_DED_LOG[half]), value)
+
+
+@pytest.mark.parametrize("half", [0, 1])
+def test_second_drop_before_a_clear_sets_overrun(unit, half):
+    first = ded_drop(unit, 2, half)
+    second = ded_drop(unit, 2, half, opcode=m.WRITE_PULL)
+    log = ded_logs(unit, 2)[half]
+    assert log == m.ded_log(second, False, overrun=True)
+    assert m.bits(log, 30, 30) == 1 and m.bits(log, 9, 0) == second != first
+    assert ded_drop(unit, 2, half) and m.bits(ded_logs(unit, 2)[half], 31, 30) == 0b11
+    assert counter(unit, 2, m.WORD_DED_COUNT) == 3
+
+
+@pytest.mark.parametrize("value", [0, 0xFFFF_FFFF, m.LOG_VALID | m.LOG_OVERRUN, 0x0001_03FF])
+@pytest.mark.parametrize("half", [0, 1])
+def test_write_clears_valid_and_overrun_and_keeps_tag_and_final(unit, half, value):
+    ded_drop(unit, 1, half, opcode=0b0110)
+    tag = ded_drop(unit, 1, half, opcode=m.FAST_GO_WRITE_PULL)
+    clear(unit, 1, half, value)
+    log = ded_logs(unit, 1)[half]
+    assert log == m.ded_log(tag, False) & ~m.LOG_VALID
+    assert m.bits(log, 9, 9) == half
+    clear(unit, 1, half, value)
+    assert ded_logs(unit, 1)[half] == log
+
+
+def test_write_before_the_first_drop_leaves_zero(unit):
+    for host in range(m.HOSTS):
+        for half in range(m.LANES):
+            clear(unit, host, half, 0xFFFF_FFFF)
+        assert ded_logs(unit, host) == [0, 0]
+
+
+def test_first_drop_after_a_clear_is_new(unit):
+    ded_drop(unit, 3, 1)
+    ded_drop(unit, 3, 1)
+    clear(unit, 3, 1)
+    tag = ded_drop(unit, 3, 1)
+    assert ded_logs(unit, 3)[1] == m.ded_log(tag, True)
+
+
+def test_clear_of_one_half_keeps_the_other(unit):
+    tags = [ded_drop(unit, 0, half, opcode=opcode) for half, opcode in ((0, 0b0100), (1, m.WRITE_PULL))]
+    logged = ded_logs(unit, 0)
+    clear(unit, 0, 1)
+    assert ded_logs(unit, 0) == [logged[0], m.ded_log(tags[1], False) & ~m.LOG_VALID]
+    clear(unit, 0, 0)
+    assert ded_logs(unit, 0) == [m.ded_log(tags[0], True) & ~m.LOG_VALID, m.ded_log(tags[1], False) & ~m.LOG_VALID]
+
+
+def test_clear_leaves_the_count_and_the_events(unit):
+    ded_drop(unit, 2, 0)
+    unit.write(m.REG_IRQ_STATUS, 0x1FFFF)
+    clear(unit, 2, 0, 0xFFFF_FFFF)
+    assert counter(unit, 2, m.WORD_DED_COUNT) == 1
+    assert unit.read(m.REG_IRQ_STATUS) == 0
+
+
+# Offsets from the write's cfg_ack to the drop's err_event pulse
+@pytest.mark.parametrize("offset, expected_valid", [(-3, 0), (-1, 0), (0, 1), (1, 1), (4, 1)])
+def test_drop_against_a_clear(unit, offset, expected_valid):
+    ded_drop(unit, 1, 1)
+    arm(unit, 1, 1, 0b11 << 20)
+    tag = stamp(unit, 1, 1, 1, 5).tag
+    data = m.response(m.WRITE_PULL, 0x123, 1, tag, 1)
+    outcome, _ = unit.write_and_response(m.partition_address(1, m.WORD_DED_LOG[1]), 0, 1, 1, data, offset)
+    assert outcome.reason == "ded"
+    log = ded_logs(unit, 1)[1]
+    assert log == m.ded_log(tag, False) & ~(0 if expected_valid else m.LOG_VALID)
+    assert m.bits(log, 30, 30) == 0
+    assert counter(unit, 1, m.WORD_DED_COUNT) == 2
 
 
 def test_drain_drop_leaves_the_ded_log():
@@ -355,7 +438,12 @@ def test_irq_status_is_write_one_to_clear(unit):
 
 def test_global_registers(unit):
     assert unit.read(m.REG_ID) == 0x43494452
-    assert unit.read(m.REG_PARAMS) == m.TAGS_PER_HOST
+    assert unit.read(m.REG_PARAMS) == m.REVISION << 16 | m.TAGS_PER_HOST
+    assert m.REVISION == 0x13
+    if m.TAGS_PER_HOST == 768:
+        assert unit.read(m.REG_PARAMS) == 0x0013_0300
+    unit.write(m.REG_PARAMS, 0)
+    assert unit.read(m.REG_PARAMS) >> 24 == 0
     assert unit.read(m.REG_STATUS) == 0b11
     unit.run_bist()
     assert unit.read(m.REG_STATUS) == 0b10111
