@@ -239,7 +239,7 @@ module cidr_host_regs
   // --------------------------------------------------------------------------
   logic [1:0]                 ded_valid;
   logic [1:0]                 ded_overrun;
-  logic [1:0]                 ded_logged;
+  logic                       ded_logged;
   logic [1:0]                 ded_final;
   logic [1:0][INDEX_BITS-1:0] ded_index;
   logic [1:0]                 ded_clear;
@@ -259,21 +259,20 @@ module cidr_host_regs
       for (int half = 0; half < 2; half++) begin
         ded_valid[half]   <= double_error[half] || (ded_valid[half] && !ded_clear[half]);
         ded_overrun[half] <= !ded_clear[half] && (ded_overrun[half] || (double_error[half] && ded_valid[half]));
-        ded_logged[half]  <= double_error[half] || ded_logged[half];
         if (double_error[half]) begin
           ded_final[half] <= double_error_final[half];
           ded_index[half] <= double_error_index[half];
         end
       end
+      ded_logged <= double_error[1] || ded_logged;
     end
   end
 
-  // Tag bit 9 is the half, shown from the first drop after reset, so that
-  // a clear leaves the tag as it was
-  function automatic logic [31:0] ded_log(input logic half, input logic valid, input logic overrun,
-                                          input logic logged, input logic is_final,
-                                          input logic [INDEX_BITS-1:0] index);
-    return {valid, overrun, 13'd0, is_final, 6'd0, half && logged, index};
+  // Tag bit 9 is the half, shown from the half's first drop after reset, so
+  // that a clear leaves the tag as it was. Half 0 shows 0 and needs no flag.
+  function automatic logic [31:0] ded_log(input logic valid, input logic overrun, input logic tag_high,
+                                          input logic is_final, input logic [INDEX_BITS-1:0] index);
+    return {valid, overrun, 13'd0, is_final, 6'd0, tag_high, index};
   endfunction
 
   // --------------------------------------------------------------------------
@@ -302,8 +301,8 @@ module cidr_host_regs
         ADDR_SEC_COUNT:    read_data = 32'(single_error_count);
         ADDR_DED_COUNT:    read_data = 32'(double_error_count);
         ADDR_DRAIN_DROPS:  read_data = 32'(drain_drop_count);
-        ADDR_DED_LOG0:     read_data = ded_log(1'b0, ded_valid[0], ded_overrun[0], ded_logged[0], ded_final[0], ded_index[0]);
-        ADDR_DED_LOG1:     read_data = ded_log(1'b1, ded_valid[1], ded_overrun[1], ded_logged[1], ded_final[1], ded_index[1]);
+        ADDR_DED_LOG0:     read_data = ded_log(ded_valid[0], ded_overrun[0], 1'b0, ded_final[0], ded_index[0]);
+        ADDR_DED_LOG1:     read_data = ded_log(ded_valid[1], ded_overrun[1], ded_logged, ded_final[1], ded_index[1]);
         ADDR_FREE0:        read_data = 32'(free_count[0]);
         ADDR_FREE1:        read_data = 32'(free_count[1]);
         ADDR_OUTSTANDING0: read_data = 32'(outstanding_count[0]);
