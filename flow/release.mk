@@ -270,15 +270,31 @@ $(foreach level,$(LEVELS),$(eval $(call metal_targets,$(level))))
 # Failure of the metal-only stage on a bad input
 # ----------------------------------------------------------------------------
 # A patch whose gate is a kind that the spare mix lacks must stop the patch
-# script and the stage. With the spares' tie nets counted as switching, the
+# script and the stage, and one whose gate leaves an input out the script. With the spares' tie nets counted as switching, the
 # top's stage meets the tie wires inside a clock root's rule spacing that
 # release 1.2 left, and must stop on the breach.
 # Each run's folder stands beside the level's builds, where the top finds
 # the partition's views
 METAL_FAIL_DIR := $(BUILD)/metal_fail
 
-.PHONY: metal-fail metal-fail-kind metal-fail-spacing
-metal-fail: metal-fail-kind metal-fail-spacing
+.PHONY: metal-fail metal-fail-kind metal-fail-pins metal-fail-spacing
+metal-fail: metal-fail-kind metal-fail-pins metal-fail-spacing metal-paths-fail
+
+# A gate that leaves an input unnamed would be proved without it, while the
+# stage leaves that input tied low: the script must refuse it
+metal-fail-pins: $(METAL_START_cidr_host)/6_final.odb
+	rm -rf $(METAL_FAIL_DIR)_pins
+	mkdir -p $(METAL_FAIL_DIR)_pins
+	sed 's/^\(gate logged1_next *AO22 *A1=logged1_set A2=rst_high\) B1=0 B2=0/\1/' eco/1.3/cidr_host.patch \
+	    > $(METAL_FAIL_DIR)_pins/cidr_host.patch
+	! cmp -s eco/1.3/cidr_host.patch $(METAL_FAIL_DIR)_pins/cidr_host.patch
+	if $(PYTHON) scripts/metal_patch.py --layout $(METAL_START_cidr_host)/6_final.v --patch $(METAL_FAIL_DIR)_pins/cidr_host.patch \
+	        --spares flow/spares.tcl --tcl $(METAL_FAIL_DIR)_pins/patch.tcl --report $(METAL_FAIL_DIR)_pins/patch.txt \
+	        > $(METAL_FAIL_DIR)_pins/patch.log 2>&1; then \
+	    echo "metal_patch.py took a gate with an input left out"; exit 1; \
+	fi
+	grep 'gate logged1_next names pins A1 A2, where AO22 has A1 A2 B1 B2' $(METAL_FAIL_DIR)_pins/patch.log
+	echo "the patch script failed on a gate with an input left out, as it must"
 
 metal-fail-kind: $(BUILD)/cidr_host_metal/6_start.odb $(BUILD)/cidr_host_metal/patch.tcl
 	rm -rf $(METAL_FAIL_DIR)_kind
@@ -312,8 +328,25 @@ metal-fail-spacing: $(BUILD)/cidr_metal/6_start.odb $(BUILD)/cidr_metal/patch.tc
 	grep -E "metal: [0-9]+ switching wires inside a clock root's rule spacing" $(METAL_FAIL_DIR)_spacing/6_final.log
 	echo "metal_eco.tcl failed on the spacing breach, as it must"
 
-# Slack through each net of the patch, at the slow and the fast corner
+# Slack through each net of the patch, at the slow and the fast corner,
+# against the patch margins
 .PHONY: metal-paths-cidr_host metal-paths-cidr
 metal-paths-cidr_host metal-paths-cidr: metal-paths-%: $(BUILD)/%_metal/6_final.odb
-	LEVEL=$* BUILD_DIR=$(BUILD)/$*_metal BLOCK_VIEWS=$(METAL_VIEWS_$*) $(PNR_RUN) flow/metal_paths.tcl > $(BUILD)/$*_metal/metal_paths.log 2>&1
+	LEVEL=$* BUILD_DIR=$(BUILD)/$*_metal BLOCK_VIEWS=$(METAL_VIEWS_$*) $(PNR_RUN) flow/metal_paths.tcl > $(BUILD)/$*_metal/metal_paths.log 2>&1 \
+	    || { tail -3 $(BUILD)/$*_metal/metal_paths.log; exit 1; }
 	cat $(BUILD)/$*_metal/reports/metal_paths.txt
+
+# The partition's new scan links have about 21 ps of hold: with a hold
+# margin of 30 ps the check must fail on them
+.PHONY: metal-paths-fail
+metal-paths-fail: $(BUILD)/cidr_host_metal/6_final.odb
+	rm -rf $(METAL_FAIL_DIR)_paths
+	mkdir -p $(METAL_FAIL_DIR)_paths/reports
+	cp $(BUILD)/cidr_host_metal/6_final.odb $(METAL_FAIL_DIR)_paths/
+	cp $(BUILD)/cidr_host_metal/6_final_*.spef $(METAL_FAIL_DIR)_paths/
+	if LEVEL=cidr_host BUILD_DIR=$(METAL_FAIL_DIR)_paths METAL_HOLD_MARGIN=30 \
+	        $(PNR_RUN) flow/metal_paths.tcl > $(METAL_FAIL_DIR)_paths/metal_paths.log 2>&1; then \
+	    echo "metal_paths.tcl passed nets under a hold margin of 30 ps"; exit 1; \
+	fi
+	grep -E 'metal paths: under a margin: .*metal_[a-z0-9]+_scan hold [0-9.]+ ps' $(METAL_FAIL_DIR)_paths/metal_paths.log
+	echo "metal_paths.tcl failed on nets under the margin, as it must"

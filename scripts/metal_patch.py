@@ -18,6 +18,16 @@ HELD_PORTS = {"scan_en", "test_mode"}
 MAX_SUPPORT = 22
 RANDOM_WORDS = 256
 
+# Inputs of each gate kind of the spare mix. A patch gate names every one,
+# because the stage leaves an unnamed input on the group's tie net.
+GATE_INPUTS = {
+    "INV":   ("A",),
+    "BUF":   ("A",),
+    "NAND2": ("A", "B"),
+    "NOR2":  ("A", "B"),
+    "AO22":  ("A1", "A2", "B1", "B2"),
+}
+
 
 class PatchError(Exception):
     pass
@@ -408,6 +418,11 @@ def apply_patch(netlist, patch, kinds, registers):
     for name, kind, pins, where in patch.gates:
         if kind not in kinds:
             raise PatchError(f"{where}: gate {name} needs a {kind}, which no spare gives (the mix has {', '.join(sorted(kinds))})")
+        if kind not in GATE_INPUTS:
+            raise PatchError(f"{where}: gate {name} is a {kind}, whose inputs the script does not know")
+        if sorted(pins) != sorted(GATE_INPUTS[kind]):
+            raise PatchError(f"{where}: gate {name} names pins {' '.join(sorted(pins))}, where {kind} has "
+                             f"{' '.join(GATE_INPUTS[kind])}; tie an unused input to 0 by name")
         new_nets[name] = f"metal_{name}"
     for name, data, where in patch.registers:
         if "SDFH" not in kinds:
@@ -419,8 +434,10 @@ def apply_patch(netlist, patch, kinds, registers):
             return resolved[signal]
         if signal in new_nets:
             return new_nets[signal]
-        if signal in ("0", "1"):
-            return "1'b" + signal
+        if signal == "0":
+            return "1'b0"
+        if signal == "1":
+            raise PatchError(f"{where}: an input tied to 1, which no spare gives (the groups tie low only)")
         raise PatchError(f"{where}: no signal {signal}")
 
     gates = []
