@@ -54,12 +54,28 @@ set start_wires [net_wires]
 # ----------------------------------------------------------------------------
 # Free spares by kind
 # ----------------------------------------------------------------------------
-# A gate of the patch takes a spare whose master is the one it names
+# A gate of the patch takes a spare whose master is the one it names. A
+# spare whose output already drives a net was taken by an earlier fix, and
+# keeps its name, so it is not free.
+proc drives_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return 1 }
+    }
+    return 0
+}
 set free {}
+set free_count 0
+set in_use 0
 foreach inst [$block getInsts] {
     if {![regexp {^spare_g\d+_} [$inst getName]]} continue
+    if {[drives_net $inst]} {
+        incr in_use
+        continue
+    }
     dict lappend free [[$inst getMaster] getName] $inst
+    incr free_count
 }
+puts "metal: $free_count free spares, $in_use spares that drive a net (tie cells and spares taken before)"
 foreach entry [concat $metal_gates [lmap register $metal_registers { list [lindex $register 0] SDFH SDFHx1_ASAP7_75t_R }]] {
     lassign $entry name kind master
     if {![dict exists $free $master]} { error "metal: $name needs a $kind ($master), which no spare gives" }
@@ -447,6 +463,20 @@ set held [hold_nets $touched 1]
 detailed_route -bottom_routing_layer $DETAILED_ROUTE_BOTTOM_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
     -output_drc $build/reports/metal_drc.rpt {*}[step_options DETAILED_ROUTE_OPTIONS]
 release_nets $held
+
+# The router reports markers against the blockages, which go with them.
+# Their boxes are binned by layer on a 2 um grid for the marker count.
+set guard_bins {}
+set guard_bin [expr {2 * $dbu}]
+foreach guard $guards {
+    set box [$guard getBBox]
+    set layer [[$box getTechLayer] getName]
+    for {set x [expr {[$box xMin] / $guard_bin}]} {$x <= [$box xMax] / $guard_bin} {incr x} {
+        for {set y [expr {[$box yMin] / $guard_bin}]} {$y <= [$box yMax] / $guard_bin} {incr y} {
+            dict lappend guard_bins "$layer $x $y" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
 foreach guard $guards {
     odb::dbObstruction_destroy $guard
 }
@@ -559,11 +589,50 @@ close $listing
 puts "metal: [llength $switching] switching nets and [llength $quiet] tie nets routed again;\
     [dict size $breaches] switching wires inside a clock root's rule spacing"
 
+# A marker of the routing pass counts against the blockages when one of
+# its sources is an obstruction and its box meets a blockage on its layer.
+# Any other marker fails the stage, as the final check's do.
+proc meets_guard {layer x0 y0 x1 y1} {
+    global guard_bins guard_bin
+    for {set x [expr {$x0 / $guard_bin - 1}]} {$x <= $x1 / $guard_bin + 1} {incr x} {
+        for {set y [expr {$y0 / $guard_bin - 1}]} {$y <= $y1 / $guard_bin + 1} {incr y} {
+            if {![dict exists $guard_bins "$layer $x $y"]} continue
+            foreach rect [dict get $guard_bins "$layer $x $y"] {
+                lassign $rect gx0 gy0 gx1 gy1
+                if {$x0 <= $gx1 && $x1 >= $gx0 && $y0 <= $gy1 && $y1 >= $gy0} { return 1 }
+            }
+        }
+    }
+    return 0
+}
 set in [open $build/reports/metal_drc.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $in]]
+set report [read $in]
 close $in
+set markers 0
+set against_guards 0
+set other_markers {}
+set sources ""
+foreach line [split $report "\n"] {
+    if {[regexp {^\s*violation type:\s*(.*)$} $line -> kind]} {
+        incr markers
+    } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+        lassign [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }] x0 y0 x1 y1
+        if {[string match *obstruction* $sources] && [meets_guard $layer $x0 $y0 $x1 $y1]} {
+            incr against_guards
+        } else {
+            lappend other_markers "$kind on $layer at [format %.3f [expr {double($x0) / $dbu}]] [format %.3f [expr {double($y0) / $dbu}]] ($sources)"
+        }
+    }
+}
+if {$markers != $against_guards + [llength $other_markers]} {
+    error "metal: read $markers markers in metal_drc.rpt but [expr {$against_guards + [llength $other_markers]}] marker boxes"
+}
+puts "metal: routing pass left $markers router markers, $against_guards of them against the blockages beside clock\
+    root wires, which are removed, and [llength $other_markers] others"
 set failures {}
 if {[dict size $breaches]} { lappend failures "[dict size $breaches] switching wires inside a clock root's rule spacing, such as [lindex [dict keys $breaches] 0]" }
+if {[llength $other_markers]} { lappend failures "[llength $other_markers] router markers not against the blockages, such as [lindex $other_markers 0]" }
 if {[llength $failures]} { error "metal: [join $failures {, }]" }
 
 # ----------------------------------------------------------------------------
@@ -573,4 +642,4 @@ set groups [lsort -unique [lmap inst [dict values $taken] { lindex [regexp -inli
 eco_final [list "metal: [llength $metal_gates] gates and [llength $metal_registers] registers on spares of [llength $groups] groups, [llength $metal_rewires] inputs rewired" \
     "cells added 0, removed 0, resized 0, moved 0" \
     "nets routed again: [dict size $touched], [llength $quiet] of them tie nets" \
-    "router DRC markers after routing: $markers"]
+    "router markers of the routing pass: $markers, all against the temporary blockages"]
