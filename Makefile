@@ -265,7 +265,8 @@ SIGNOFF_PRODUCTS := $(foreach level,$(LEVELS),$(BUILD)/$(level) $(BUILD)/$(level
                     $(BUILD)/cidr_host_1.1 $(BUILD)/views $(BUILD)/netsim $(BUILD)/flat $(BUILD)/unit_checks \
                     $(foreach level,$(LEVELS),$(BUILD)/signoff/full_$(level))
 SIGNOFF_SCRIPTS  := check-top-kept check-bump-sources netlist-checks flat-checks slvt-share \
-                    $(foreach level,$(LEVELS),ir-record-$(level) check-floorplan-$(level) spare-report-$(level) mask-diff-$(level))
+                    $(foreach level,$(LEVELS),ir-record-$(level) check-floorplan-$(level) spare-report-$(level) mask-diff-$(level) \
+                                              metal-paths-$(level))
 
 .PHONY: signoff
 signoff:
