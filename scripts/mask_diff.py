@@ -312,6 +312,12 @@ def compare(args, started, lines):
     if base:
         failures.append("FAIL base layers differ: " + ", ".join(layer_label(layer) for layer in base))
     metal = [(layer, area) for layer, area in changed if layer.stack]
+    if args.metal is not None:
+        allowed = set(args.metal.replace(",", " ").split())
+        outside = [layer for layer, _ in metal if layer.name.split()[0] not in allowed]
+        if outside:
+            failures.append(f"FAIL metal layers outside the change's stack ({' '.join(sorted(allowed))}) differ: "
+                            + ", ".join(layer_label(layer) for layer in outside))
     return failures, metal
 
 
@@ -390,6 +396,8 @@ def main():
                         help="LAYER/DATATYPE=NAME of a layer the flow adds and the kit leaves unnamed, repeated")
     parser.add_argument("--out", help="report file")
     parser.add_argument("--list", help="RST table of the changed masks, written when the check passes")
+    parser.add_argument("--metal", help="metal and via layers that the change may use (M1 V1 ...); any other "
+                                        "layer of the stack that differs fails")
     parser.add_argument("--jobs", type=int, default=min(8, os.cpu_count() or 1), help="worker processes")
     parser.add_argument("--make-cases", metavar="FOLDER", help="write the self-test layouts to FOLDER and stop")
     parser.add_argument("--cells", help="kit GDS of standard cells for --make-cases")
