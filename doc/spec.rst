@@ -1835,7 +1835,10 @@ that holds the kinds it needs:
 
 1. Map each new gate of the patch (section 18.1) onto a spare of its kind,
    or of a kind that gives its function with a spare inverter (an AND2 as
-   a NAND2 and an INVx2, a 2:1 multiplexer as an AO22x1 and an INVx2).
+   a NAND2 and an INVx2, a 2:1 multiplexer as an AO22x1 and an INVx2), or
+   alone with inputs tied low or joined (an AND2 as an AO22x1 with one
+   pair on the tie net, ``a | b & c`` as an AO22x1 with ``a`` on both
+   inputs of one pair).
 2. Clear the spare's do-not-touch mark, take its inputs off the group's
    tie net, join them to the patch's nets, and join its output to the
    loads. A spare flop's clock goes to the nearest ``clk`` leaf, and the
@@ -1867,7 +1870,9 @@ within 3*P*/4 = 16.5 um of each function cell, and, on the stage's
 lattice rebuilt from the layout's rows, a group within *P*/2 of each point
 that has logic near it, so that a group left out fails. The script also
 fails on a group that lacks a kind of the mix, on a spare input that is
-not on its group's tie net, and on a spare output that drives a net.
+not on its group's tie net, and on a spare output that drives a net,
+except for the spares that a fix has taken, which it counts apart and
+leaves out of the reach figures.
 
 At the top, the crossbars' M2 wires over the upper middle of the strip
 leave no site for a spare flop, whose cell has M2 shapes on five of its
@@ -1903,7 +1908,13 @@ patterns. Every other register input and output port is compared with
 the start on random patterns and must not change. The sign-off command's
 ``equiv`` then proves the final netlist against the synthesis of release
 1.3's RTL. A gate of a kind that the mix lacks stops the script and the
-stage.
+stage, and so does a gate that leaves an input unnamed, since the stage
+would leave that input on the tie net while the script evaluated the gate
+without it. Where several nets compute a signal (a reset tree), the
+script proves the patch on one of them and the stage joins the one whose
+driver lies nearest to the spare. Such nets are equal with ``scan_en`` and
+``test_mode`` at 0, so the script's proof holds in function mode, and
+``equiv`` proves the netlist that the stage built, in the same mode.
 
 The partition's patch, per half ``l`` (WRITE\ :sub:`l` is ``request &
 write`` at the log's address, READ\ :sub:`l` the read select of the log
@@ -1999,8 +2010,10 @@ sinks lay 0.3 to 1.8 um away. Each flop goes into the scan chain ahead of
 the nearest function scan flop and takes that flop's scan enable. The new
 link from the previous flop is short and the new flop sits on another
 leaf, so the first layout left 2.7 ps of hold on it at the fast corner.
-The nearest free spare buffer therefore goes into each new scan link,
-which gives it 20.9 ps or more. A chain with an odd number of new flops
+The nearest free spare buffer therefore goes into the link into each
+new flop, which gives it 20.9 ps or more; the link out of the flop, from
+its QN to the next flop's scan input, has 27.3 ps or more and no
+buffer. A chain with an odd number of new flops
 changes its polarity after them, which the scan check reads from the
 netlist.
 
@@ -2056,9 +2069,10 @@ functional and spare stages. It reads the patch that the script wrote
 from the level's release 1.2 netlist and finds cells, nets and spares by
 query; no coordinate is typed in.
 
-- A spare taken loses its do-not-touch mark, its used inputs leave the
-  group's tie net, and its output drives a new net. Unused inputs stay
-  tied low.
+- A spare is free while its output drives no net; one taken by an
+  earlier fix keeps its name but is not free. A spare taken loses its
+  do-not-touch mark, its used inputs leave the group's tie net, and its
+  output drives a new net. Unused inputs stay tied low.
 - Only nets whose pins changed lose their wires and are routed again,
   globally and in detail: the new nets, the nets that they join, the
   clock leaves, the scan links and the tie nets that lost a pin. Every
@@ -2071,7 +2085,13 @@ query; no coordinate is typed in.
   checks every switching net of the fix against the rule spacing.
 - The stage fails on a router marker, a negative setup or hold slack at
   either corner, a changed held wire, a cell added, removed, moved or
-  resized, a spacing breach, and a patch cell that no spare gives.
+  resized, a spacing breach, and a patch cell that no spare gives. The
+  routing pass reports markers against the blockages, which are removed
+  with them: those are counted apart, and any other marker of the pass
+  fails the stage, as does any marker of the final check.
+- ``make metal-paths-LEVEL`` (one of ``make signoff``'s scripts) times
+  the paths through every net of the patch and fails below the patch
+  margins of section 18.2, 25 ps of setup and 6 ps of hold.
 
 The partition's views are written again from its database. The top's
 stage runs on release 1.2's top with the partition views of release 1.3,
