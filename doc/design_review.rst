@@ -20,7 +20,9 @@ the same kind, of the revised plan, found five more cases. A third, of the
 wider outline and the top's clock trunk (Heimaey-CIDR specification,
 sections 11 to 14), found eleven. A fourth, by one reviewer, of release
 1.1's change and its ECO (sections 17 and 18, and the interface
-specification's sections 6.2, 8 and 10), found thirteen.
+specification's sections 6.2, 8 and 10), found thirteen. A fifth, of
+release 1.2's spare cells (section 19), found eight, and a sixth, of
+release 1.3's metal-only change (sections 17 and 20), found eight.
 
 Severity is high where a case loses or misdelivers traffic, stops the unit
 or a bus, or misses a target by far. It is medium where a case costs some
@@ -228,8 +230,10 @@ findings, and L1 to L5 the lesser findings taken into the plan.
      - Low
      - TAP flops with an asynchronous reset and a scan multiplexer, and the
        status captured from held data under a synchronized done (4, 8.6).
-     - ``trst`` with ``tck`` stopped, and ``bist``, where a TAP reset
-       during the run leaves it going. The sign-off crossing check passes
+     - The ``trst`` test with ``tck`` stopped (part of the ``reset`` run
+       since release 1.3, as the sign-off command takes at most twelve
+       runs), and ``bist``, where a TAP reset during the run leaves it
+       going. The sign-off crossing check passes
        with the TAP's crossings listed (T13).
    * - L2
      - A write that draws WritePull and GO separately has two responses for
@@ -687,3 +691,124 @@ straddling the region's edge, every spare's orientation that of its row,
 and the fill under spares removed and filled again. A spare flop with its
 clock, data, scan input and enable low does nothing in shift mode, and its
 unknown output loads nothing.
+
+7 Review of release 1.3
+=======================
+
+The sixth review, by one reviewer who had no part in the change, read
+release 1.3's change (interface specification, sections 6.1 and 6.2), its
+RTL, the patch of each level, the patch script, the metal-only stage and
+its checks (sections 17 and 20) through concrete cases: a clear racing a
+drop, reset, scan shift through a taken flop, the hold of each new path
+and the taken spares' old tie nets. It ran the bench and eight mutants of
+the new RTL lines in a copy of the repository, read the layouts of a
+build of the change, and ran no layout tool. Its cases are listed below.
+
+.. list-table:: Review of release 1.3
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - A clear of one half in the cycle of a drop on the other half was
+       never run: a mutant in which that clear loses the other half's drop
+       passed all twelve bench runs.
+     - Medium
+     - ``ded_clear`` also sweeps a clear of one half against a drop on the
+       other, at each offset and with the dropping half's ``VALID`` at 0
+       and at 1, read at the pins.
+     - ``ded_clear``; the mutant fails it
+   * - G2
+     - The patch script evaluated a gate on the pins it named, while the
+       stage leaves an unnamed input on the tie net, so a NAND2 written
+       with one input would be proved as an inverter and built as a
+       constant 1. Only sign-off's ``equiv`` would see it.
+     - Medium
+     - Each gate must name every input of its kind, and an input tied to 1
+       is refused, as the groups tie low only (section 20.1).
+     - ``make metal-fail-pins``
+   * - G3
+     - The script proves the patch on one of the nets that compute a
+       signal (158 compute the partition's ``rst_n`` term), and the stage
+       joins the one nearest the spare. They are equal only with
+       ``scan_en`` and ``test_mode`` at 0, and no project script proves the
+       netlist that the stage built.
+     - Low-medium
+     - Section 20.1 states it. The sign-off command's ``equiv`` proves the
+       built netlist in function mode, and the scan shift simulation runs
+       the final netlist in shift mode. No own proof of the built netlist
+       was added.
+     - Sign-off ``equiv`` and ``make netlist-checks`` in the release run
+   * - G4
+     - The stage listed every cell named as a spare as free, and a taken
+       spare keeps its name, so a later fix on release 1.3 could take a
+       spare flop that chain 2 already runs through and disconnect it.
+     - Medium
+     - A spare is free only while its output drives no net (section
+       20.6).
+     - On release 1.3's own partition the stage finds 373 free spares and
+       67 that drive a net (40 tie cells and the 27 taken); on release 1.2
+       400 and 40
+   * - G5
+     - The new paths were held only to a slack of zero, and ``make
+       metal-paths-LEVEL`` reported their slack without judging it and was
+       not among ``make signoff``'s scripts. Flat timing reads a
+       partition's hold 4 to 6 ps worse than the partition alone.
+     - Medium-low
+     - The paths through every net of the patch must keep the functional
+       ECO's patch margins, 25 ps of setup and 6 ps of hold, and the
+       target is one of ``make signoff``'s scripts.
+     - ``make metal-paths-LEVEL``; ``make metal-paths-fail`` fails on
+       three scan-link nets at a hold margin of 30 ps
+   * - G6
+     - The stage's summary gave 863 router markers in the partition and
+       53,501 at the top after its routing pass. All lay against the
+       temporary blockages beside clock root wires, so a real marker on a
+       rerouted net could not be told from them.
+     - Low
+     - Markers of the pass are counted apart when an obstruction is a
+       source and the box meets a blockage; any other marker fails the
+       stage, beside the final check's markers.
+     - The stage's summary in the release run (0 others at both levels)
+   * - G7
+     - The mask compare failed only on a layer below M1, so a change on
+       the partition's supply straps (M7 and up) would have passed, where
+       section 20.4 allows only the routing layers.
+     - Medium-low
+     - Each level names the metal and via layers that its change may use,
+       and any other layer of the stack that differs fails.
+     - ``make mask-diff-selftest`` (M2 left out) and ``make
+       mask-diff-LEVEL``
+   * - G8
+     - The documents said more than the code did: the draft hand-off notes
+       had all four of the partition's chains change length; section 19.8
+       had the spare report fail on any spare input off its tie net;
+       section 19.7 allowed two substitutions of the mix where the patch
+       uses four; section 17 counted three new registers where the RTL
+       declared four (half 0's flag for tag bit 9, which no output reads);
+       section 20.3 put a buffer into every new scan link.
+     - Low
+     - The hand-off notes give the chains as the scan check traced them,
+       sections 19.7, 19.8 and 20.3 say what the scripts do, and the RTL
+       keeps half 1's flag alone.
+     - Sign-off ``equiv`` and the bench in the release run
+
+The review found the RTL, the patch gates and the bench in agreement with
+the interface specification for a clear in the cycle of a drop and a
+cycle either side, on each half: eight mutants of the new lines were
+caught (``OVERRUN`` kept through a same-cycle clear, the clear winning over
+a same-cycle drop, tag bit 9 from ``VALID``, one address clearing both
+halves, a read clearing, a clear without ``request``, ``OVERRUN`` set
+without ``VALID``, and the flag of tag bit 9 cleared by a write). The
+patch's polarity from each flop's QN, the taken flops' synchronous reset
+through ``keep`` and ``rst_n`` as in the RTL, the read data bits 30 and 9
+at 0 out of reset from an unknown start, the taken flops' clocks on
+ungated leaves 0.3 to 1.8 um away, the scan enables taken from the next
+flop, and the tie nets were found sound: only the used inputs leave a tie
+net, each group keeps its tie cell, and the tie cell of read data bit 30
+is left without a load as section 20.1 states. No net or cell is found by
+a typed coordinate.
