@@ -230,6 +230,10 @@ metal-cidr_host: $(BUILD)/cidr_host_metal/6_final.gds $(BUILD)/cidr_host_metal/c
 metal-cidr:      $(BUILD)/cidr_metal/6_final.gds $(BUILD)/cidr_metal/cidr_slow.lib $(BUILD)/cidr_metal/images/6_final.png
 release-1.3:     metal-cidr_host metal-cidr
 
+# The mask compare of the hand-off reads release 1.2's GDS of each level,
+# which the metal-only stage itself does not need
+release-1.3:     release-1.2
+
 # Each level's RTL of release 1.3, synthesized as the released one was,
 # for the equivalence of the final netlist. The top takes the partition as
 # a block, by release 1.0's views, as its own synthesis did.
