@@ -245,6 +245,7 @@ include scripts/unit_checks.mk
 include scripts/flat_checks.mk
 include scripts/spare_checks.mk
 include scripts/mask_checks.mk
+include scripts/mutant_checks.mk
 
 # Hand-off folders of both signed-off levels (make handoff)
 include flow/handoff.mk
@@ -288,6 +289,7 @@ ci:
 	$(MAKE) check-release-sources kept-selftest
 	$(MAKE) unit-checks-selftest flat-checks-selftest spare-report-selftest mask-diff-selftest
 	$(MAKE) mutant-equivalence mutant-equivalence-bad
+	$(MAKE) new-line-mutants new-line-mutants-bad
 	$(MAKE) signoff-function-cidr_host
 	$(MAKE) signoff-function-cidr
 	$(MAKE) coverage-cidr_host
