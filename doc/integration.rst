@@ -588,6 +588,52 @@ orientation.
 
 .. include:: generated/spares_cidr.rst
 
+8.3 Changes in release 1.3
+--------------------------
+
+Release 1.3 changes two registers that software sees, in the metal
+layers alone, on the spare cells of release 1.2 (Heimaey-CIDR
+specification, sections 17 and 20):
+
+- ``DED_LOGl`` of each partition gets ``OVERRUN`` in bit 30, and a write
+  to the log clears ``VALID`` and ``OVERRUN`` (Heimaey-CIDR interface
+  specification, section 6.2). Software that never writes the logs sees
+  them as before, except that ``OVERRUN`` reads 1 after a second drop.
+- ``PARAMS.REVISION`` (bits 23:16) reads 0x13, where releases 1.0 to 1.2
+  read zero. Software can read it to tell the releases apart.
+
+For integration:
+
+- No cell is added, removed, moved or resized at either level, fill
+  included, and no base layer changes. Pins, pin order, outline and the
+  partition's LEF are release 1.2's. The netlists, the Liberty views, the
+  SPEF and the GDS of both levels are new.
+- Only the masks listed below change. They come from ``make
+  mask-list-LEVEL``, which compares the GDS of releases 1.2 and 1.3 layer
+  by layer and fails if a layer below M1 differs.
+- Each partition clocks three more registers, taken from spare flops,
+  on leaves of its ``clk`` tree, and puts each into a scan chain ahead of
+  the nearest scan flop with a spare buffer in its scan input. Chain 1
+  grows from 1,157 to 1,159 flops and chain 2 from 1,179 to 1,180, whose
+  scan output is no longer inverted against its input; chains 0 and 3 and
+  the top's own chains are unchanged. A test program must take the new
+  lengths and chain 2's polarity from the scan check's list
+  (``make netlist-checks``). The flat clock insertion and skew stay within
+  the specification's limits with the new sinks.
+- The partition takes 27 spares from 5 of its 40 groups, and the top 5
+  spares from 2 of its 141 groups. The spares taken, and the reach of
+  those left, are in the spare reports (``make spare-report-LEVEL``); the
+  taken cells lose their do-not-touch mark. The groups used are listed
+  below.
+
+.. include:: generated/metal_cidr_host.rst
+
+.. include:: generated/masks_cidr_host.rst
+
+.. include:: generated/metal_cidr.rst
+
+.. include:: generated/masks_cidr.rst
+
 9 Estimates
 ===========
 

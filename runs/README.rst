@@ -122,6 +122,14 @@ The table lists the runs in the order they were made.
    S10    cidr         ECO         9.6      0.0        8.6       n/a              0      n/a
    R6     cidr_host    ECO         22.9     0.0        10.3      n/a              0      n/a
    R6     cidr         ECO         23.9     0.0        8.5       n/a              0      n/a
+   M1     cidr_host    ECO         15.8     0.0        7.1       n/a              0      n/a
+   M1     cidr         ECO         n/a      n/a        n/a       n/a              0      n/a
+   M2     cidr_host    ECO         15.4     0.0        2.7       n/a              0      n/a
+   M2     cidr         ECO         9.6      0.0        8.6       n/a              0      n/a
+   M3     cidr_host    ECO         15.4     0.0        9.8       n/a              0      n/a
+   M3     cidr         ECO         9.6      0.0        8.6       n/a              0      n/a
+   M4     cidr_host    ECO         22.4     0.0        10.3      n/a              0      n/a
+   M4     cidr         ECO         23.9     0.0        8.5       n/a              0      n/a
    =====  ===========  ==========  =======  =========  ========  ===============  =====  ========================
 
 The slack of P1 is synthesis's own estimate of the layout. Each run was
@@ -166,6 +174,13 @@ E5 ran the ECO stages on bad inputs, where each must fail (E5 ECO stages
 on bad inputs). R6 is the run of ``make signoff SIGNOFF_FLAGS=--record``
 from a clean checkout of ``d8d51d3`` that signed off release 1.2; its rows
 give sign-off's slack of the spare stages' layouts.
+M1 to M3 are trials of release 1.3's metal-only stage on release 1.2
+rebuilt in this repository, with the stage's own figures (M1 to M4
+Metal-only stage trials). M4 is a run of ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of ``d780e0b``, before the
+review of release 1.3, with sign-off's figures; it was stopped in the
+project's scripts. E6 ran the metal-only stage and its checks on bad
+inputs.
 ``signoff.csv`` holds the figures of the last whole sign-off runs, written
 by the sign-off command's ``--record``.
 
@@ -202,4 +217,8 @@ The records below tell what each run decided.
                                                              pin access, clock roots held
    E5           ``E5_eco_stage_failures.rst``                both ECO stages fail on bad inputs
    R6           ``R6_signoff.rst``                           release 1.2 signed off
+   M1 to M4     ``M1_metal_stage.rst``                       blockages keep the root spacing,
+                                                             places relaxed, scan-link buffers
+   E6           ``M1_metal_stage.rst``                       the metal-only stage fails on
+                                                             bad inputs
    ===========  ===========================================  ==================================
