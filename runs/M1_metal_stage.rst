@@ -122,7 +122,8 @@ rewired input, which that layout has already moved::
 ``make metal-fail`` runs the stage, the patch script and the path check
 where each must fail, and passes only when each fails for its own reason.
 The lines below are from its run on the build of run R7 (``e18275d``),
-whose layouts equal release 1.3's, where it passed.
+whose layouts equal release 1.3's, where it passed; on the release run
+R8's build it passed again with the same lines.
 
 - ``metal-fail-kind`` gives the partition's patch an OAI21 for
   ``read30``, a kind that the mix lacks. The patch script stops::

@@ -130,6 +130,10 @@ The table lists the runs in the order they were made.
    M3     cidr         ECO         9.6      0.0        8.6       n/a              0      n/a
    M4     cidr_host    ECO         22.4     0.0        10.3      n/a              0      n/a
    M4     cidr         ECO         23.9     0.0        8.5       n/a              0      n/a
+   R7     cidr_host    ECO         22.4     0.0        10.3      n/a              0      n/a
+   R7     cidr         ECO         23.9     0.0        8.5       n/a              0      n/a
+   R8     cidr_host    ECO         22.4     0.0        10.3      n/a              0      n/a
+   R8     cidr         ECO         23.9     0.0        8.5       n/a              0      n/a
    =====  ===========  ==========  =======  =========  ========  ===============  =====  ========================
 
 The slack of P1 is synthesis's own estimate of the layout. Each run was
@@ -180,7 +184,10 @@ Metal-only stage trials). M4 is a run of ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean checkout of ``d780e0b``, before the
 review of release 1.3, with sign-off's figures; it was stopped in the
 project's scripts. E6 ran the metal-only stage and its checks on bad
-inputs.
+inputs. R7 and R8 are runs of ``make signoff SIGNOFF_FLAGS=--record`` from
+clean checkouts of ``e18275d`` and ``f33b48f``: R7 failed the mask compare
+on release 1.2's missing GDS, and R8 signed off release 1.3. Their rows
+give sign-off's slack of the metal-only stages' layouts.
 ``signoff.csv`` holds the figures of the last whole sign-off runs, written
 by the sign-off command's ``--record``.
 
@@ -221,4 +228,5 @@ The records below tell what each run decided.
                                                              places relaxed, scan-link buffers
    E6           ``M1_metal_stage.rst``                       the metal-only stage fails on
                                                              bad inputs
+   R7, R8       ``R8_signoff.rst``                           release 1.3 signed off
    ===========  ===========================================  ==================================

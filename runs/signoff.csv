@@ -9,11 +9,11 @@ cidr,exceptions,14
 cidr,hold_slack_ns,0.008467
 cidr,max_delays_ns,50.889
 cidr,period_ns,0.889
-cidr,power_mw,152.808
+cidr,power_mw,152.831
 cidr,setup_slack_ns,0.023892
-cidr,synth_cells,39221
+cidr,synth_cells,39218
 cidr,timed_endpoints,86352
-cidr,wire_length_um,627311
+cidr,wire_length_um,627435
 cidr_host,bench_h2d_latency_cycles,6
 cidr_host,bench_requests_per_cycle,2
 cidr_host,cell_area_um2,3260.8
@@ -23,8 +23,8 @@ cidr_host,excepted_endpoints,0
 cidr_host,exceptions,8
 cidr_host,hold_slack_ns,0.010251
 cidr_host,period_ns,0.889
-cidr_host,power_mw,23.5516
-cidr_host,setup_slack_ns,0.022887
-cidr_host,synth_cells,16714
-cidr_host,timed_endpoints,30809
-cidr_host,wire_length_um,133256
+cidr_host,power_mw,23.5571
+cidr_host,setup_slack_ns,0.022363
+cidr_host,synth_cells,16789
+cidr_host,timed_endpoints,30830
+cidr_host,wire_length_um,133682

@@ -14,64 +14,74 @@ SEC-DED protected remap table. The unit is built on ASAP7 for 1.125 GHz
 
 ![Routed top level, four partitions over the crossbar strip](doc/figures/cidr_routed.png)
 
-The picture is the routed top of release 1.2 (placement density), made in
-run R6 by `make signoff` from a clean checkout of commit `d8d51d3`.
+The picture is the routed top of release 1.3 (placement density), made in
+run R8 by `make signoff` from a clean checkout of commit `f33b48f`.
 
 ## Releases
 
-Each release is named by its commit. The repository builds all three:
+Each release is named by its commit. The repository builds all four:
 `make release-1.0` builds the layouts of release 1.0 from its own copies
 of the RTL files that 1.1 changed (`release/1.0`), `make release-1.1`
-makes release 1.1 from them, and `make release-1.2` (part of `make
-signoff`) makes release 1.2 from release 1.1's routed databases.
+makes release 1.1 from them, `make release-1.2` makes release 1.2 from
+release 1.1's routed databases, and `make release-1.3` (part of `make
+signoff`) makes release 1.3 from release 1.2's routed databases. Releases
+1.1 and 1.2 read their own copies of the two RTL files that 1.3 changed
+(`release/1.2`).
 
 | Release | Commit | Signed off in | What it is |
 |---|---|---|---|
 | 1.0 | `884d1de` | R4, `make signoff` from a clean checkout of `6a3859f` | the unit as specified, RTL frozen at `ecdebd0` |
 | 1.1 | `509d0a0` | R5, `make signoff` from a clean checkout of `bb903cd` | 1.0 with the double-bit error logs `DED_LOG0` and `DED_LOG1` of each partition, added as a functional ECO on 1.0's routed databases |
 | 1.2 | `87410e1` | R6, `make signoff` from a clean checkout of `d8d51d3` | 1.1 with spare cells at both levels, placed as an ECO on 1.1's routed databases |
+| 1.3 | this commit | R8, `make signoff` from a clean checkout of `f33b48f` | 1.2 with `DED_LOGl.OVERRUN`, a clear of each log on write, and `PARAMS.REVISION`, made as a metal-only ECO on 1.2's spares |
 
 ## Status
 
-This is **release 1.2**, and the unit is **signed off**. In run R6, `make
+This is **release 1.3**, and the unit is **signed off**. In run R8, `make
 signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-`d8d51d3` rebuilt release 1.0 at both levels, checked it against its
-recorded digests, made release 1.1 from it, made release 1.2 by the spare
-stage of each level, and gave SIGNOFF PASS for the partition `cidr_host`
-(29 checks passed) and for the top `cidr` (30 checks passed), and
-every project script passed. `signoff run --release` passed at both
-levels on R6's build, and `make handoff` built the views of both levels
-from it. `signoff/pending` lists nothing. The release commit differs from
-`d8d51d3` in documents and the sign-off record, and in the time-out of a
-gate-level run, raised from 600 to 1,200 s after the top's scan shift
-took 590 s in R6.
+`f33b48f` rebuilt release 1.0 at both levels, checked it against its
+recorded digests, made releases 1.1 and 1.2 from it, made release 1.3 by
+the metal-only stage of each level, and gave SIGNOFF PASS for the
+partition `cidr_host` (29 checks passed) and for the top `cidr` (30
+checks passed), and every project script passed. `signoff run --release`
+passed at both levels on R8's build, and `make handoff` built the views
+of both levels from it. `signoff/pending` lists nothing. The release
+commit differs from `f33b48f` in documents and the sign-off record only.
+The run before it, R7 (`e18275d`), passed sign-off at both levels but
+failed both mask compares, because `make signoff` made release 1.2's
+routed databases and not their GDS (`runs/R8_signoff.rst`).
 
-Release 1.2 adds spare cells to both levels as an ECO on release 1.1's
-routed databases, so that a late fix can be made in the metal layers
-alone (specification, section 19). Each group holds a scan flop, two
-NAND2, two NOR2, two AO22, two inverters, a buffer and the tie cell that
-ties every input low; outputs are left open. Groups stand on a staggered
-lattice of 22 um wherever there is logic: 40 in the partition (1.54% of
-its standard-cell area, 160 in the four copies) and 141 at the top
-(1.77%). The stage moved, resized and removed no start cell and routed
-only the new tie nets (40 and 141 nets), with every other net held and
-its wires compared with the start (runs S1 to S11,
-`runs/S1_spare_stage.rst`). Pins, pin order and outline of both levels
-are release 1.1's. Both ECO stages were seen to fail on bad inputs (run
-E5, `runs/E5_eco_stage_failures.rst`).
+Release 1.3 makes one change that software sees, in the metal layers
+alone. `DED_LOGl` of each partition gets `OVERRUN` (bit 30), set by a drop
+while `VALID` is 1, and a write to the log clears its `VALID` and
+`OVERRUN`; a drop in the cycle of the write is the first after the clear
+(interface specification, section 6.2). `PARAMS.REVISION` (bits 23:16)
+reads 0x13, where releases 1.0 to 1.2 read zero. The patch of each level
+is written as gates of the spare mix (`eco/1.3`), found on release 1.2's
+layout netlist and proved on all patterns of its support by
+`scripts/metal_patch.py`. The stage (`flow/metal_eco.tcl`) takes the
+nearest free spares, 21 gates, 3 flops and 3 buffers from 5 groups in
+the partition and 5 gates from 2 groups at the top; clocks each taken flop
+from the nearest `clk` leaf and stitches it into the chain ahead of the
+nearest scan flop; and routes only the nets whose pins changed (55 and
+14), with every other net held and its wires compared with release 1.2.
+No cell is added, removed, moved or resized, fill included, and only
+M1 to M6 (partition) and M1 to M7 (top) and their vias change
+(specification, section 20; runs M1 to M4, `runs/M1_metal_stage.rst`).
+The stage and its checks were seen to fail on bad inputs (run E6).
 
 The table below lists the targets against what has been measured. Every
-figure names the run that made it: R6 is release 1.2's run above, R5 the
-run of `make signoff` from a clean checkout of `bb903cd` that signed off
-release 1.1, and the other runs are the flow runs of `runs/`, whose
-records name their settings. Where a figure moved with release 1.2, the
-1.1 figure of R5 stands beside it. Routed figures are after extraction,
+figure names the run that made it: R8 is release 1.3's run above, R6 the
+run of `make signoff` from a clean checkout of `d8d51d3` that signed off
+release 1.2, and the other runs are the flow runs of `runs/`, whose
+records name their settings. Where a figure moved with release 1.3, the
+1.2 figure of R6 stands beside it. Routed figures are after extraction,
 setup at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner
 (FF), with 5% OCV and 27 ps of uncertainty. SRAM figures rest on the kit's
 typical-only view and are estimates. Cell counts are synthesis's and do
 not count spares.
 
-| Target | Limit | Release 1.2 (R6) | Release 1.1 where it moved (R5) |
+| Target | Limit | Release 1.3 (R8) | Release 1.2 where it moved (R6) |
 |---|---|---|---|
 | Sustained requests a cycle, lowest partition | 2.0 | 2.000, bench `workload` | |
 | H2D latency without contention | at most 8 cycles | 6, bench `latency` | |
@@ -79,47 +89,56 @@ not count spares.
 | Host turnaround that still sustains 2.0 (768 tags) | stated in the specification | 371 cycles, bench `exhaustion` | |
 | Coverage, lines and branches | at least 90% | 100% / 100% at both levels, after the listed exclusions | |
 | Mutants caught, all / control | 85% / 70% | partition 100% / 95%, top 93.3% / 100%; the partition's survivor is proved equivalent | |
-| Setup at 889 ps, partition | no violation | +22.9 ps | +22.7 ps |
+| Mutants of release 1.3's new RTL lines | every one caught | 22 of 22, `make new-line-mutants` (CI) | none |
+| Setup at 889 ps, partition | no violation | +22.4 ps | +22.9 ps |
 | Hold, partition | no violation | +10.3 ps | |
 | Static IR drop, partition | at most 0.5% a rail | 0.33% VDD, 0.40% VSS at 23.6 mW | |
 | Setup at 889 ps, top | no violation | +23.9 ps | |
 | Hold, top | no violation | +8.5 ps | |
+| Paths through the metal patch, setup / hold | the patch margins, 25 ps / 6 ps | partition +79.6 / +20.9 ps, top +40.0 / +65.2 ps, `make metal-paths-LEVEL` | none |
 | Registers on port paths near the mean clock arrival | within 5% of the period | pass at both levels | |
 | Static IR drop, top | at most 1.9% a rail | 1.39% VDD, 1.44% VSS at 152.8 mW | |
-| Power-virus activity annotated, top / partition | at least 95% of pins | 100% of 241,931 / 100% of 87,752 | 238,547 / 86,792 pins |
+| Power-virus activity annotated, top / partition | at least 95% of pins | 100% of 241,936 / 100% of 87,779 | 241,931 / 87,752 pins |
 | DRC and LVS, both levels | clean | clean (DRC on the windows that the command draws) | |
 | Router DRC markers, partition / top | 0 | 0 / 0 | |
 | Flat timing over the hierarchy, every mode, both corners | no violation | setup +9.6 ps, hold +8.6 ps, `make flat-checks` | |
-| Clock insertion and skew, flat | at most 595 ps and 100 ps | 420.7 to 478.5 ps, 57.7 ps, `make flat-clock`; the spare flops, on no clock, are named | 420.7 to 478.4 ps |
+| Clock insertion and skew, flat | at most 595 ps and 100 ps | 420.7 to 478.5 ps, 57.7 ps, `make flat-clock`, the taken spare flops among the sinks; the spare flops left, on no clock, are named | |
 | SLVT share, partition / top / unit | at most 32% | 3.45% / 5.98% / 4.60%, `make slvt-share`, spares apart | |
-| Scan chains, shift simulation | every flop on a chain | 4 chains and 21 chains, all match; partition chain 2 holds 1,179 flops; the spare flops, tied off, are named off the chains | |
+| Scan chains, shift simulation | every flop on a chain | 4 chains and 21 chains, all match; partition chains 1 and 2 hold 1,159 and 1,180 flops, chain 2 no longer inverted; the spare flops left, tied off, are named off the chains | chains 1 and 2: 1,157 and 1,179 |
 | No unknown control output after reset | none | none at either level, `make netlist-checks` | |
-| Frozen start, partition | release 1.1's placement, pins, pin order, outline, clock tree and logic kept | pass: 440 cells added, 0 removed, 0 resized, 0 moved, 40 nets routed again; the 40 spare flops are allowed as added registers | 189 added, 869 nets (on 1.0) |
-| Frozen start, top | the same, on release 1.1's top | pass: 1,551 cells added, 0 removed, 0 resized, 0 moved, 141 nets routed again; the 141 spare flops are allowed as added registers | netlist only, files by `make check-top-kept` |
-| Equivalence with the release 1.1 RTL, both levels | proved | pass, sign-off `equiv` at both levels | partition only |
-| Spare groups, partition / top | about 1.5%, at most 2% of standard-cell area | 40 groups, 440 cells, 1.54% / 141 groups, 1,551 cells, 1.77%, `make spare-report-LEVEL` | none |
-| Reach of spare gates, largest / 95th percentile | 17.8 um | partition 13.7 / 10.2 um, top 15.4 / 10.7 um | |
-| Reach of spare flops, largest / 95th percentile | 28 um | partition 14.3 / 10.9 um, top 37.3 / 19.9 um (680 cells beyond, see below) | |
+| Frozen start, partition | release 1.2's base layers, pins, pin order and outline kept | pass: 0 cells added, 0 removed, 0 resized, 0 moved, 55 nets routed again | release 1.1's placement and more: 440 added, 40 nets |
+| Frozen start, top | the same, on release 1.2's top | pass: 0 cells added, 0 removed, 0 resized, 0 moved, 14 nets routed again | 1,551 added, 141 nets |
+| Changed masks, partition / top | metal layers of the routing alone | M1 to M6 and V1 to V5 / M1 to M7 and V1 to V6, no base layer, `make mask-diff-LEVEL` | none |
+| Equivalence with the release 1.3 RTL, both levels | proved | pass, sign-off `equiv` at both levels | release 1.1 RTL |
+| Spare groups, partition / top | about 1.5%, at most 2% of standard-cell area | 40 groups, 440 cells, 1.54% / 141 groups, 1,551 cells, 1.77%; taken by release 1.3: 27 from 5 groups / 5 from 2 groups; left: 413 / 1,546, `make spare-report-LEVEL` | none taken |
+| Reach of the spare gates left, largest / 95th percentile | 17.8 um | partition 23.3 / 13.9 um (the groups beside the logs lost their inverters and buffer), top 19.7 / 10.6 um | 13.7 / 10.2 um, 15.4 / 10.7 um |
+| Reach of the spare flops left, largest / 95th percentile | 28 um | partition 21.4 / 13.1 um, top 37.3 / 19.9 um (680 cells beyond, see below) | partition 14.3 / 10.9 um |
 | Partition starting utilization | 54% | 53.6% (63.288 x 123.930 um) | |
 | Outline about 2:1, top | 1.8 to 2.2, at most 62,000 um2 | 334.64 x 183.87 um, 1.82:1, 61,530 um2, `make check-floorplan-cidr` | |
 | Outline, partition | about 1:2, at most 7,850 um2 | 63.288 x 123.930 um, 1:1.96, 7,843 um2 | |
 | Top channels | at most 12 um | 10.15 um | |
-| Cells, partition / top (synthesis) | 44,000 / 36,000, synthesis up to 1.5 times | 16,714 / 39,221 | |
+| Cells, partition / top (synthesis) | 44,000 / 36,000, synthesis up to 1.5 times | 16,789 / 39,218 (release 1.3's RTL) | 16,714 / 39,221 |
 | Power at the power-virus activity | estimate 150 mW | 152.8 mW | |
 | Sign-off | SIGNOFF PASS at every level | partition PASS (29 passed), top PASS (30 passed); `--release` passed at both | |
 
-Short excerpts of the sign-off reports are in `runs/R6_signoff.rst` (and
-for releases 1.1 and 1.0 in `runs/R5_signoff.rst` and `runs/R4_signoff.rst`).
+Short excerpts of the sign-off reports are in `runs/R8_signoff.rst` (and
+for releases 1.2, 1.1 and 1.0 in `runs/R6_signoff.rst`,
+`runs/R5_signoff.rst` and `runs/R4_signoff.rst`).
 
 What is closed:
 
 - Specification, interface, review and integration documents (`doc/`),
   protocol models (`formal/`), Python reference model (`model/`).
-- RTL of both levels at `TAGS_PER_HOST` = 768, frozen, with release 1.1's
-  one change (specification, section 17).
+- RTL of both levels at `TAGS_PER_HOST` = 768, frozen, with the changes
+  of releases 1.1 and 1.3 (specification, section 17).
 - Testbench: its runs pass in Verilator and in the simulator's four-state
   mode, from any start state; bench, coverage, mutants and gate-level
-  simulation pass at both levels in the sign-off command.
+  simulation pass at both levels in the sign-off command. The `ded_clear`
+  run clears each log with no drop, after one and after two drops, with
+  drops on both halves in one cycle, and sweeps a drop on the same and on
+  the other half across the cycle of the clear, read at the pins; the
+  `registers` and `ded_clear` runs read `PARAMS.REVISION`. The 22
+  mutants of the new RTL lines are caught (`make new-line-mutants`).
 - Release 1.1 as a functional ECO: the patch script, the partition's ECO
   stage, the top's merge and the digests of release 1.0 as rebuilt
   (`release/1.0/layout.sha256`, `make check-release-1.0`).
@@ -146,16 +165,30 @@ What is closed:
 - The power grid on the wide die: 28 bumps, the feed points read from the
   layout, the hot spots of both levels recorded in the specification,
   section 13, and the IR maps in `doc/figures`, made again from R6.
+- Release 1.3 as a metal-only ECO: the plan (specification, section 20),
+  the patch of each level (`eco/1.3`) written as gates of the spare mix
+  and proved on all patterns of its support by `scripts/metal_patch.py`,
+  the metal-only stage of each level, the frozen sections of both sign-off
+  configurations on release 1.2's routed layouts with `base_layers`, pins,
+  pin order and outline kept, `equiv` against the synthesis of release
+  1.3's RTL, the slack through every net of the patch against the patch
+  margins, the mask compare of releases 1.2 and 1.3 (`make
+  mask-diff-LEVEL`), the spares taken and left in the spare report, and
+  the hand-off notes of integration, section 8.3. Review finding C10
+  (patches found by random simulation) does not apply to release 1.3's
+  patch, which is written by hand and proved; it stays open for release
+  1.1's patch script.
 - The project's own scripts: scan shift through every chain and four-state
   reset of both final netlists, flat timing over the hierarchy in every
   mode at both corners, flat clock insertion and skew, the SLVT share, the
   IR hot-spot record, the bump feed points, the floorplan check of both
   levels, the spare report of both levels, the top's kept files of
-  release 1.1 and release 1.0's digests. Each was seen to fail on a bad
-  input.
+  release 1.1, release 1.0's digests, the slack through the metal patch,
+  the mask compare and the mutants of release 1.3's new lines. Each was
+  seen to fail on a bad input.
 - `make signoff` and `make handoff` (the hand-off views of both levels,
-  listed in the integration notes, section 8, with what releases 1.1 and
-  1.2 changed for integration in sections 8.1 and 8.2).
+  listed in the integration notes, section 8, with what releases 1.1 to
+  1.3 changed for integration in sections 8.1 to 8.3).
 
 What is open, with its reason:
 
@@ -163,9 +196,32 @@ What is open, with its reason:
   (167 cells) rather than adding the new words to it, so the partition's
   setup margin fell from +32.6 to +22.7 ps (review finding C3). A search
   for one new net to join to each old input saved at most 11 cells.
-- The patch script finds changed logic by random simulation and proves
-  nothing itself; sign-off's `equiv` proves the final netlist (review
-  finding C10).
+- Release 1.1's patch script finds changed logic by random simulation and
+  proves nothing itself; sign-off's `equiv` proves the final netlist
+  (review finding C10). Release 1.3's patch is written by hand instead.
+- Release 1.3's patch script proves each changed register's next state on
+  all patterns of its support, except where the support is too wide: the
+  read data bit 9 register, whose rewired gate input is proved instead
+  and the register held on random patterns. It proves the patch on one
+  of the nets that compute a signal, and the stage may join an equal one
+  nearer the spare; they are equal in function mode only. No project
+  script proves the netlist that the stage built; sign-off's `equiv` does,
+  in function mode (review finding G3).
+- Three of the partition's spare groups beside the logs gave up both
+  inverters and the buffer to release 1.3, so the nearest spare inverter
+  or buffer left is beyond the 17.8 um reach for 356 and 385 of the
+  partition's 19,747 function cells (up to 23.3 um); each kind still
+  passes on its 95th percentile (13.3 and 13.9 um).
+- Some legs of release 1.3's partition patch are 20 to 53 um long, beyond
+  the 17.8 um reach, since the logs and the read data registers lie about
+  50 um apart; the paths keep +79.6 ps of setup or more (specification,
+  section 20.5).
+- The bench's sweep of a clear against the other half's drop meets the
+  dropping half's `VALID` at 0 in one step of each pairing, and never
+  sweeps a drop onto an `OVERRUN` already set, nor drops on both halves in
+  the cycle of a clear; those are checked at fixed times only. The `trst`
+  case runs inside the `reset` run, as the sign-off command takes at most
+  twelve runs.
 - The crossbars' M2 wires over the upper middle of the top's strip leave
   no site for a spare flop, whose cell has M2 shapes on five of its seven
   tracks: the nearest spare flop lies beyond its 28 um reach for 680 of
@@ -182,7 +238,10 @@ What is open, with its reason:
   about a tenth of the partition's cells (review finding D8); 18 um would
   have cost 2.5% of the area.
 - The ECO stages' failure on a router marker was not fed a bad input of
-  its own; trials S4 and S7 ended on it with real markers.
+  its own; trials S4 and S7 ended on it with real markers. The metal-only
+  stage's stops on a marker, a negative slack, a changed held wire and a
+  changed cell, and its count of markers against the temporary
+  blockages, were not fed a bad input either.
 - Release 1.1's top is release 1.0's database, whose kept files `make
   check-top-kept` still compares; release 1.2's top is judged by the
   sign-off command's frozen check.
@@ -199,9 +258,10 @@ What is open, with its reason:
   detailed routing leaves no marker. A region for the west zone's units
   costs about 1,500 tracks (T39 against T45).
 - The sign-off DRC check judges the windows that it draws. Two more draws
-  of the partition were run (`runs/R6_signoff.rst`); no full-die run of
-  the deck was made.
-- The top synthesizes to 39,221 cells, above the plan's 18,000; the
+  of release 1.2's partition and one of release 1.3's were run
+  (`runs/R6_signoff.rst`, `runs/R8_signoff.rst`); no full-die run of the
+  deck was made.
+- The top synthesizes to 39,218 cells, above the plan's 18,000; the
   locked limits allow synthesis 1.5 times their setting of 36,000, and
   the size check passes.
 - The top's surviving mutants are listed by the sign-off reports; both
@@ -220,8 +280,9 @@ make ci
 
 It runs the reference model's tests, the checks that release 1.0 is
 built from its own sources, the self-tests of the kept-files check, the
-SLVT share and IR record, the flat judge and the spare report, the
-mutant proof and its failing case, `signoff run --only
+SLVT share and IR record, the flat judge, the spare report and the mask
+compare, the mutant proof and its failing case, the mutants of release
+1.3's new RTL lines and their failing case, `signoff run --only
 lock,design,bench,mutants` and `--only coverage` on both levels, the
 partition's flow through placement with its constraint, supply and macro
 checks, the equivalence of the placed netlist with the RTL and the
@@ -233,19 +294,27 @@ protocol models, outside CI, about four minutes), `make flow-cidr_host`
 and `make flow-cidr` (each level through placement), `make
 release-1.0` (both levels of release 1.0 to GDS with their routed views),
 `make release-1.1` (release 1.1 from them), `make release-1.2` (release
-1.2 from release 1.1), `make spare-report-LEVEL` and `make
-spare-list-LEVEL` (the spare report, and the list of groups that the
-integration notes include), `make eco-fail` (both ECO stages on bad
-inputs, where each must fail), `make mutant-equivalence`
+1.2 from release 1.1), `make release-1.3` (release 1.3 from release 1.2;
+`make metal-patch-LEVEL` writes a level's patch and `make metal-LEVEL`
+runs its metal-only stage), `make metal-paths-LEVEL` (the slack through
+the patch's nets), `make mask-diff-LEVEL` and `make mask-list-LEVEL` (the
+layer compare of releases 1.2 and 1.3, and the list of changed masks that
+the integration notes include), `make spare-report-LEVEL` and `make
+spare-list-LEVEL` (the spare report, and the lists of groups and of taken
+spares that the integration notes include), `make eco-fail` (both ECO
+stages on bad inputs, where each must fail), `make metal-fail` (the
+metal-only stage, the patch script and the path check on bad inputs),
+`make new-line-mutants`, `make mutant-equivalence`
 (the mutant proof, about a minute), `make
 netlist-checks` (scan shift and four-state reset of the final netlists),
 `make handoff` (the hand-off folders of both signed-off levels,
 `build/handoff/`), `make flat-checks`, `make slvt-share`, `make
 ir-record-LEVEL`, `make bump-sources` and `make figures`. The whole
 sign-off of a level is `signoff run signoff/LEVEL.toml`, and `make signoff`
-rebuilds the three releases from a clean checkout and runs the sign-off
-command and the project's own scripts on release 1.2, about 75
-minutes on 15 cores (R6); `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`.
+rebuilds the four releases from a clean checkout and runs the sign-off
+command and the project's own scripts on release 1.3, about 82
+minutes on 15 cores (R8); `make signoff SIGNOFF_FLAGS=--record` also
+renews `runs/signoff.csv`.
 The top's outline is a setting (`OUTLINE` in `flow/cidr.settings.tcl`):
 `wide` is the released one, and `r3` rebuilds run R3's 1.68:1 floorplan
 with the builder's own clock tree.
