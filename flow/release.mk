@@ -78,15 +78,22 @@ $(eval $(call product_targets,cidr,$(TOP_ECO_DIR),_eco))
 RELEASE_DIGESTS := release/1.0/layout.sha256
 RELEASE_LAYOUT  := $(foreach level,$(LEVELS),$(BUILD)/$(level)_route/6_final.def $(BUILD)/$(level)_route/6_final.v)
 
-# Releases 1.0 and 1.1 must be synthesized from their own copies
+# Releases 1.0 and 1.1 must be synthesized from their own copies. The
+# commands go to a file first: grep -q on a pipe can end make with SIGPIPE,
+# which the shell's pipefail turns into a failure, or into a pass under !.
+RELEASE_SOURCES := $(BUILD)/release_sources
 .PHONY: check-release-sources
 check-release-sources:
-	$(MAKE) -n -B $(BUILD)/cidr_host/1_synth.v | grep -q ' $(RELEASE_BASE)/rtl/host/cidr_host_regs.sv '
-	! $(MAKE) -n -B $(BUILD)/cidr_host/1_synth.v | grep -q ' rtl/host/cidr_host_regs.sv '
-	$(MAKE) -n -B $(ECO_SYNTH)/1_synth.v | grep -q ' release/1.2/rtl/host/cidr_host_regs.sv '
-	! $(MAKE) -n -B $(ECO_SYNTH)/1_synth.v | grep -q ' rtl/host/cidr_host_regs.sv '
-	$(MAKE) -n -B $(BUILD)/cidr/1_synth.v BLOCK_VIEWS= | grep -q ' release/1.2/rtl/top/cidr_regs.sv '
-	! $(MAKE) -n -B $(BUILD)/cidr/1_synth.v BLOCK_VIEWS= | grep -q ' rtl/top/cidr_regs.sv '
+	mkdir -p $(RELEASE_SOURCES)
+	$(MAKE) -n -B $(BUILD)/cidr_host/1_synth.v > $(RELEASE_SOURCES)/cidr_host_1.0.txt
+	$(MAKE) -n -B $(ECO_SYNTH)/1_synth.v > $(RELEASE_SOURCES)/cidr_host_1.1.txt
+	$(MAKE) -n -B $(BUILD)/cidr/1_synth.v BLOCK_VIEWS= > $(RELEASE_SOURCES)/cidr_1.0.txt
+	grep -q ' $(RELEASE_BASE)/rtl/host/cidr_host_regs.sv ' $(RELEASE_SOURCES)/cidr_host_1.0.txt
+	! grep -q ' rtl/host/cidr_host_regs.sv ' $(RELEASE_SOURCES)/cidr_host_1.0.txt
+	grep -q ' release/1.2/rtl/host/cidr_host_regs.sv ' $(RELEASE_SOURCES)/cidr_host_1.1.txt
+	! grep -q ' rtl/host/cidr_host_regs.sv ' $(RELEASE_SOURCES)/cidr_host_1.1.txt
+	grep -q ' release/1.2/rtl/top/cidr_regs.sv ' $(RELEASE_SOURCES)/cidr_1.0.txt
+	! grep -q ' rtl/top/cidr_regs.sv ' $(RELEASE_SOURCES)/cidr_1.0.txt
 	echo "releases 1.0 and 1.1 are synthesized from their own copies under release/"
 
 .PHONY: record-release-1.0 check-release-1.0
