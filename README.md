@@ -33,7 +33,7 @@ signoff`) makes release 1.3 from release 1.2's routed databases. Releases
 | 1.0 | `884d1de` | R4, `make signoff` from a clean checkout of `6a3859f` | the unit as specified, RTL frozen at `ecdebd0` |
 | 1.1 | `509d0a0` | R5, `make signoff` from a clean checkout of `bb903cd` | 1.0 with the double-bit error logs `DED_LOG0` and `DED_LOG1` of each partition, added as a functional ECO on 1.0's routed databases |
 | 1.2 | `87410e1` | R6, `make signoff` from a clean checkout of `d8d51d3` | 1.1 with spare cells at both levels, placed as an ECO on 1.1's routed databases |
-| 1.3 | this commit | R8, `make signoff` from a clean checkout of `f33b48f` | 1.2 with `DED_LOGl.OVERRUN`, a clear of each log on write, and `PARAMS.REVISION`, made as a metal-only ECO on 1.2's spares |
+| 1.3 | `d8d908c` | R8, `make signoff` from a clean checkout of `f33b48f` | 1.2 with `DED_LOGl.OVERRUN`, a clear of each log on write, and `PARAMS.REVISION`, made as a metal-only ECO on 1.2's spares |
 
 ## Status
 
@@ -49,7 +49,10 @@ of both levels from it. `signoff/pending` lists nothing. The release
 commit differs from `f33b48f` in documents and the sign-off record only.
 The run before it, R7 (`e18275d`), passed sign-off at both levels but
 failed both mask compares, because `make signoff` made release 1.2's
-routed databases and not their GDS (`runs/R8_signoff.rst`).
+routed databases and not their GDS (`runs/R8_signoff.rst`). The
+commits after the release commit name it here and make CI's check of the
+release sources read make's commands from a file, since `grep -q` on a
+pipe could end make with SIGPIPE, which failed one CI run.
 
 Release 1.3 makes one change that software sees, in the metal layers
 alone. `DED_LOGl` of each partition gets `OVERRUN` (bit 30), set by a drop
