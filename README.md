@@ -167,7 +167,7 @@ What is closed:
   and fast corners (runs T45, T50, R4).
 - The power grid on the wide die: 28 bumps, the feed points read from the
   layout, the hot spots of both levels recorded in the specification,
-  section 13, and the IR maps in `doc/figures`, made again from R6.
+  section 13, and the IR maps in `doc/figures`, made again from R8.
 - Release 1.3 as a metal-only ECO: the plan (specification, section 20),
   the patch of each level (`eco/1.3`) written as gates of the spare mix
   and proved on all patterns of its support by `scripts/metal_patch.py`,
