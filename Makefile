@@ -246,6 +246,7 @@ include scripts/flat_checks.mk
 include scripts/spare_checks.mk
 include scripts/mask_checks.mk
 include scripts/mutant_checks.mk
+include scripts/stage_fail.mk
 
 # Hand-off folders of both signed-off levels (make handoff)
 include flow/handoff.mk

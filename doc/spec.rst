@@ -2108,3 +2108,38 @@ by layer, flattened from the top cell, and lists the layers that differ.
 It fails if any layer below M1 differs: wells, fins, gates, active,
 implants, threshold layers, local interconnect and V0. The hand-off
 notes list the changed masks of each level from its output.
+
+20.8 Layers of the next fix
+---------------------------
+
+The next metal-only fix routes every net that it touches, tie nets and
+clock leaves included, on M2 and M3 (``METAL_ROUTE_TOP_LAYER=M3``), the
+lowest pair of layers that the router takes. M1 serves pin access, and
+in the partition routing as well. Trial M5 (``runs/M5_metal_layers.rst``)
+routed both of release 1.3's patches there, as listed below.
+
+.. table:: Release 1.3's patches on M2 and M3 (trial M5)
+
+   ===========  ================  ==================  ================================
+   Level        Markers outside   Least setup, patch  Changed masks
+                the blockages
+   ===========  ================  ==================  ================================
+   cidr_host    0                 +50.1 ps            M1 to M6, V1 to V5, as in 1.3
+   cidr         0                 +29.2 ps            M1 to M6, V1 to V5 (1.3 adds M7
+                                                      and V6)
+   ===========  ================  ==================  ================================
+
+The fix climbs one layer at a time, each climb a new run of the stage,
+and only when the range leaves a router marker that is not against the
+temporary blockages, the final check finds a marker, or a path through
+the patch falls below the patch margins (section 20.6). A climb up to
+the highest layer of the start wires that the fix removes costs no
+further mask; each layer above it adds a metal and a via mask.
+
+The routing range does not give the list of changed masks. A touched
+start net loses its whole wire, so the layers of its old wire change
+too: in trial M5 the partition's new wires lay on M1 to M3, yet M4 to M6
+and V3 to V5 differed, because 23 of its 28 touched start nets had wires
+on M4 or above. The top's compare also takes in the partitions. The
+masks of a fix are therefore read from the compare of section 20.7 at
+each level, and the hand-off lists them from its output.

@@ -8,7 +8,23 @@ source flow/spares.tcl
 
 set ::clock_tree_built 1
 load_stage_at_corners 6_start $CORNERS [eco_sdc]
-set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_LAYER-$MAX_ROUTING_LAYER
+
+# METAL_ROUTE_TOP_LAYER holds the touched nets below the level's top layer,
+# for a trial of the masks that a fix changes. Clock leaves then take the
+# signal layers wherever the clock layers would start at or above that top.
+set route_top    $MAX_ROUTING_LAYER
+set clock_layers $MIN_CLOCK_LAYER-$MAX_ROUTING_LAYER
+if {[info exists ::env(METAL_ROUTE_TOP_LAYER)]} {
+    set route_top $::env(METAL_ROUTE_TOP_LAYER)
+    set tech [[ord::get_db] getTech]
+    if {[$tech findLayer $route_top] eq "NULL"} { error "metal: no layer $route_top" }
+    set clock_layers $MIN_CLOCK_LAYER-$route_top
+    if {[[$tech findLayer $route_top] getRoutingLevel] <= [[$tech findLayer $MIN_CLOCK_LAYER] getRoutingLevel]} {
+        set clock_layers $MIN_ROUTING_LAYER-$route_top
+    }
+    puts "metal: touched nets routed on $MIN_ROUTING_LAYER-$route_top, clock leaves on $clock_layers"
+}
+set_routing_layers -signal $MIN_ROUTING_LAYER-$route_top -clock $clock_layers
 file mkdir $build/reports
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -460,7 +476,7 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -congestion_report_file $build/reports/metal_congestion.rpt
 set held [hold_nets $touched 1]
-detailed_route -bottom_routing_layer $DETAILED_ROUTE_BOTTOM_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
+detailed_route -bottom_routing_layer $DETAILED_ROUTE_BOTTOM_LAYER -top_routing_layer $route_top \
     -output_drc $build/reports/metal_drc.rpt {*}[step_options DETAILED_ROUTE_OPTIONS]
 release_nets $held
 
@@ -485,6 +501,18 @@ puts "metal: [dict size $touched] nets routed again, [llength $held] held"
 # ----------------------------------------------------------------------------
 # Checks against the start
 # ----------------------------------------------------------------------------
+# METAL_FAIL_INJECT=cell exists for the failure runs only, as no input moves a cell
+if {[info exists ::env(METAL_FAIL_INJECT)] && $::env(METAL_FAIL_INJECT) eq "cell"} {
+    set site [[lindex [$block getRows] 0] getSite]
+    foreach inst [$block getInsts] {
+        if {[is_fill $inst] || [$inst isBlock]} continue
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + [$site getWidth]}] $y
+        puts "metal: injected a move of [$inst getName] by a site"
+        break
+    }
+}
+
 set changed_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -134,6 +134,8 @@ The table lists the runs in the order they were made.
    R7     cidr         ECO         23.9     0.0        8.5       n/a              0      n/a
    R8     cidr_host    ECO         22.4     0.0        10.3      n/a              0      n/a
    R8     cidr         ECO         23.9     0.0        8.5       n/a              0      n/a
+   M5     cidr_host    ECO         16.6     0.0        9.7       n/a              0      n/a
+   M5     cidr         ECO         9.6      0.0        8.6       n/a              0      n/a
    =====  ===========  ==========  =======  =========  ========  ===============  =====  ========================
 
 The slack of P1 is synthesis's own estimate of the layout. Each run was
@@ -188,6 +190,10 @@ inputs. R7 and R8 are runs of ``make signoff SIGNOFF_FLAGS=--record`` from
 clean checkouts of ``e18275d`` and ``f33b48f``: R7 failed the mask compare
 on release 1.2's missing GDS, and R8 signed off release 1.3. Their rows
 give sign-off's slack of the metal-only stages' layouts.
+M5 is a trial of the metal-only stage on release 1.2 with the touched
+nets held to M2 and M3, with the stage's own figures (M5 Layers of a
+metal-only fix). E7 ran the stage's five remaining stops on bad inputs
+(E7 Stops of the metal-only stage).
 ``signoff.csv`` holds the figures of the last whole sign-off runs, written
 by the sign-off command's ``--record``.
 
@@ -229,4 +235,8 @@ The records below tell what each run decided.
    E6           ``M1_metal_stage.rst``                       the metal-only stage fails on
                                                              bad inputs
    R7, R8       ``R8_signoff.rst``                           release 1.3 signed off
+   M5           ``M5_metal_layers.rst``                      touched nets on M2 and M3 first,
+                                                             masks read from the compare
+   E7           ``E7_metal_stage_stops.rst``                 the stage's other five stops
+                                                             fail on bad inputs
    ===========  ===========================================  ==================================
