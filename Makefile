@@ -193,6 +193,23 @@ mutant-equivalence-bad:
 	cat $(BUILD)/mutant_equivalence_bad.log
 	grep -q '^FAIL rsp_queue search: FAIL' $(BUILD)/mutant_equivalence_bad.log
 
+# Proofs that release 2.0's clock gates and ports_closed copies keep the
+# function of release 1.3's modules, and their failing cases
+CHANGE_PROOF_DIR := $(BUILD)/change_proofs
+.PHONY: change-proofs change-proofs-bad
+change-proofs:
+	formal/gating_equivalence.sh
+	formal/ports_closed_equivalence.sh
+
+change-proofs-bad:
+	mkdir -p $(CHANGE_PROOF_DIR)
+	! formal/gating_equivalence.sh --bad > $(CHANGE_PROOF_DIR)/gating_bad.log 2>&1
+	! formal/ports_closed_equivalence.sh --bad > $(CHANGE_PROOF_DIR)/ports_closed_bad.log 2>&1
+	cat $(CHANGE_PROOF_DIR)/gating_bad.log $(CHANGE_PROOF_DIR)/ports_closed_bad.log
+	! grep -h 'no verdict' $(CHANGE_PROOF_DIR)/gating_bad.log $(CHANGE_PROOF_DIR)/ports_closed_bad.log
+	grep -x 'Both proofs fail on the bad enables, as they must' $(CHANGE_PROOF_DIR)/gating_bad.log
+	grep -x 'The proof fails on the bad reset, as it must' $(CHANGE_PROOF_DIR)/ports_closed_bad.log
+
 # Protocol models, outside CI
 .PHONY: model
 model:
@@ -290,6 +307,7 @@ ci:
 	$(MAKE) check-release-sources kept-selftest
 	$(MAKE) unit-checks-selftest flat-checks-selftest spare-report-selftest mask-diff-selftest
 	$(MAKE) mutant-equivalence mutant-equivalence-bad
+	$(MAKE) change-proofs change-proofs-bad
 	$(MAKE) new-line-mutants new-line-mutants-bad
 	$(MAKE) signoff-function-cidr_host
 	$(MAKE) signoff-function-cidr

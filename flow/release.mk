@@ -3,14 +3,17 @@
 # ============================================================================
 
 # Each release is built from its own copies of the files that later
-# releases changed: release/1.0 holds those of 1.0, and release/1.2 those
-# of 1.1 and 1.2, which share them. Release 1.0's routed databases are the
+# releases changed: release/1.0 holds those of 1.0, release/1.2 those of
+# 1.1 and 1.2, which share them, and release/1.3 those of 1.0 to 1.3 that
+# release 2.0 changed. Release 2.0 reads rtl/ alone (FLOW_RELEASE=2.0).
+# Release 1.0's routed databases are the
 # start of the ECO. Release 1.1 is the partition patched by the ECO and
 # the top merged with it.
 RELEASE_BASE   := release/1.0
 released_files  = $(foreach file,$(2),$(firstword $(foreach release,$(1),$(wildcard release/$(release)/$(file))) $(file)))
-release_files   = $(call released_files,1.0 1.2,$(1))
-RTL_1.1         = $(call released_files,1.2,$(RTL_$(1)))
+release_files   = $(if $(filter 2.0,$(FLOW_RELEASE)),$(1),$(call released_files,1.0 1.2 1.3,$(1)))
+RTL_1.1         = $(call released_files,1.2 1.3,$(RTL_$(1)))
+RTL_1.3         = $(call released_files,1.3,$(RTL_$(1)))
 
 ECO_LEVEL     := cidr_host
 ECO_SYNTH     := $(BUILD)/$(ECO_LEVEL)_1.1
@@ -94,7 +97,14 @@ check-release-sources:
 	! grep -q ' rtl/host/cidr_host_regs.sv ' $(RELEASE_SOURCES)/cidr_host_1.1.txt
 	grep -q ' release/1.2/rtl/top/cidr_regs.sv ' $(RELEASE_SOURCES)/cidr_1.0.txt
 	! grep -q ' rtl/top/cidr_regs.sv ' $(RELEASE_SOURCES)/cidr_1.0.txt
-	echo "releases 1.0 and 1.1 are synthesized from their own copies under release/"
+	$(MAKE) -n -B $(BUILD)/cidr_host_1.3/1_synth.v > $(RELEASE_SOURCES)/cidr_host_1.3.txt
+	$(MAKE) -n -B $(BUILD)/2.0/cidr/1_synth.v BUILD=$(BUILD)/2.0 FLOW_RELEASE=2.0 BLOCK_VIEWS= > $(RELEASE_SOURCES)/cidr_2.0.txt
+	$(foreach release,1.0 1.1 1.3,grep -q ' release/1.3/rtl/host/cidr_host_outstanding.sv ' $(RELEASE_SOURCES)/cidr_host_$(release).txt;)
+	$(foreach release,1.0 1.1 1.3,! grep -q ' rtl/host/cidr_host_outstanding.sv ' $(RELEASE_SOURCES)/cidr_host_$(release).txt;)
+	grep -q ' release/1.3/rtl/top/cidr_port_ctrl.sv ' $(RELEASE_SOURCES)/cidr_1.0.txt
+	grep -q ' rtl/top/cidr_port_ctrl.sv ' $(RELEASE_SOURCES)/cidr_2.0.txt
+	! grep -q ' release/' $(RELEASE_SOURCES)/cidr_2.0.txt
+	echo "releases 1.0 to 1.3 are synthesized from their own copies under release/, release 2.0 from rtl/"
 
 .PHONY: record-release-1.0 check-release-1.0
 record-release-1.0:
@@ -245,11 +255,11 @@ release-1.3:     release-1.2
 # for the equivalence of the final netlist. The top takes the partition as
 # a block, by release 1.0's views, as its own synthesis did.
 define synth_1.3
-$(BUILD)/$(1)_1.3/1_synth.v: $(RTL_$(1)) $(CONSTRAINTS) tools/synth.tcl $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)_route/$(block)_slow.lib)
+$(BUILD)/$(1)_1.3/1_synth.v: $(call RTL_1.3,$(1)) $(CONSTRAINTS) tools/synth.tcl $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)_route/$(block)_slow.lib)
 	mkdir -p $$(@D)
 	SYNTH_BLACKBOXES="$(BLOCKS_$(1))" \
 	SYNTH_BLOCK_LIBS="$(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)_route/$(block)_slow.lib)" \
-	$$(SYNTHESIZE) $(1) constraints/$(1).func.sdc $$(@D) $(THREADS) $(RTL_$(1)) > $$(@D)/1_synth.log 2>&1
+	$$(SYNTHESIZE) $(1) constraints/$(1).func.sdc $$(@D) $(THREADS) $(call RTL_1.3,$(1)) > $$(@D)/1_synth.log 2>&1
 endef
 $(foreach level,$(LEVELS),$(eval $(call synth_1.3,$(level))))
 

@@ -290,6 +290,7 @@ module cidr_host
   cidr_host_outstanding u_outstanding (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .issue_valid       (tag_pop),
     .issue_index       (tag_index),
     .test_valid        (test_valid),

@@ -234,6 +234,9 @@ module cidr
   logic                            drain_done;
   logic                            credits_started;
   logic                            ports_closed;
+  logic [DEVICES-1:0][LANES-1:0]   ports_closed_ingress;
+  logic [LANES-1:0]                ports_closed_rsp_xbar;
+  logic                            ports_closed_req_xbar;
   logic                            overflow_event;
   logic [15:0]                     overflow_count;
 
@@ -244,20 +247,23 @@ module cidr
   end
 
   cidr_port_ctrl u_port_ctrl (
-    .clk             (clk),
-    .rst_n           (rst_unit_n[RESET_PORT_CTRL]),
-    .traffic_en      (traffic_en),
-    .bist_en         (bist_en),
-    .credit_start    (credit_start),
-    .overflow        (overflow),
-    .credit_enable   (credit_enable),
-    .credit_clear    (credit_clear),
-    .clear_seen      (clear_seen),
-    .drain_done      (drain_done),
-    .credits_started (credits_started),
-    .ports_closed    (ports_closed),
-    .overflow_event  (overflow_event),
-    .overflow_count  (overflow_count)
+    .clk                   (clk),
+    .rst_n                 (rst_unit_n[RESET_PORT_CTRL]),
+    .traffic_en            (traffic_en),
+    .bist_en               (bist_en),
+    .credit_start          (credit_start),
+    .overflow              (overflow),
+    .credit_enable         (credit_enable),
+    .credit_clear          (credit_clear),
+    .clear_seen            (clear_seen),
+    .drain_done            (drain_done),
+    .credits_started       (credits_started),
+    .ports_closed          (ports_closed),
+    .ports_closed_ingress  (ports_closed_ingress),
+    .ports_closed_rsp_xbar (ports_closed_rsp_xbar),
+    .ports_closed_req_xbar (ports_closed_req_xbar),
+    .overflow_event        (overflow_event),
+    .overflow_count        (overflow_count)
   );
 
   // --------------------------------------------------------------------------
@@ -276,7 +282,7 @@ module cidr
     .pin_hdr        (dev0_req0_hdr),
     .credit         (dev0_req0_credit),
     .credit_enable  (credit_enable),
-    .ports_closed   (ports_closed),
+    .ports_closed   (ports_closed_ingress[0][0]),
     .clear_seen     (clear_seen[0]),
     .credit_start   (lane_credit_start[0][0]),
     .overflow       (overflow[0][0]),
@@ -300,7 +306,7 @@ module cidr
     .pin_hdr        (dev0_req1_hdr),
     .credit         (dev0_req1_credit),
     .credit_enable  (credit_enable),
-    .ports_closed   (ports_closed),
+    .ports_closed   (ports_closed_ingress[0][1]),
     .clear_seen     (clear_seen[0]),
     .credit_start   (lane_credit_start[0][1]),
     .overflow       (overflow[0][1]),
@@ -324,7 +330,7 @@ module cidr
     .pin_hdr        (dev1_req0_hdr),
     .credit         (dev1_req0_credit),
     .credit_enable  (credit_enable),
-    .ports_closed   (ports_closed),
+    .ports_closed   (ports_closed_ingress[1][0]),
     .clear_seen     (clear_seen[1]),
     .credit_start   (lane_credit_start[1][0]),
     .overflow       (overflow[1][0]),
@@ -348,7 +354,7 @@ module cidr
     .pin_hdr        (dev1_req1_hdr),
     .credit         (dev1_req1_credit),
     .credit_enable  (credit_enable),
-    .ports_closed   (ports_closed),
+    .ports_closed   (ports_closed_ingress[1][1]),
     .clear_seen     (clear_seen[1]),
     .credit_start   (lane_credit_start[1][1]),
     .overflow       (overflow[1][1]),
@@ -372,7 +378,7 @@ module cidr
     .pin_hdr        (dev2_req0_hdr),
     .credit         (dev2_req0_credit),
     .credit_enable  (credit_enable),
-    .ports_closed   (ports_closed),
+    .ports_closed   (ports_closed_ingress[2][0]),
     .clear_seen     (clear_seen[2]),
     .credit_start   (lane_credit_start[2][0]),
     .overflow       (overflow[2][0]),
@@ -396,7 +402,7 @@ module cidr
     .pin_hdr        (dev2_req1_hdr),
     .credit         (dev2_req1_credit),
     .credit_enable  (credit_enable),
-    .ports_closed   (ports_closed),
+    .ports_closed   (ports_closed_ingress[2][1]),
     .clear_seen     (clear_seen[2]),
     .credit_start   (lane_credit_start[2][1]),
     .overflow       (overflow[2][1]),
@@ -420,7 +426,7 @@ module cidr
     .pin_hdr        (dev3_req0_hdr),
     .credit         (dev3_req0_credit),
     .credit_enable  (credit_enable),
-    .ports_closed   (ports_closed),
+    .ports_closed   (ports_closed_ingress[3][0]),
     .clear_seen     (clear_seen[3]),
     .credit_start   (lane_credit_start[3][0]),
     .overflow       (overflow[3][0]),
@@ -444,7 +450,7 @@ module cidr
     .pin_hdr        (dev3_req1_hdr),
     .credit         (dev3_req1_credit),
     .credit_enable  (credit_enable),
-    .ports_closed   (ports_closed),
+    .ports_closed   (ports_closed_ingress[3][1]),
     .clear_seen     (clear_seen[3]),
     .credit_start   (lane_credit_start[3][1]),
     .overflow       (overflow[3][1]),
@@ -468,7 +474,7 @@ module cidr
       .clk          (clk),
       .rst_n        (rst_unit_n[RESET_REQ_XBAR + l]),
       .scan_en      (scan_en),
-      .enable       (!ports_closed),
+      .enable       (!ports_closed_req_xbar),
       .write_event  (write_event[l]),
       .read_enable  (read_enable[l]),
       .read_address (read_address[l]),
@@ -485,7 +491,7 @@ module cidr
       .clk            (clk),
       .rst_n          (rst_unit_n[RESET_RSP_XBAR + l]),
       .scan_en        (scan_en),
-      .ports_closed   (ports_closed),
+      .ports_closed   (ports_closed_rsp_xbar[l]),
       .xrsp_valid     (xrsp_valid[l]),
       .xrsp_data      (xrsp_data[l]),
       .xrsp_dev       (xrsp_dev[l]),
@@ -504,6 +510,7 @@ module cidr
     ) u_release_merge (
       .clk            (clk),
       .rst_n          (rst_unit_n[RESET_RELEASE + l]),
+      .scan_en        (scan_en),
       .dev_ready      (dev_rsp_ready[l]),
       .release_final  (release_final[l]),
       .release_index  (release_index[l]),

@@ -22,6 +22,9 @@ module cidr_port_ctrl
   output logic                        drain_done,
   output logic                        credits_started,
   output logic                        ports_closed,
+  output logic [DEVICES*LANES-1:0]    ports_closed_ingress,
+  output logic [LANES-1:0]            ports_closed_rsp_xbar,
+  output logic                        ports_closed_req_xbar,
   output logic                        overflow_event,
   output logic [15:0]                 overflow_count
 );
@@ -34,15 +37,23 @@ module cidr_port_ctrl
   // --------------------------------------------------------------------------
   // Once started, credits keep flowing if software clears TRAFFIC_EN. The
   // BIST enable leaves reset low, so its first high cycle is its rise.
+  //
+  // The BIST flag is held in equal copies, one for each ingress lane, one for
+  // each response plane and one for the request crossbars, because a single
+  // net across the strip failed setup. ports_closed itself feeds the status
+  // word and credit_enable. Synthesis keeps equal registers apart.
   logic [DRAIN_BITS-1:0] drain_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drain_count     <= '0;
-      drain_done      <= 1'b0;
-      credits_started <= 1'b0;
-      ports_closed    <= 1'b0;
-      credit_enable   <= 1'b0;
+      drain_count           <= '0;
+      drain_done            <= 1'b0;
+      credits_started       <= 1'b0;
+      ports_closed          <= 1'b0;
+      ports_closed_ingress  <= '0;
+      ports_closed_rsp_xbar <= '0;
+      ports_closed_req_xbar <= 1'b0;
+      credit_enable         <= 1'b0;
     end else begin
       if (!drain_done) begin
         drain_count <= drain_count + DRAIN_BITS'(1);
@@ -54,7 +65,10 @@ module cidr_port_ctrl
         credits_started <= 1'b1;
       end
       if (bist_en) begin
-        ports_closed <= 1'b1;
+        ports_closed          <= 1'b1;
+        ports_closed_ingress  <= '1;
+        ports_closed_rsp_xbar <= '1;
+        ports_closed_req_xbar <= 1'b1;
       end
       credit_enable <= (credits_started || (drain_done && traffic_en)) && !ports_closed && !bist_en;
     end

@@ -9,6 +9,7 @@ module cidr_release_merge
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
 
   // Releases from the device lanes of the plane
   input  logic [DEVICES-1:0]                 dev_ready,
@@ -47,6 +48,7 @@ module cidr_release_merge
     cidr_release_merge_queue u_queue (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .push          (push),
       .push_index    (release_index),
       .release_valid (rel_valid[h]),

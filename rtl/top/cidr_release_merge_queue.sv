@@ -7,6 +7,7 @@ module cidr_release_merge_queue
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
 
   input  logic [DEVICES-1:0]                 push,
   input  logic [DEVICES-1:0][INDEX_BITS-1:0] push_index,
@@ -122,18 +123,12 @@ module cidr_release_merge_queue
     if (!rst_n) begin
       write_row     <= {COLUMNS{COLUMN_DEPTH'(1)}};
       read_row      <= {COLUMNS{COLUMN_DEPTH'(1)}};
-      storage       <= '0;
       fill          <= '0;
       column_filled <= '0;
       write_column  <= COLUMNS'(1);
       read_column   <= COLUMNS'(1);
     end else begin
       for (int c = 0; c < COLUMNS; c++) begin
-        for (int r = 0; r < COLUMN_DEPTH; r++) begin
-          if (column_write[c] && write_row[c][r]) begin
-            storage[c][r] <= column_index[c];
-          end
-        end
         if (column_write[c]) begin
           write_row[c] <= {write_row[c][COLUMN_DEPTH-2:0], write_row[c][COLUMN_DEPTH-1]};
         end
@@ -165,6 +160,33 @@ module cidr_release_merge_queue
       if (pop) begin
         read_column <= {read_column[COLUMNS-2:0], read_column[COLUMNS-1]};
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Storage, one clock gate an entry
+  // --------------------------------------------------------------------------
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    for (genvar r = 0; r < COLUMN_DEPTH; r++) begin : g_row
+      logic                  entry_clk;
+      logic [INDEX_BITS-1:0] stored;
+
+      cidr_clock_gate u_gate (
+        .clk         (clk),
+        .enable      ((column_write[c] && write_row[c][r]) || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        if (!rst_n) begin
+          stored <= '0;
+        end else begin
+          stored <= column_index[c];
+        end
+      end
+
+      assign storage[c][r] = stored;
     end
   end
 
