@@ -25,12 +25,20 @@ PNR_RUN = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-picture \
               $(PICTURE_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 
+# Power by cell on a sign-off run's layout: OpenROAD reads the database
+# that the sign-off command wrote, whose schema the router refuses
+POWER_RUN = $(PICTURE_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+
 # ----------------------------------------------------------------------------
 # Router options beyond OpenROAD's, spliced into the layout steps
 # ----------------------------------------------------------------------------
 # repair_design leaves the nets of ports under case analysis alone unless
 # told, and scan_en is one of them in the functional constraints.
 export REPAIR_DESIGN_OPTIONS := -case_ports
+
+# Scripts of the router's own commands that the flow's steps run at set
+# points (flow/common.tcl, tool_hook)
+export FLOW_HOOKS := tools/hooks
 
 # ----------------------------------------------------------------------------
 # Constraint names that match nothing
