@@ -35,8 +35,18 @@ export BLOCK_VIEWS
 FINAL         := _metal
 FINAL_TARGET  := release-1.3
 
+# Release 1.0's layout flow, from which releases 1.1 to 1.3 are made, or
+# release 2.0's (flow/release20.mk), whose settings the flow's scripts read
+FLOW_RELEASE ?= 1.0
+export FLOW_RELEASE
+
+# Sign-off runs stand in build/signoff, which the configurations name, and
+# where the top's run finds the partition's
+SIGNOFF_BUILD ?= build
+SIGNOFF_OUT   ?= $(SIGNOFF_BUILD)/signoff
+
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/common.tcl flow/$$*.settings.tcl
+FLOW_COMMON := flow/common.tcl flow/$$*.settings.tcl $(wildcard tools/hooks/*.tcl)
 
 # ============================================================================
 # Layout flow
@@ -76,7 +86,7 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v $(FLOW_COMMON) flow/floorplan.t
 # ----------------------------------------------------------------------------
 # Placement, scan chains and the congestion check
 # ----------------------------------------------------------------------------
-$(BUILD)/%/3_place.odb: $(BUILD)/%/2_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
+$(BUILD)/%/3_place.odb: $(BUILD)/%/2_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/spare_place.tcl flow/spares.tcl
 	LEVEL=$* BUILD_DIR=$(@D) $(PNR_RUN) flow/place.tcl > $(@D)/3_place.log 2>&1
 
 $(BUILD)/%/reports/place_summary.txt: $(BUILD)/%/3_place.odb $(FLOW_COMMON) flow/report.tcl
@@ -105,6 +115,7 @@ $(BUILD)/%/3_place.v $(BUILD)/%/3_place.functional.v &: $(BUILD)/%/3_place.odb f
 # ----------------------------------------------------------------------------
 include flow/stages.mk
 include flow/release.mk
+include flow/release20.mk
 
 # ============================================================================
 # Checks of the flow
@@ -264,6 +275,7 @@ include scripts/spare_checks.mk
 include scripts/mask_checks.mk
 include scripts/mutant_checks.mk
 include scripts/stage_fail.mk
+include scripts/power_checks.mk
 
 # Hand-off folders of both signed-off levels (make handoff)
 include flow/handoff.mk
@@ -271,31 +283,43 @@ include flow/handoff.mk
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Release 1.0 is rebuilt from its sources to GDS at both levels and
-# checked against its recorded digests, release 1.1 is made from it by the
-# partition's functional ECO and the top's merge, release 1.2 from that by
-# the spare stage of each level, and release 1.3 from release 1.2 by the
-# metal-only stage of each level. The sign-off command runs on release 1.3
-# in full, the partition first since the top's run reads its report. The project's own checks follow. Each step runs
-# whatever failed before it, and the target fails at the end if any step
-# did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_PRODUCTS := $(foreach level,$(LEVELS),$(BUILD)/$(level) $(BUILD)/$(level)_route $(BUILD)/$(level)_eco $(BUILD)/$(level)_spare \
-                                      $(BUILD)/$(level)$(FINAL) $(BUILD)/$(level)_1.3) \
-                    $(BUILD)/cidr_host_1.1 $(BUILD)/views $(BUILD)/netsim $(BUILD)/flat $(BUILD)/unit_checks \
-                    $(foreach level,$(LEVELS),$(BUILD)/signoff/full_$(level))
-SIGNOFF_SCRIPTS  := check-top-kept check-bump-sources netlist-checks flat-checks slvt-share \
-                    $(foreach level,$(LEVELS),ir-record-$(level) check-floorplan-$(level) spare-report-$(level) mask-diff-$(level) \
-                                              metal-paths-$(level))
+# Release 2.0 is laid out anew at both levels (flow/release20.mk) and the
+# sign-off command runs on it in full, the partition first since the top's
+# run reads its report. The project's own checks follow on release 2.0's
+# build. Each step runs whatever failed before it, and the target fails at
+# the end if any step did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_SCRIPTS := check-bump-sources netlist-checks flat-checks slvt-share cell-stages-cidr \
+                   $(foreach level,$(LEVELS),ir-record-$(level) check-floorplan-$(level) spare-report-$(level) \
+                                             power-breakdown-$(level))
 
 .PHONY: signoff
 signoff:
-	rm -rf $(SIGNOFF_PRODUCTS)
+	rm -rf $(R20_BUILD) $(foreach level,$(LEVELS),$(SIGNOFF_OUT)/full_$(level))
+	status=0; \
+	$(MAKE) release-2.0 || status=1; \
+	signoff run signoff/cidr_host.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full_cidr_host || status=1; \
+	signoff run signoff/cidr.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full_cidr || status=1; \
+	for target in $(SIGNOFF_SCRIPTS); do $(R20_MAKE) $$target || status=1; done; \
+	exit $$status
+
+# Releases 1.0 to 1.3 are rebuilt in build/: release 1.0 from its sources
+# to GDS at both levels and checked against its recorded digests, 1.1 by
+# the partition's functional ECO and the top's merge, 1.2 by the spare
+# stage of each level and 1.3 by the metal-only stage, with the checks of
+# each ECO. Release 1.3 stays judged by its sign-off run R8 and its own
+# configurations (signoff/release-1.3).
+RELEASE_PRODUCTS := $(foreach level,$(LEVELS),$(BUILD)/$(level) $(BUILD)/$(level)_route $(BUILD)/$(level)_eco $(BUILD)/$(level)_spare \
+                                      $(BUILD)/$(level)_metal $(BUILD)/$(level)_1.3) \
+                    $(BUILD)/cidr_host_1.1 $(BUILD)/views
+RELEASE_SCRIPTS  := check-top-kept $(foreach level,$(LEVELS),mask-diff-$(level) metal-paths-$(level))
+
+.PHONY: signoff-releases
+signoff-releases:
+	rm -rf $(RELEASE_PRODUCTS)
 	status=0; \
 	$(MAKE) sram-view release-1.0 check-release-1.0 || status=1; \
-	$(MAKE) $(FINAL_TARGET) || status=1; \
-	signoff run signoff/cidr_host.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full_cidr_host || status=1; \
-	signoff run signoff/cidr.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full_cidr || status=1; \
-	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) $$target || status=1; done; \
+	$(MAKE) release-1.3 || status=1; \
+	for target in $(RELEASE_SCRIPTS); do $(MAKE) $$target || status=1; done; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -305,10 +329,11 @@ signoff:
 ci:
 	$(MAKE) model-tests
 	$(MAKE) check-release-sources kept-selftest
-	$(MAKE) unit-checks-selftest flat-checks-selftest spare-report-selftest mask-diff-selftest
+	$(MAKE) unit-checks-selftest flat-checks-selftest spare-report-selftest mask-diff-selftest power-checks-selftest
 	$(MAKE) mutant-equivalence mutant-equivalence-bad
 	$(MAKE) change-proofs change-proofs-bad
-	$(MAKE) new-line-mutants new-line-mutants-bad
+	$(MAKE) new-line-mutants MUTANT_LISTS=tests/cases/mutants_1.3.txt
+	$(MAKE) new-line-mutants-bad new-line-equivalence-bad
 	$(MAKE) signoff-function-cidr_host
 	$(MAKE) signoff-function-cidr
 	$(MAKE) coverage-cidr_host

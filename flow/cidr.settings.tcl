@@ -142,3 +142,15 @@ set MAX_FANOUT            24
 
 # Cells barred from repair, as in synthesis
 set DONT_USE              {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*}
+
+# ----------------------------------------------------------------------------
+# Release 2.0
+# ----------------------------------------------------------------------------
+# Spare groups placed with the function cells (spare_place.tcl)
+set SPARES_PLACED         [expr {$FLOW_RELEASE eq "2.0"}]
+
+# Release 2.0 turns off the repairs of nets that switching neighbours may
+# disturb, which no limit of the specification asks for. At release 1.3's
+# top they were 8,164 buffers in 6,955 nets, most of them wires over the
+# partitions, and drew 4.4 mW on the workload.
+set NOISE_CURES           [expr {$FLOW_RELEASE eq "2.0" ? 0 : {}}]

@@ -18,6 +18,12 @@ set CLOCK_INSERTION_BAND  27.5
 set CLOCK_WINDOW_ENFORCED 0
 set CLOCK_WIRE_LAYER      M5
 set CLOCK_BUFFERS         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Release 2.0 builds the trees under the taps and gates without BUFx12f:
+# in its run N2 the 1,194 BUFx12f leaves drew 4.3 mW of the top's 8.1 mW
+# of clock buffers on the workload
+if {$FLOW_RELEASE eq "2.0"} {
+    set CLOCK_BUFFERS     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+}
 set CLOCK_ROOT_BUFFER     BUFx12f_ASAP7_75t_L
 set CLOCK_ROOT_DELAY      {}
 set SRAM_MASTER           fakeregfile_128x64
@@ -27,6 +33,10 @@ set SRAM_FEED_CANDIDATES  4
 set SRAM_CLOCK_BAND       15
 set SRAM_DELAY_BUFFER     BUFx2_ASAP7_75t_L
 set SRAM_DELAY_LIMIT      6
+# Release 2.0 feeds an SRAM from no net that reaches it more than this
+# past the registers' mean, in ps: in its first partition run two SRAMs
+# took a feed 22 to 26 ps late over one 27 ps early, and broke the window
+set SRAM_LATE_LIMIT       [expr {$FLOW_RELEASE eq "2.0" ? 8 : {}}]
 set CLOCK_GATE_CELL       ICGx1_ASAP7_75t_*
 
 # Trunk along the strip under the partitions, one tap per region and per
@@ -59,6 +69,11 @@ set CLOCK_TAP_DELAY_STEP  19
 set CLOCK_TAP_ROUNDS      4
 
 set HOLD_MARGIN           10
+# Release 2.0 repairs hold on the global routes alone, not on the
+# placement's estimates after the tree. In its run N2, 11,880 hold buffers
+# drew 2.5 mW, and two on host3_req0_ready, still 41 ps over hold at the
+# fast corner, cost the flat path into the partition's skid gate 68 ps.
+set CTS_HOLD_REPAIR       [expr {$FLOW_RELEASE ne "2.0"}]
 # Routed setup came out 0 to 15 ps at the top, and flat timing reads it
 # 2 ps worse, so the repairs before routing keep 10 ps in hand
 set SETUP_MARGIN          10

@@ -20,6 +20,9 @@ set row_height  [expr {double([$site getHeight]) / $dbu}]
 set core_width  [expr {sqrt($cell_area / $CORE_UTILIZATION / $CORE_ASPECT_RATIO)}]
 set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width * $CORE_ASPECT_RATIO / $row_height) * $row_height}]
+if {[llength $CORE_SIZE]} {
+    lassign $CORE_SIZE core_width core_height
+}
 
 initialize_floorplan -site $SITE \
     -die_area  [list 0 0 [expr {$core_width + 2 * $CORE_MARGIN}] [expr {$core_height + 2 * $CORE_MARGIN}]] \

@@ -31,6 +31,10 @@ set SRAM_FEED_CANDIDATES  4
 set SRAM_CLOCK_BAND       15
 set SRAM_DELAY_BUFFER     BUFx2_ASAP7_75t_L
 set SRAM_DELAY_LIMIT      6
+# Release 2.0 feeds an SRAM from no net that reaches it more than this
+# past the registers' mean, in ps: in its first partition run two SRAMs
+# took a feed 22 to 26 ps late over one 27 ps early, and broke the window
+set SRAM_LATE_LIMIT       [expr {$FLOW_RELEASE eq "2.0" ? 8 : {}}]
 set CLOCK_GATE_CELL       ICGx1_ASAP7_75t_*
 
 # Hold is met with margin here, as the flat timing of the top reads a

@@ -8,6 +8,10 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
 set lef_dir  $platform/lef
 
+# Release whose layout is built: 1.0, from which releases 1.1 to 1.3 are
+# made by ECO, or 2.0, laid out anew with its own settings
+set FLOW_RELEASE [expr {[info exists ::env(FLOW_RELEASE)] ? $::env(FLOW_RELEASE) : "1.0"}]
+
 source flow/$level.settings.tcl
 source flow/fence.tcl
 
@@ -79,4 +83,13 @@ proc load_stage {name} {
     read_db $build/$name.odb
     read_libraries
     read_constraints
+    tool_hook after_load
+}
+
+# A script of the router's own commands for a step, where the make include
+# names a folder of them (FLOW_HOOKS) and it holds one of that name
+proc tool_hook {name} {
+    if {![info exists ::env(FLOW_HOOKS)]} return
+    set file $::env(FLOW_HOOKS)/$name.tcl
+    if {[file exists $file]} { uplevel #0 [list source $file] }
 }

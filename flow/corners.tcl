@@ -46,6 +46,7 @@ proc load_stage_at_corners {name corners sdc} {
     }
     # The kit's clock wire value is that of the lower layers, about 51 ohm/um
     set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
+    tool_hook after_load
 }
 
 # Repairs time the test paths too: with the test ports left free, shift

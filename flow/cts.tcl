@@ -186,6 +186,11 @@ dict for {name entry} $sram_buffers {
         set arrival [latest_arrival [list $name]]
         puts [format "  %s from %s: %.1f ps" $name [$net getName] $arrival]
         set error [expr {abs($arrival - $register_mean)}]
+        # Delay buffers can lift an early feed but nothing can hasten a
+        # late one, so where a late limit is set a feed past it ranks last
+        if {[llength $SRAM_LATE_LIMIT] && $arrival > $register_mean + $SRAM_LATE_LIMIT} {
+            set error [expr {$error + 1000.0}]
+        }
         if {$best_error eq "" || $error < $best_error} {
             set best $net
             set best_error $error
@@ -194,7 +199,7 @@ dict for {name entry} $sram_buffers {
     $input disconnect
     $input connect $best
     puts [format "%s clocked from %s through %s, %.1f ps from the registers' mean" \
-              $name [$best getName] $SRAM_CLOCK_BUFFER $best_error]
+              $name [$best getName] $SRAM_CLOCK_BUFFER [expr {fmod($best_error, 1000.0)}]]
 }
 
 # An SRAM beside the clock's entry can find no feed late enough, as every
@@ -250,7 +255,9 @@ report_checks -corner fast -path_delay min -group_path_count 5 > $build/reports/
 # ----------------------------------------------------------------------------
 repair_design {*}[step_options REPAIR_DESIGN_OPTIONS]
 repair_timing -setup -setup_margin $SETUP_MARGIN {*}[step_options REPAIR_TIMING_OPTIONS]
-repair_timing -hold -hold_margin $HOLD_MARGIN {*}[step_options REPAIR_TIMING_OPTIONS]
+if {![info exists CTS_HOLD_REPAIR] || $CTS_HOLD_REPAIR} {
+    repair_timing -hold -hold_margin $HOLD_MARGIN {*}[step_options REPAIR_TIMING_OPTIONS]
+}
 
 # ----------------------------------------------------------------------------
 # Legalization

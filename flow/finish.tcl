@@ -90,10 +90,20 @@ if {$CLOCK_WINDOW_ENFORCED && (abs($least - $CLOCK_INSERTION) > $CLOCK_INSERTION
 }
 # Inputs that nothing reads are listed as unconstrained endpoints too; the
 # sign-off configuration lists them with their reasons
+# Spare flops, tied off on no clock, are the unclocked pins that a layout
+# with spares may list, and only they
 set gaps {}
+set unclocked {}
+set spare_pins 0
 set in [open $build/reports/final_check_setup.txt]
 foreach line [split [read $in] \n] {
-    if {[regexp {^\s+(\S+)$} $line -> name]} {
+    if {[regexp {^\s+spare_g\d+_flop/CLK$} $line]} {
+        incr spare_pins
+        continue
+    } elseif {[regexp {There are (\d+) unclocked register/latch pins} $line -> count]} {
+        set unclocked [list $count $line]
+        continue
+    } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
         set port [get_ports -quiet $name]
         if {[llength $port] && [get_property $port direction] eq "input"} continue
     } elseif {[regexp {unconstrained endpoints} $line] || [string trim $line] eq ""} {
@@ -102,6 +112,9 @@ foreach line [split [read $in] \n] {
     lappend gaps $line
 }
 close $in
+if {[llength $unclocked] && [lindex $unclocked 0] != $spare_pins} {
+    lappend gaps [lindex $unclocked 1]
+}
 if {[llength $gaps]} {
     error "constraints leave gaps: [join [lrange $gaps 0 9] {; }]"
 }

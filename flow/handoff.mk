@@ -95,15 +95,15 @@ $(foreach mode,$(MODES),$(3)/$(1).$(mode).sdc): $(3)/$(1).%.sdc: \
 # Sign-off's files come first, so that a missing one stops the hand-off
 # before anything else is made. The manifest checks each file against the
 # sign-off reports of this level and of the levels that read its views.
-HANDOFF_REPORTS_$(1) := $(foreach level,$(1) $(foreach other,$(LEVELS),$(if $(filter $(1),$(BLOCKS_$(other))),$(other))),$(BUILD)/signoff/full_$(level)/report.json)
+HANDOFF_REPORTS_$(1) := $(foreach level,$(1) $(foreach other,$(LEVELS),$(if $(filter $(1),$(BLOCKS_$(other))),$(other))),$(SIGNOFF_OUT)/full_$(level)/report.json)
 
 $(3)/MANIFEST.rst: $$(HANDOFF_REPORTS_$(1)) $$(HANDOFF_FILES_$(1)) scripts/handoff_manifest.py
-	$(PYTHON) scripts/handoff_manifest.py --level $(1) --build $(BUILD) --final $(2) --make-target $(FINAL_TARGET) \
+	$(PYTHON) scripts/handoff_manifest.py --level $(1) --build $(BUILD) --signoff-build $(SIGNOFF_BUILD) --final $(2) --make-target $(FINAL_TARGET) \
 	    --dir $(3) --signoff $(4) \
 	    --blocks $(BLOCKS_$(1)) $$(foreach report,$$(HANDOFF_REPORTS_$(1)),--report $$(report)) --out $$@
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call handoff_targets,$(level),$(BUILD)/$(level)$(FINAL),$(HANDOFF_DIR)/$(level),$(BUILD)/signoff/full_$(level))))
+$(foreach level,$(LEVELS),$(eval $(call handoff_targets,$(level),$(BUILD)/$(level)$(FINAL),$(HANDOFF_DIR)/$(level),$(SIGNOFF_OUT)/full_$(level))))
 
 .PHONY: handoff
 handoff: $(foreach level,$(LEVELS),handoff-$(level))

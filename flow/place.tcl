@@ -62,4 +62,10 @@ adopt_into_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Release 2.0 places its spare groups ahead of the clock tree and routing,
+# so that their tie nets are routed with the clock's rule spacing in place
+if {$SPARES_PLACED} {
+    source flow/spare_place.tcl
+}
 save_stage 3_place

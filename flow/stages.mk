@@ -6,7 +6,7 @@
 # from a copy of the level's placement, so that a new placement or netlist
 # never lands under a routing run that is going on.
 STAGE_LEVELS := cidr_host cidr
-STAGE_COMMON  = flow/common.tcl flow/corners.tcl flow/$(1).settings.tcl flow/$(1).stages.tcl
+STAGE_COMMON  = flow/common.tcl flow/corners.tcl flow/$(1).settings.tcl flow/$(1).stages.tcl $(wildcard tools/hooks/*.tcl)
 
 KLAYOUT      ?= klayout
 PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7

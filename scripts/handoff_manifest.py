@@ -133,6 +133,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--level", required=True)
     parser.add_argument("--build", required=True, help="build folder of the flow")
+    parser.add_argument("--signoff-build", help="folder that the sign-off configurations call build/ (default --build)")
     parser.add_argument("--final", required=True, help="folder of the level's final layout")
     parser.add_argument("--make-target", required=True, help="make target that builds the final layout")
     parser.add_argument("--dir", required=True, help="the level's hand-off folder")
@@ -154,7 +155,7 @@ def main():
     read_by = {}
     for report in [own] + [path for path in args.report if os.path.abspath(path) != os.path.abspath(own)]:
         try:
-            for path, digest in report_inputs(report, args.build).items():
+            for path, digest in report_inputs(report, args.signoff_build or args.build).items():
                 read_by.setdefault(path, []).append((report, digest))
             if report == own:
                 with open(report) as stream:

@@ -11,10 +11,10 @@ PYTHON        ?= python3
 # ----------------------------------------------------------------------------
 # The top's netlist holds the partition as a module it instantiates, so
 # the partition's netlist is read beside it
-NETLIST_cidr_host        ?= build/cidr_host$(FINAL)/6_final.v
-NETLIST_cidr             ?= build/cidr$(FINAL)/6_final.v
+NETLIST_cidr_host        ?= $(BUILD)/cidr_host$(FINAL)/6_final.v
+NETLIST_cidr             ?= $(BUILD)/cidr$(FINAL)/6_final.v
 NETLIST_BLOCKS_cidr_host ?=
-NETLIST_BLOCKS_cidr      ?= build/cidr_host$(FINAL)/6_final.v
+NETLIST_BLOCKS_cidr      ?= $(BUILD)/cidr_host$(FINAL)/6_final.v
 NETLIST_MODULES_cidr     ?= cidr_host
 
 SRAM_MODEL       := sim/fakeregfile_128x64.sv

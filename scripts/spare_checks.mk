@@ -6,8 +6,8 @@ SPARE_CHECKS_DIR := $(if $(BUILD),$(BUILD),build)/unit_checks/spares
 SPARE_CASES      := tests/cases/spares
 PYTHON           ?= python3
 
-SPARE_DEF_cidr_host ?= build/cidr_host$(FINAL)/6_final.def
-SPARE_DEF_cidr      ?= build/cidr$(FINAL)/6_final.def
+SPARE_DEF_cidr_host ?= $(BUILD)/cidr_host$(FINAL)/6_final.def
+SPARE_DEF_cidr      ?= $(BUILD)/cidr$(FINAL)/6_final.def
 
 # The DEFs are read where they stand and are not prerequisites, so that a
 # missing one fails the check instead of starting the layout flow

@@ -6,8 +6,8 @@ UNIT_CHECKS_DIR := $(if $(BUILD),$(BUILD),build)/unit_checks
 UNIT_CASES      := tests/cases/unit_checks
 PYTHON          ?= python3
 
-FINAL_DEF_cidr_host ?= build/cidr_host$(FINAL)/6_final.def
-FINAL_DEF_cidr      ?= build/cidr$(FINAL)/6_final.def
+FINAL_DEF_cidr_host ?= $(BUILD)/cidr_host$(FINAL)/6_final.def
+FINAL_DEF_cidr      ?= $(BUILD)/cidr$(FINAL)/6_final.def
 
 # The DEFs are read where they stand and are not prerequisites, so that a
 # missing one fails the check instead of starting the layout flow
@@ -27,8 +27,8 @@ slvt-share:
 # Sign-off computes static drop at the TT supply of 0.7 V
 IR_SUPPLY       := 0.7
 IR_NETS         := VDD VSS
-IR_DIR_cidr_host ?= build/signoff/full_cidr_host/ir
-IR_DIR_cidr      ?= build/signoff/full_cidr/ir
+IR_DIR_cidr_host ?= $(SIGNOFF_OUT)/full_cidr_host/ir
+IR_DIR_cidr      ?= $(SIGNOFF_OUT)/full_cidr/ir
 
 .PHONY: ir-record-cidr_host ir-record-cidr
 ir-record-cidr_host ir-record-cidr: ir-record-%:

@@ -6,25 +6,20 @@ include  = ["signoff/cidr.limits.toml", "signoff/cidr.bumps.toml"]
 design   = "design.json"
 patience = 3
 
-# Views of the partition of release 1.3; early checks in CI point them at
+# Views of the partition of release 2.0; early checks in CI point them at
 # the placed views
 [vars]
-host_views       = "build/cidr_host_metal"
-host_lib_slow    = "build/cidr_host_metal/cidr_host_slow.lib"
-host_lib_typical = "build/cidr_host_metal/cidr_host_typical.lib"
-host_lib_fast    = "build/cidr_host_metal/cidr_host_fast.lib"
+host_views       = "build/2.0/cidr_host_route"
+host_lib_slow    = "build/2.0/cidr_host_route/cidr_host_slow.lib"
+host_lib_typical = "build/2.0/cidr_host_route/cidr_host_typical.lib"
+host_lib_fast    = "build/2.0/cidr_host_route/cidr_host_fast.lib"
 
-# Release 1.3: the top of release 1.2 with a metal-only patch on its spare
-# cells, merged with the partition of release 1.3
+# Release 2.0: the top laid out anew from the RTL in rtl/, with release
+# 2.0's partition
 [files]
-synth = "build/cidr_1.3/1_synth.v"
-def   = "build/cidr_metal/6_final.def"
-gds   = "build/cidr_metal/6_final.gds"
-
-[frozen]
-start  = "build/cidr_spare/6_final.def"
-keep   = ["base_layers", "pins", "pin_order", "outline"]
-reason = "release 1.3 is a metal-only change on release 1.2: spare cells already placed get new connections, so cells, places, fill, pins and outline stay, and only wires and vias change"
+synth = "build/2.0/cidr/1_synth.v"
+def   = "build/2.0/cidr_route/6_final.def"
+gds   = "build/2.0/cidr_route/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -5,17 +5,12 @@
 include = "signoff/cidr_host.limits.toml"
 design  = "designs/cidr_host.json"
 
-# Release 1.3: release 1.2's routed layout with a metal-only patch on its
-# spare cells, judged against the netlist synthesized from release 1.3's RTL
+# Release 2.0: laid out anew from the RTL in rtl/, with its spares placed
+# before routing, and judged against that RTL's synthesis
 [files]
-synth = "build/cidr_host_1.3/1_synth.v"
-def   = "build/cidr_host_metal/6_final.def"
-gds   = "build/cidr_host_metal/6_final.gds"
-
-[frozen]
-start  = "build/cidr_host_spare/6_final.def"
-keep   = ["base_layers", "pins", "pin_order", "outline"]
-reason = "release 1.3 is a metal-only change on release 1.2: spare cells already placed get new connections, so cells, places, fill, pins and outline stay, and only wires and vias change"
+synth = "build/2.0/cidr_host/1_synth.v"
+def   = "build/2.0/cidr_host_route/6_final.def"
+gds   = "build/2.0/cidr_host_route/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
