@@ -1,9 +1,11 @@
 # ============================================================================
-# mutant_checks.mk  Testbench catch of release 1.3's new RTL lines
+# mutant_checks.mk  Testbench catch of mutants of new RTL lines
 # ============================================================================
 
 MUTANT_CHECKS_DIR := $(if $(BUILD),$(BUILD),build)
-MUTANT_LIST       := tests/cases/mutants_1.3.txt
+# Release 2.0's list leaves five survivors that the locked bench cannot
+# see (README, open items), so CI runs release 1.3's list alone
+MUTANT_LISTS      ?= tests/cases/mutants_1.3.txt tests/cases/mutants_2.0.txt
 MUTANT_BAD_LIST   := tests/cases/mutants_1.3_bad.txt
 MUTANT_JOBS       ?= 4
 PYTHON            ?= python3
@@ -14,9 +16,15 @@ mutant_run = $(PYTHON) scripts/new_line_mutants.py --list $(1) --work $(2) --job
 # ----------------------------------------------------------------------------
 # Mutants of the new lines
 # ----------------------------------------------------------------------------
+# The lists run one after the other, each with the jobs of its own, and a
+# failing list does not stop the next
 .PHONY: new-line-mutants
 new-line-mutants:
-	$(call mutant_run,$(MUTANT_LIST),$(MUTANT_CHECKS_DIR)/new_line_mutants)
+	status=0; \
+	for list in $(MUTANT_LISTS); do \
+	    $(call mutant_run,$$list,$(MUTANT_CHECKS_DIR)/new_line_mutants/$$(basename $$list .txt)) || status=1; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Self-test
@@ -35,3 +43,17 @@ new-line-mutants-bad:
 	grep -E '^ +1  .* SURVIVED$$' $(MUTANT_BAD_DIR)/check.log
 	grep -x 'Result: FAIL, 1 survived, 0 errors' $(MUTANT_BAD_DIR)/check.log
 	echo "mutant check self-test passed"
+
+# ----------------------------------------------------------------------------
+# Proof of the equivalent marks
+# ----------------------------------------------------------------------------
+# The proof behind a list's equivalent marks must refuse three mutants that
+# do change the design
+MUTANT_PROOF_BAD_LOG := $(MUTANT_CHECKS_DIR)/new_line_equivalence_bad.log
+
+.PHONY: new-line-equivalence-bad
+new-line-equivalence-bad:
+	mkdir -p $(MUTANT_CHECKS_DIR)
+	formal/new_line_equivalence.sh --bad > $(MUTANT_PROOF_BAD_LOG) 2>&1; cat $(MUTANT_PROOF_BAD_LOG)
+	! grep 'no verdict' $(MUTANT_PROOF_BAD_LOG)
+	grep -x '3 of 3 non-equivalent mutants refused with a counterexample' $(MUTANT_PROOF_BAD_LOG)

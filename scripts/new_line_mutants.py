@@ -6,6 +6,7 @@
 import argparse
 import os
 import re
+import shlex
 import shutil
 import signal
 import subprocess
@@ -21,8 +22,9 @@ SEPARATOR = " | "
 RUN_LINE = re.compile(r"^(\S+)\s+(PASS|FAIL)\s+\d+\.\d+ s")
 TOTAL_LINE = re.compile(r"^(\d+) passed, (\d+) failed$")
 REASON_LINE = re.compile(r"^    (\S.*)$")
+EQUIVALENT = re.compile(r"^equivalent:\s+(\S.*)$")
 
-Mutant = namedtuple("Mutant", "number file original replacement description")
+Mutant = namedtuple("Mutant", "number file original replacement description proof")
 Result = namedtuple("Result", "number description verdict runs reason seconds")
 
 
@@ -44,10 +46,13 @@ def read_list(path, root):
     for line_number, line in enumerate(lines, 1):
         if not line.strip() or line.lstrip().startswith("#"):
             continue
-        fields = line.split(SEPARATOR)
-        if len(fields) != 4:
-            raise ListError(f"{path}:{line_number}: {len(fields)} fields, not 4")
-        file, original, replacement, description = (field.strip() for field in fields)
+        fields = [field.strip() for field in line.split(SEPARATOR)]
+        if len(fields) not in (4, 5):
+            raise ListError(f"{path}:{line_number}: {len(fields)} fields, not 4 or 5")
+        file, original, replacement, description = fields[:4]
+        proof = None
+        if len(fields) == 5:
+            proof = read_proof(path, line_number, fields[4], root)
         if not original or original == replacement:
             raise ListError(f"{path}:{line_number}: the replacement must differ from a non-empty original")
         try:
@@ -57,10 +62,27 @@ def read_list(path, root):
             raise ListError(f"{path}:{line_number}: cannot read {file} ({error})")
         if count != 1:
             raise ListError(f"{path}:{line_number}: '{original}' occurs {count} times in {file}, not once")
-        mutants.append(Mutant(len(mutants) + 1, file, original, replacement, description))
+        mutants.append(Mutant(len(mutants) + 1, file, original, replacement, description, proof))
     if not mutants:
         raise ListError(f"{path}: no mutants")
     return mutants
+
+
+# A survivor marked "equivalent: COMMAND" counts only once COMMAND passes on
+# its copy. The command gets the mutated file and a work folder as its last
+# two arguments.
+def read_proof(path, line_number, field, root):
+    match = EQUIVALENT.match(field)
+    if not match:
+        raise ListError(f"{path}:{line_number}: fifth field '{field}' is not 'equivalent: COMMAND'")
+    command = match.group(1)
+    try:
+        program = shlex.split(command)[0]
+    except ValueError as error:
+        raise ListError(f"{path}:{line_number}: proof command '{command}' ({error})")
+    if not os.access(os.path.join(root, program), os.X_OK):
+        raise ListError(f"{path}:{line_number}: proof {program} is not an executable file of the repository")
+    return command
 
 
 # ----------------------------------------------------------------------------
@@ -113,6 +135,31 @@ def run_bench(folder, limit):
         return status, log.read().splitlines()
 
 
+def run_proof(root, folder, mutant, limit):
+    """Verdict and first failure of the proof named for an equivalent mutant."""
+    log_path = os.path.join(folder, "proof.log")
+    command = shlex.split(mutant.proof) + [os.path.join(folder, mutant.file), os.path.join(folder, "proof")]
+    with open(log_path, "w") as log:
+        process = subprocess.Popen(command, cwd=root, stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            status = process.wait(timeout=limit)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            status = None
+    with open(log_path) as log:
+        lines = log.read().splitlines()
+
+    if status is None:
+        return False, f"time-out of the proof {mutant.proof}"
+    filled = [line for line in lines if line.strip()]
+    total = TOTAL_LINE.match(filled[-1]) if filled else None
+    if status == 0 and total and int(total.group(1)) > 0 and int(total.group(2)) == 0:
+        return True, f"{mutant.proof}: {filled[-1]}"
+    first = next((line for line in lines if line.startswith("FAIL")), filled[-1] if filled else "no output")
+    return False, f"proof {mutant.proof} failed, exit status {status}: {first}"
+
+
 def judge(status, lines):
     """Verdict, failed runs and first reason from the runner's output."""
     if status is None:
@@ -152,6 +199,12 @@ def check_one(root, work, mutant, limit, printer):
         make_copy(root, folder, mutant)
         status, lines = run_bench(folder, limit)
         verdict, runs, reason = judge(status, lines)
+        if mutant is not None and mutant.proof and verdict == "CAUGHT":
+            verdict, reason = "ERROR", "marked equivalent, but caught by " + ", ".join(runs)
+            runs = []
+        elif mutant is not None and mutant.proof and verdict == "PASS":
+            proven, reason = run_proof(root, folder, mutant, limit)
+            verdict = "EQUIVALENT" if proven else "PASS"
     except (OSError, ListError) as error:
         verdict, runs, reason = "ERROR", [], str(error)
     seconds = time.monotonic() - started
@@ -177,6 +230,10 @@ def result_line(result):
         outcome = "caught by " + ", ".join(result.runs)
     elif result.verdict == "ERROR":
         outcome = f"ERROR {result.reason}"
+    elif result.verdict == "EQUIVALENT":
+        outcome = "EQUIVALENT, proven"
+    elif result.verdict == "SURVIVED" and result.reason:
+        outcome = "SURVIVED, proof failed"
     else:
         outcome = result.verdict
     return f"{result.number:3d}  {result.description:<46} {result.seconds:6.0f} s  {outcome}"
@@ -200,15 +257,20 @@ def write_report(path, args, mutants, results, seconds):
         lines.append(f"{mutant.number:3d}  {mutant.file}")
         lines.append(f"     - {mutant.original}")
         lines.append(f"     + {mutant.replacement}")
+        if mutant.proof:
+            lines.append(f"     = equivalent: {mutant.proof}")
         if result.reason:
             lines.append(f"     {result.reason}")
     lines.append("")
 
     caught = sum(1 for result in results if result.verdict == "CAUGHT")
-    lines.append(f"{len(mutants)} mutants, {caught} caught, {len(survived)} survived, {len(errors)} errors, "
-                 f"{seconds:.0f} s")
+    proven = sum(1 for result in results if result.verdict == "EQUIVALENT")
+    lines.append(f"{len(mutants)} mutants, {caught} caught, {proven} proven equivalent, {len(survived)} survived, "
+                 f"{len(errors)} errors, {seconds:.0f} s")
     if survived or errors:
         lines.append(f"Result: FAIL, {len(survived)} survived, {len(errors)} errors")
+    elif proven:
+        lines.append("Result: PASS, every mutant caught or proven equivalent")
     else:
         lines.append("Result: PASS, every mutant caught")
     with open(path, "w") as handle:
@@ -223,11 +285,12 @@ def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser = argparse.ArgumentParser(description="Apply each mutant of a list to a copy of the RTL and run the "
                                                  "pin-only testbench on it")
-    parser.add_argument("--list", required=True, help="mutant list, file | original | replacement | description")
+    parser.add_argument("--list", required=True,
+                        help="mutant list, file | original | replacement | description [| equivalent: proof]")
     parser.add_argument("--work", required=True, help="folder of the copies, one for each mutant by number")
     parser.add_argument("--report", help="report file, by default report.txt in the folder of the copies")
     parser.add_argument("--jobs", type=int, default=4, help="testbench builds at a time")
-    parser.add_argument("--timeout", type=int, default=1800, help="seconds for the runner of one copy")
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds for the runner or the proof of one copy")
     args = parser.parse_args()
     args.work = os.path.abspath(args.work)
     report = args.report or os.path.join(args.work, "report.txt")
