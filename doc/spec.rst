@@ -2143,3 +2143,59 @@ and V3 to V5 differed, because 23 of its 28 touched start nets had wires
 on M4 or above. The top's compare also takes in the partitions. The
 masks of a fix are therefore read from the compare of section 20.7 at
 each level, and the hand-off lists them from its output.
+
+21 Release 2.0 power and margin recovery
+========================================
+
+Release 2.0 is a new full-mask implementation of release 1.3's function.
+Both levels are synthesized, placed, clocked and routed anew (``make
+release-2.0``, ``FLOW_RELEASE=2.0``), with the top's outline, pins and pin
+order of release 1.3 and the partition's core of release 1.3. Its targets
+are a unit power of at most 145 mW under the power-virus workload, at
+least +25 ps of setup at the slow corner and at least +8 ps of hold at the
+fast corner at the partition, the top and flat, and every other target of
+this specification.
+
+21.1 Breakdown
+--------------
+
+The levers come from release 1.3's breakdown (run B1). Of its 152.8 mW,
+the 28 SRAMs take 84.1 mW at the 3 mW a macro of section 13, and the
+partitions' and top's own cells take 32.4 mW and 4 x 7.9 mW. Clock pins of
+registers, clock buffers and the top's repair buffers are the largest
+groups that a layout or RTL change can reach. Leakage is 0.16 mW, so no
+threshold-voltage lever pays.
+
+21.2 Levers
+-----------
+
+Each lever was named with its cost and expected saving before its run,
+and is kept only where its run paid.
+
+.. table:: Levers of release 2.0
+
+   ===  ==========================================================  =====================================  ========  ==========================
+   No.  Lever                                                       Cost                                   Expected  Measured (run)
+   ===  ==========================================================  =====================================  ========  ==========================
+   L1   Clock gate a queue entry of the release merge (RTL)          160 ICGs, one enable per entry        2.4 mW    with L2: -7.0 mW (N1)
+   L2   Clock gate the outstanding bits, 16 a gate (RTL)             48 ICGs a partition                   3.2 mW    partition -1.22 mW each
+   L3   Copies of ``ports_closed`` for each consumer group (RTL)     11 registers                          flat path  worst path moved (N1)
+   L4   No crosstalk repairs on the routes                           slower edges over the partitions      4.4 mW    -0.41 mW, 6,000 cells (N2)
+   L5   Top trees without BUFx12f, hold repaired on routes only      deeper trees                          1.5 mW    -0.65 mW, flat +27 ps (N3)
+   L6   Clock gates on the SRAM clock pins                          rework of the SRAM feeds of the tree  tens of mW not taken
+   ===  ==========================================================  =====================================  ========  ==========================
+
+L4 saved less than the buffers drew, because the receiving cells then see
+slower edges: their internal power rose by most of the buffers' 3.4 mW.
+L6 would reach the SRAMs, the largest group, since the view charges each
+macro's energy on every clock edge; the tree's SRAM feeds (section 11)
+would need rework, and it was not taken for release 2.0.
+
+21.3 Spares
+-----------
+
+Release 2.0 places the spare groups of section 19, with its mix, lattice
+and pitch, after detailed placement and ahead of the clock tree
+(``flow/spare_place.tcl``). The legalizer makes room for them, so every
+lattice point with logic near gets its group, and the tie nets are routed
+with the clock's rule spacing in place.
