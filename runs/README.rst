@@ -239,4 +239,7 @@ The records below tell what each run decided.
                                                              masks read from the compare
    E7           ``E7_metal_stage_stops.rst``                 the stage's other five stops
                                                              fail on bad inputs
+   B1           ``B1_power_breakdown.rst``                   release 1.3's power by group,
+                                                             cells by stage, flat causes
+   N1 to N3     ``N1_release20_trials.rst``                  release 2.0's levers L1 to L5
    ===========  ===========================================  ==================================
