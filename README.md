@@ -35,9 +35,52 @@ signoff`) makes release 1.3 from release 1.2's routed databases. Releases
 | 1.2 | `87410e1` | R6, `make signoff` from a clean checkout of `d8d51d3` | 1.1 with spare cells at both levels, placed as an ECO on 1.1's routed databases |
 | 1.3 | `d8d908c` | R8, `make signoff` from a clean checkout of `f33b48f` | 1.2 with `DED_LOGl.OVERRUN`, a clear of each log on write, and `PARAMS.REVISION`, made as a metal-only ECO on 1.2's spares |
 
-## Status
+## Release 2.0, in progress
 
-This is **release 1.3**, and the unit is **signed off**. In run R8, `make
+Release 2.0 is a new full-mask implementation of release 1.3's function,
+laid out anew at both levels to cut power and recover timing margin
+(specification, section 21). It is **not released**: its sign-off has not
+been run from a clean checkout. `make release-2.0` builds it in
+`build/2.0` from the RTL in `rtl/`, `make signoff` signs it off and runs
+the project's checks on it, and `make handoff-2.0` makes its hand-off
+folders. `make signoff-releases` rebuilds releases 1.0 to 1.3 with their
+own checks (release 1.0's digests, the kept files, the mask compares and
+the metal-patch paths); releases 1.0 to 1.3 read their own copies of the
+RTL files that release 2.0 changed (`release/1.3`), and release 1.3 stays
+judged by its sign-off run R8 and its own configurations in
+`signoff/release-1.3`. Neither target has run in full on release 2.0's
+commits yet.
+
+The figures below come from trial N3 (`runs/N1_release20_trials.rst`),
+built from the working tree of commit `77d3258`, and from the sign-off
+command run on that build. The partition's sign-off passed every check but
+`record`, which compares with release 1.3's recorded figures.
+
+| Target of release 2.0 | Release 1.3 (R8) | Release 2.0 (N3) |
+|---|---|---|
+| Unit power, power-virus workload, at most 145 mW | 152.8 mW | 145.6 mW (open) |
+| Setup at SS, partition / top / flat, at least +25 ps | +22.4 / +23.9 / +9.6 ps | +37.8 (sign-off) / +27.5 (flow) / +28.1 ps |
+| Hold at FF, partition / top / flat, at least +8 ps | +10.3 / +8.5 / +8.6 ps | +7.97 (sign-off, open) / +9.3 (flow) / +8.3 ps |
+| Flat clock insertion and skew, at most 595 and 100 ps | 420.7 to 478.5 ps, 57.7 ps | 426.0 to 468.6 ps, 42.6 ps |
+| Top cells after layout | 67,553 | 62,715 |
+| Partition power | 23.557 mW | 22.339 mW |
+
+The levers are the clock gates of the release merge queues and of the
+outstanding bits, copies of `ports_closed` (RTL, each proved equal to
+release 1.3's module by `make change-proofs`), spare groups placed before
+routing, no crosstalk repairs by the router, and the top's trees without
+BUFx12f with hold repaired on the global routes only. Release 1.3's power
+by group, its cells by stage and its flat paths by cause are in
+`runs/B1_power_breakdown.rst`. What release 2.0 leaves open is listed in
+`signoff/pending`: the power target (0.6 mW over; the 28 SRAMs take
+84.1 mW and gating their clocks was not tried), the partition's hold
+(0.03 ps short), five surviving mutants of the new lines that the locked
+bench cannot reach, the clean-checkout sign-off, `--release`, the
+hand-off and the release rebuild, and the fresh review.
+
+## Status of release 1.3
+
+Release 1.3 is the **signed-off release**. In run R8, `make
 signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
 `f33b48f` rebuilt release 1.0 at both levels, checked it against its
 recorded digests, made releases 1.1 and 1.2 from it, made release 1.3 by
@@ -242,9 +285,8 @@ What is open, with its reason:
   have cost 2.5% of the area.
 - The ECO stages' failure on a router marker was not fed a bad input of
   its own; trials S4 and S7 ended on it with real markers. The metal-only
-  stage's stops on a marker, a negative slack, a changed held wire and a
-  changed cell, and its count of markers against the temporary
-  blockages, were not fed a bad input either.
+  stage's five other stops were each fed one (run E7), the cell stop
+  through a hook, as no input makes the stage change a cell.
 - Release 1.1's top is release 1.0's database, whose kept files `make
   check-top-kept` still compares; release 1.2's top is judged by the
   sign-off command's frozen check.
@@ -313,11 +355,18 @@ netlist-checks` (scan shift and four-state reset of the final netlists),
 `make handoff` (the hand-off folders of both signed-off levels,
 `build/handoff/`), `make flat-checks`, `make slvt-share`, `make
 ir-record-LEVEL`, `make bump-sources` and `make figures`. The whole
-sign-off of a level is `signoff run signoff/LEVEL.toml`, and `make signoff`
-rebuilds the four releases from a clean checkout and runs the sign-off
-command and the project's own scripts on release 1.3, about 82
-minutes on 15 cores (R8); `make signoff SIGNOFF_FLAGS=--record` also
-renews `runs/signoff.csv`.
+sign-off of a level is `signoff run signoff/LEVEL.toml` (release 2.0;
+release 1.3's configurations are in `signoff/release-1.3`). `make signoff`
+builds release 2.0 (`make release-2.0`) and runs the sign-off command and
+the project's own scripts on it, `make power-breakdown-LEVEL` and `make
+cell-stages-cidr` among them, and `make signoff-releases` rebuilds
+releases 1.0 to 1.3 with their checks; `make signoff
+SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`. `make
+metal-stops-fail` feeds the metal-only stage's five stops their bad
+inputs (run E7), `make metal-layers-trial` rebuilds trial M5, and `make
+change-proofs` proves release 2.0's changed modules equal to release
+1.3's. `make new-line-mutants` runs the mutants of release 1.3's and 2.0's
+new lines and fails on 2.0's five survivors; CI runs release 1.3's list.
 The top's outline is a setting (`OUTLINE` in `flow/cidr.settings.tcl`):
 `wide` is the released one, and `r3` rebuilds run R3's 1.68:1 floorplan
 with the builder's own clock tree.
