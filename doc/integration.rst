@@ -652,3 +652,17 @@ figures below rest on it and are estimates:
 
 The GDS holds no layout of the SRAMs, so the block's DRC and LVS did not
 cover them.
+
+9 Release 2.0, in progress
+==========================
+
+Release 2.0 changes every mask of both levels: it is laid out anew from
+release 1.3's function (specification, section 21). The top keeps release
+1.3's outline, pins and pin order, and the partition release 1.3's
+outline, so the chip's floorplan holds. Its hand-off views, power and IR
+results are new and come from release 2.0's own sign-off, which has not
+been run from a clean checkout yet; until then release 1.3's hand-off of
+section 8 stands. The power under the power-virus workload falls from
+152.8 mW to 145.6 mW in trial N3. Release 2.0's spare groups are placed
+before routing with the mix, lattice and pitch of specification section
+19, so their lists of groups are new.
