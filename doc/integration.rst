@@ -653,8 +653,8 @@ figures below rest on it and are estimates:
 The GDS holds no layout of the SRAMs, so the block's DRC and LVS did not
 cover them.
 
-9 Release 2.0, in progress
-==========================
+10 Release 2.0, in progress
+===========================
 
 Release 2.0 changes every mask of both levels: it is laid out anew from
 release 1.3's function (specification, section 21). The top keeps release
