@@ -53,14 +53,16 @@ commits yet.
 
 The figures below come from trial N3 (`runs/N1_release20_trials.rst`),
 built from the working tree of commit `77d3258`, and from the sign-off
-command run on that build. The partition's sign-off passed every check but
-`record`, which compares with release 1.3's recorded figures.
+command run on that build. The partition's sign-off passed 28 checks and
+failed only `record`, which compares with release 1.3's recorded figures;
+the top's passed 28 and failed `record` and `levels`, which needs the
+partition's run to say PASS.
 
 | Target of release 2.0 | Release 1.3 (R8) | Release 2.0 (N3) |
 |---|---|---|
-| Unit power, power-virus workload, at most 145 mW | 152.8 mW | 145.6 mW (open) |
-| Setup at SS, partition / top / flat, at least +25 ps | +22.4 / +23.9 / +9.6 ps | +37.8 (sign-off) / +27.5 (flow) / +28.1 ps |
-| Hold at FF, partition / top / flat, at least +8 ps | +10.3 / +8.5 / +8.6 ps | +7.97 (sign-off, open) / +9.3 (flow) / +8.3 ps |
+| Unit power, power-virus workload, at most 145 mW | 152.8 mW | 145.65 mW, sign-off `power_mw` (open) |
+| Setup at SS, partition / top / flat, at least +25 ps | +22.4 / +23.9 / +9.6 ps | +37.8 / +32.5 / +28.1 ps |
+| Hold at FF, partition / top / flat, at least +8 ps | +10.3 / +8.5 / +8.6 ps | +7.97 (open) / +9.2 / +8.3 ps |
 | Flat clock insertion and skew, at most 595 and 100 ps | 420.7 to 478.5 ps, 57.7 ps | 426.0 to 468.6 ps, 42.6 ps |
 | Top cells after layout | 67,553 | 62,715 |
 | Partition power | 23.557 mW | 22.339 mW |
