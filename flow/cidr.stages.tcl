@@ -87,6 +87,12 @@ set SETUP_MARGIN          10
 # T54 left +0.3 ps). A clock leaf over the slew limit moves one size up.
 set ECO_HOLD_MARGIN       1
 set ECO_HOLD_BUFFER_PERCENT 0.5
+# Release 2.0's routed top had +8.7 ps of hold on scan links of the
+# response crossbar's queues, against the target of +8 ps flat
+if {$FLOW_RELEASE eq "2.0"} {
+    set ECO_HOLD_MARGIN         11
+    set ECO_HOLD_BUFFER_PERCENT 1
+}
 set ECO_SETUP_MARGIN      5
 set ECO_CLOCK_LEAF        clkbuf_leaf_*
 set ECO_CLOCK_SLEW        75
