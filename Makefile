@@ -218,7 +218,7 @@ change-proofs-bad:
 	! formal/ports_closed_equivalence.sh --bad > $(CHANGE_PROOF_DIR)/ports_closed_bad.log 2>&1
 	cat $(CHANGE_PROOF_DIR)/gating_bad.log $(CHANGE_PROOF_DIR)/ports_closed_bad.log
 	! grep -h 'no verdict' $(CHANGE_PROOF_DIR)/gating_bad.log $(CHANGE_PROOF_DIR)/ports_closed_bad.log
-	grep -x 'All three proofs fail on the bad enables, as they must' $(CHANGE_PROOF_DIR)/gating_bad.log
+	grep -x 'Both proofs fail on the bad enables, as they must' $(CHANGE_PROOF_DIR)/gating_bad.log
 	grep -x 'The proof fails on the bad reset, as it must' $(CHANGE_PROOF_DIR)/ports_closed_bad.log
 
 # Protocol models, outside CI

@@ -102,9 +102,6 @@ check-release-sources:
 	$(foreach release,1.0 1.1 1.3,grep -q ' release/1.3/rtl/host/cidr_host_outstanding.sv ' $(RELEASE_SOURCES)/cidr_host_$(release).txt;)
 	$(foreach release,1.0 1.1 1.3,! grep -q ' rtl/host/cidr_host_outstanding.sv ' $(RELEASE_SOURCES)/cidr_host_$(release).txt;)
 	grep -q ' release/1.3/rtl/top/cidr_port_ctrl.sv ' $(RELEASE_SOURCES)/cidr_1.0.txt
-	$(foreach release,1.0 1.1 1.3,grep -q ' release/1.3/rtl/common/cidr_sram_128x64.sv ' $(RELEASE_SOURCES)/cidr_host_$(release).txt;)
-	grep -q ' release/1.3/rtl/common/cidr_sram_128x64.sv ' $(RELEASE_SOURCES)/cidr_1.0.txt
-	grep -q ' rtl/common/cidr_sram_128x64.sv ' $(RELEASE_SOURCES)/cidr_2.0.txt
 	grep -q ' rtl/top/cidr_port_ctrl.sv ' $(RELEASE_SOURCES)/cidr_2.0.txt
 	! grep -q ' release/' $(RELEASE_SOURCES)/cidr_2.0.txt
 	echo "releases 1.0 to 1.3 are synthesized from their own copies under release/, release 2.0 from rtl/"

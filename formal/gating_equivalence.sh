@@ -9,15 +9,15 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 out="$root/build/gating_equivalence"
 limit=120
 
-# --bad breaks an enable in each gated copy, and all three proofs must fail
+# --bad drops one term from each enable, and both proofs must then fail
 name=proof
-tasks="outstanding:prove outstanding:cover release_queue:prove release_queue:cover sram:prove sram:cover"
+tasks="outstanding:prove outstanding:cover release_queue:prove release_queue:cover"
 case "${1:-}" in
   "")
     ;;
   --bad)
     name=bad
-    tasks="outstanding:prove release_queue:prove sram:prove"
+    tasks="outstanding:prove release_queue:prove"
     ;;
   *)
     echo "usage: gating_equivalence.sh [--bad]" >&2
@@ -44,19 +44,14 @@ mkdir -p "$out" || exit 1
 # ----------------------------------------------------------------------------
 outstanding="$out/cidr_host_outstanding.sv"
 queue="$out/cidr_release_merge_queue.sv"
-sram="$out/cidr_sram_128x64.sv"
 cp rtl/host/cidr_host_outstanding.sv "$outstanding" || exit 1
 cp rtl/top/cidr_release_merge_queue.sv "$queue" || exit 1
-cp rtl/common/cidr_sram_128x64.sv "$sram" || exit 1
 
-# The bad copies lose the final test of a group and the row of an entry,
-# and open the register file's read gate on a write instead of a read
+# The bad copies lose the final test of a group and the row of an entry
 if [ "$name" = bad ]; then
   sed -i 's/(issue_here || test_here || !rst_n)/(issue_here || !rst_n)/' "$outstanding"
   sed -i 's/((column_write\[c\] && write_row\[c\]\[r\]) || !rst_n)/(column_write[c] || !rst_n)/' "$queue"
-  sed -i 's/\.enable      (read_enable),/.enable      (write_enable),/' "$sram"
-  if cmp -s "$outstanding" rtl/host/cidr_host_outstanding.sv || cmp -s "$queue" rtl/top/cidr_release_merge_queue.sv \
-     || cmp -s "$sram" rtl/common/cidr_sram_128x64.sv; then
+  if cmp -s "$outstanding" rtl/host/cidr_host_outstanding.sv || cmp -s "$queue" rtl/top/cidr_release_merge_queue.sv; then
     echo "FAIL bad copies: an enable was not found in the RTL"
     echo "0 passed, 1 failed"
     exit 1
@@ -113,8 +108,8 @@ for item in $tasks; do
   run_task "${item%%:*}" "${item#*:}"
 done
 
-if [ "$name" = bad ] && [ "$failed" -eq 3 ]; then
-  echo "All three proofs fail on the bad enables, as they must"
+if [ "$name" = bad ] && [ "$failed" -eq 2 ]; then
+  echo "Both proofs fail on the bad enables, as they must"
 fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

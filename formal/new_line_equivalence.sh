@@ -9,7 +9,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 limit=120
 
 usage() {
-  echo "usage: new_line_equivalence.sh outstanding|release_queue|wiring|sram MUTATED_FILE [WORK_DIR]" >&2
+  echo "usage: new_line_equivalence.sh outstanding|release_queue|wiring MUTATED_FILE [WORK_DIR]" >&2
   echo "       new_line_equivalence.sh --bad" >&2
   exit 2
 }
@@ -68,16 +68,6 @@ prepare() {
       cover_depth=20
       clocking="multiclock on"
       ;;
-    sram)
-      source=rtl/common/cidr_sram_128x64.sv
-      module=cidr_sram_128x64
-      files="rtl/common/cidr_clock_gate.sv formal/equivalence/icg_model.sv sim/fakeregfile_128x64.sv $source"
-      files="$files formal/new_line/sram_pair.sv"
-      top=sram_miter
-      depth=6
-      cover_depth=12
-      clocking="multiclock on"
-      ;;
     wiring)
       source=rtl/top/cidr.sv
       files="rtl/top/cidr_port_ctrl.sv"
@@ -110,8 +100,8 @@ prepare() {
       return 1
     fi
   else
-    sed "s/^module $module\( (\)\{0,1\}\$/module ${module}_mutant\1/" "$mutated" > "$work/sources/${module}_mutant.sv"
-    if [ "$(grep -cE "^module ${module}_mutant( \()?\$" "$work/sources/${module}_mutant.sv")" -ne 1 ]; then
+    sed "s/^module $module\$/module ${module}_mutant/" "$mutated" > "$work/sources/${module}_mutant.sv"
+    if [ "$(grep -c "^module ${module}_mutant\$" "$work/sources/${module}_mutant.sv")" -ne 1 ]; then
       echo "FAIL $part: 'module $module' not found once in $mutated"
       return 1
     fi
@@ -192,10 +182,9 @@ run_task() {
 # ----------------------------------------------------------------------------
 # Non-equivalent mutants
 # ----------------------------------------------------------------------------
-# --bad proves four mutants that differ from the RTL, and each proof must
+# --bad proves three mutants that differ from the RTL, and each proof must
 # fail: outstanding bits that keep their value through reset, a release
-# entry written at the read row, device 0 lane 1 left open in BIST, and a
-# register file read on the write clock
+# entry written at the read row, and device 0 lane 1 left open in BIST
 if [ "${1:-}" = --bad ]; then
   [ $# -eq 1 ] || usage
   out="$root/build/new_line_equivalence/bad"
@@ -207,11 +196,9 @@ if [ "${1:-}" = --bad ]; then
     rtl/top/cidr_release_merge_queue.sv > "$out/release_queue.sv"
   sed 's/\.ports_closed   (ports_closed_ingress\[0\]\[1\]),/.ports_closed   (1'"'"'b0),/' \
     rtl/top/cidr.sv > "$out/wiring.sv"
-  sed 's/\.rclk      (read_clk),/.rclk      (write_clk),/' \
-    rtl/common/cidr_sram_128x64.sv > "$out/sram.sv"
 
   refused=0
-  for part in outstanding release_queue wiring sram; do
+  for part in outstanding release_queue wiring; do
     before=$failed
     if prepare "$part" "$out/$part.sv" "$out/$part"; then
       run_task "$part" "$out/$part" prove
@@ -227,8 +214,8 @@ if [ "${1:-}" = --bad ]; then
     fi
   done
 
-  echo "$refused of 4 non-equivalent mutants refused with a counterexample"
-  [ "$refused" -eq 4 ]
+  echo "$refused of 3 non-equivalent mutants refused with a counterexample"
+  [ "$refused" -eq 3 ]
   exit
 fi
 

@@ -47,7 +47,7 @@ new-line-mutants-bad:
 # ----------------------------------------------------------------------------
 # Proof of the equivalent marks
 # ----------------------------------------------------------------------------
-# The proof behind a list's equivalent marks must refuse four mutants that
+# The proof behind a list's equivalent marks must refuse three mutants that
 # do change the design
 MUTANT_PROOF_BAD_LOG := $(MUTANT_CHECKS_DIR)/new_line_equivalence_bad.log
 
@@ -56,4 +56,4 @@ new-line-equivalence-bad:
 	mkdir -p $(MUTANT_CHECKS_DIR)
 	formal/new_line_equivalence.sh --bad > $(MUTANT_PROOF_BAD_LOG) 2>&1; cat $(MUTANT_PROOF_BAD_LOG)
 	! grep 'no verdict' $(MUTANT_PROOF_BAD_LOG)
-	grep -x '4 of 4 non-equivalent mutants refused with a counterexample' $(MUTANT_PROOF_BAD_LOG)
+	grep -x '3 of 3 non-equivalent mutants refused with a counterexample' $(MUTANT_PROOF_BAD_LOG)

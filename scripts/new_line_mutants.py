@@ -50,7 +50,6 @@ def read_list(path, root):
         if len(fields) not in (4, 5):
             raise ListError(f"{path}:{line_number}: {len(fields)} fields, not 4 or 5")
         file, original, replacement, description = fields[:4]
-        original, replacement = unescape(original), unescape(replacement)
         proof = None
         if len(fields) == 5:
             proof = read_proof(path, line_number, fields[4], root)
@@ -67,16 +66,6 @@ def read_list(path, root):
     if not mutants:
         raise ListError(f"{path}: no mutants")
     return mutants
-
-
-# A \n in the original or the replacement stands for a line break, for a
-# line that occurs more than once in the file but not with its neighbour
-def unescape(text):
-    return text.replace("\\n", "\n")
-
-
-def escape(text):
-    return text.replace("\n", "\\n")
 
 
 # A survivor marked "equivalent: COMMAND" counts only once COMMAND passes on
@@ -266,8 +255,8 @@ def write_report(path, args, mutants, results, seconds):
     # Where each mutant was applied and the first message of a caught one
     for mutant, result in zip(mutants, results[1:]):
         lines.append(f"{mutant.number:3d}  {mutant.file}")
-        lines.append(f"     - {escape(mutant.original)}")
-        lines.append(f"     + {escape(mutant.replacement)}")
+        lines.append(f"     - {mutant.original}")
+        lines.append(f"     + {mutant.replacement}")
         if mutant.proof:
             lines.append(f"     = equivalent: {mutant.proof}")
         if result.reason:
