@@ -272,6 +272,7 @@ include scripts/netlist_checks.mk
 include scripts/unit_checks.mk
 include scripts/flat_checks.mk
 include scripts/spare_checks.mk
+include scripts/pin_checks.mk
 include scripts/mask_checks.mk
 include scripts/mutant_checks.mk
 include scripts/stage_fail.mk
@@ -288,7 +289,7 @@ include flow/handoff.mk
 # run reads its report. The project's own checks follow on release 2.0's
 # build. Each step runs whatever failed before it, and the target fails at
 # the end if any step did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_SCRIPTS := check-bump-sources netlist-checks flat-checks slvt-share cell-stages-cidr \
+SIGNOFF_SCRIPTS := check-bump-sources check-top-pins netlist-checks flat-checks slvt-share cell-stages-cidr \
                    $(foreach level,$(LEVELS),ir-record-$(level) check-floorplan-$(level) spare-report-$(level) \
                                              power-breakdown-$(level))
 
@@ -329,7 +330,7 @@ signoff-releases:
 ci:
 	$(MAKE) model-tests
 	$(MAKE) check-release-sources kept-selftest
-	$(MAKE) unit-checks-selftest flat-checks-selftest spare-report-selftest mask-diff-selftest power-checks-selftest
+	$(MAKE) unit-checks-selftest flat-checks-selftest spare-report-selftest mask-diff-selftest power-checks-selftest pin-check-selftest
 	$(MAKE) mutant-equivalence mutant-equivalence-bad
 	$(MAKE) change-proofs change-proofs-bad
 	$(MAKE) new-line-mutants MUTANT_LISTS=tests/cases/mutants_1.3.txt

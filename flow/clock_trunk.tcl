@@ -168,12 +168,8 @@ detailed_placement
 # taps are balanced on the time through each gate and its own tree. Every
 # gated net is listed, as the tree builder leaves an unlisted one as it is.
 set gated_nets {}
-# The gates of the SRAM port clocks are off the tree at this point (cts.tcl)
-# and are fed with the SRAMs after it.
 foreach name [clock_gates] {
-    set gate [$block findInst $name]
-    if {[[$gate findITerm CLK] getNet] eq "NULL"} continue
-    lappend gated_nets [[lindex [buffer_pins $gate] 1] getNet]
+    lappend gated_nets [[lindex [buffer_pins [$block findInst $name]] 1] getNet]
 }
 foreach clock [all_clocks] {
     if {[get_name $clock] eq $CLOCK_NAME} continue

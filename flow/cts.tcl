@@ -19,42 +19,19 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # The tree builder puts macros on a tree of their own and clocks them well
 # ahead of the registers, so their clock pins are taken off while it runs.
-# A port clock behind a clock gate of its own comes off at the gate's clock
-# pin, so that the gate and the macro pin are fed as one; the arrival is
-# still judged at the macro pin.
-proc sram_feed_pin {iterm} {
-    global CLOCK_GATE_CELL
-    set net [$iterm getNet]
-    set driver {}
-    foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} { set driver $other }
-    }
-    if {$driver eq "" || [llength [$net getITerms]] != 2} { return $iterm }
-    set gate [$driver getInst]
-    if {![string match $CLOCK_GATE_CELL [[$gate getMaster] getName]]} { return $iterm }
-    set clock [$gate findITerm CLK]
-    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { error "clock gate [$gate getName] has no clock" }
-    return $clock
-}
-
 set sram_pins  {}
 set sram_roots {}
-set sram_judged {}
-set sram_gates 0
 foreach inst [$block getInsts] {
     if {![string match $SRAM_MASTER [[$inst getMaster] getName]]} continue
     foreach name $SRAM_CLOCK_PINS {
         set iterm [$inst findITerm $name]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        set feed [sram_feed_pin $iterm]
-        if {$feed ne $iterm} { incr sram_gates }
-        dict lappend sram_pins $inst $feed
-        dict set sram_roots $inst [[$feed getNet] getName]
-        dict set sram_judged $feed [$inst getName]/$name
-        $feed disconnect
+        dict lappend sram_pins $inst $iterm
+        dict set sram_roots $inst [[$iterm getNet] getName]
+        $iterm disconnect
     }
 }
-puts "SRAMs taken off the tree: [dict size $sram_pins], $sram_gates port clocks through a gate of their own"
+puts "SRAMs taken off the tree: [dict size $sram_pins]"
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -154,17 +131,6 @@ proc feeding_net {net} {
     error "leaf net [$net getName] has no buffer driving it"
 }
 
-# A feed buffer on the driver's place, for the legalizer to settle
-proc move_beside_driver {buffer net} {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set box [[$iterm getInst] getBBox]
-        $buffer setLocation [$box xMin] [$box yMin]
-        return
-    }
-    error "net [$net getName] has no driver"
-}
-
 # Latest slow-corner arrival at a list of pins, in ps
 proc latest_arrival {pins} {
     set latest {}
@@ -179,34 +145,16 @@ proc latest_arrival {pins} {
 
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set sram_buffers {}
-set sram_feeds {}
 foreach {inst root} $sram_roots {
     foreach iterm [dict get $sram_pins $inst] {
         lassign [location $iterm] x y
         set leaves [nearest_leaf_nets $x $y [$block findNet $root] $SRAM_FEED_CANDIDATES]
-        set name [dict get $sram_judged $iterm]
-        set stem [$inst getName]_[file tail $name]
+        set name [$inst getName]/[[$iterm getMTerm] getName]
+        set stem [$inst getName]_[[$iterm getMTerm] getName]
         $iterm connect [lindex $leaves 0]
-        # A gate cannot drive the macro pin (an ICGx1 takes 128 ps into
-        # 23 fF at the slow corner), so the buffer goes between them, beside
-        # the pin, and the gate's clock pin is the one that changes feed
-        lassign [location [$inst findITerm [file tail $name]]] pin_x pin_y
         set buffer [insert_buffer -buffer_cell $SRAM_CLOCK_BUFFER -load_pins [list $name] \
-                        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+                        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
                         -buffer_name ${stem}_buffer -net_name $stem]
-        # A gate's clock pin gets a feed buffer too, which stands beside the
-        # driver of the net that feeds it: with the wire to the macro on the
-        # tree's nets, seven gates on one net slowed the 13 gated trees below
-        # it by 20 ps and broke the window.
-        if {[$iterm getInst] ne $inst} {
-            set gate [[$iterm getInst] getName]
-            set buffer [insert_buffer -buffer_cell $SRAM_CLOCK_BUFFER -load_pins [list $gate/CLK] \
-                            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                            -buffer_name ${stem}_feed -net_name ${stem}_feed]
-            dict set sram_feeds $name [$block findInst [get_full_name $buffer]]
-        }
-        set buffer [$block findInst [get_full_name $buffer]]
-        set fed [lindex [lmap pin [$buffer getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }] 0]
         # Every net above the nearest leaves is a candidate feed
         set candidates {}
         foreach leaf $leaves {
@@ -215,7 +163,7 @@ foreach {inst root} $sram_roots {
                 if {$net ni $candidates} { lappend candidates $net }
             }
         }
-        dict set sram_buffers $name [list $fed $candidates]
+        dict set sram_buffers $name [list [$block findInst [get_full_name $buffer]] $candidates]
     }
 }
 
@@ -227,13 +175,13 @@ free_test_ports
 estimate_parasitics -placement
 set register_mean [lindex [clock_insertion slow] 1]
 dict for {name entry} $sram_buffers {
-    lassign $entry input candidates
+    lassign $entry buffer candidates
+    set input [lindex [lmap iterm [$buffer getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
     set best {}
     set best_error {}
     foreach net $candidates {
         $input disconnect
         $input connect $net
-        if {[dict exists $sram_feeds $name]} { move_beside_driver [dict get $sram_feeds $name] $net }
         estimate_parasitics -placement
         set arrival [latest_arrival [list $name]]
         puts [format "  %s from %s: %.1f ps" $name [$net getName] $arrival]
@@ -250,7 +198,6 @@ dict for {name entry} $sram_buffers {
     }
     $input disconnect
     $input connect $best
-    if {[dict exists $sram_feeds $name]} { move_beside_driver [dict get $sram_feeds $name] $best }
     puts [format "%s clocked from %s through %s, %.1f ps from the registers' mean" \
               $name [$best getName] $SRAM_CLOCK_BUFFER [expr {fmod($best_error, 1000.0)}]]
 }
@@ -261,8 +208,8 @@ dict for {name entry} $sram_buffers {
 # the band around the registers' mean.
 set delay_buffers 0
 dict for {name entry} $sram_buffers {
-    lassign $entry input candidates
-    set buffer [$input getInst]
+    lassign $entry buffer candidates
+    set input [lindex [lmap iterm [$buffer getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
     set stem [string map {/ _} $name]
     for {set step 0} {$step < $SRAM_DELAY_LIMIT} {incr step} {
         set arrival [latest_arrival [list $name]]
