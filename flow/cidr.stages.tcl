@@ -77,6 +77,9 @@ set CTS_HOLD_REPAIR       [expr {$FLOW_RELEASE ne "2.0"}]
 # Routed setup came out 0 to 15 ps at the top, and flat timing reads it
 # 2 ps worse, so the repairs before routing keep 10 ps in hand
 set SETUP_MARGIN          10
+# Release 2.0 gives the slack above 35 ps back for power after the tree
+# (lever L7); at 28 ps the top drew 0.3 mW more in trial N9
+set RECOVER_POWER_MARGIN  [expr {$FLOW_RELEASE eq "2.0" ? 35 : {}}]
 
 # ----------------------------------------------------------------------------
 # ECO on the routed database
@@ -87,13 +90,16 @@ set SETUP_MARGIN          10
 # T54 left +0.3 ps). A clock leaf over the slew limit moves one size up.
 set ECO_HOLD_MARGIN       1
 set ECO_HOLD_BUFFER_PERCENT 0.5
-# Release 2.0's routed top had +8.7 ps of hold on scan links of the
-# response crossbar's queues, against the target of +8 ps flat
+# Release 2.0's trial N3 left +8.3 ps of hold flat on the top's scan
+# links, against the target of +8 ps.
 if {$FLOW_RELEASE eq "2.0"} {
     set ECO_HOLD_MARGIN         11
     set ECO_HOLD_BUFFER_PERCENT 1
 }
 set ECO_SETUP_MARGIN      5
+# Release 2.0 targets +25 ps of setup at the top and flat, and flat timing
+# reads the top's paths about 2 ps worse than the top's own
+if {$FLOW_RELEASE eq "2.0"} { set ECO_SETUP_MARGIN 30 }
 set ECO_CLOCK_LEAF        clkbuf_leaf_*
 set ECO_CLOCK_SLEW        75
 # Sign-off keeps registers on port paths within 5% of the period (44.45 ps)

@@ -29,9 +29,6 @@ set SRAM_CLOCK_PINS       {wclk rclk}
 set SRAM_CLOCK_BUFFER     BUFx6f_ASAP7_75t_L
 set SRAM_FEED_CANDIDATES  4
 set SRAM_CLOCK_BAND       15
-# Release 2.0's SRAM feeds drive the wire to each port gate from a buffer
-# beside the tree, and routed they came up to 12 ps earlier than placed
-if {$FLOW_RELEASE eq "2.0"} { set SRAM_CLOCK_BAND 10 }
 set SRAM_DELAY_BUFFER     BUFx2_ASAP7_75t_L
 set SRAM_DELAY_LIMIT      6
 # Release 2.0 feeds an SRAM from no net that reaches it more than this
@@ -44,11 +41,10 @@ set CLOCK_GATE_CELL       ICGx1_ASAP7_75t_*
 # partition's hold 4 to 6 ps worse than the partition alone
 set HOLD_MARGIN           10
 set SETUP_MARGIN          0
-# Release 2.0's target is +25 ps of setup at sign-off. With the SRAM port
-# gates its first routed partition had +18.0 ps in the flow (+23.1 ps at
-# sign-off), from a gated launch 44 ps after an ungated capture, so its
-# repairs keep a margin, before routing and on the routed database
-if {$FLOW_RELEASE eq "2.0"} { set SETUP_MARGIN 15 }
+# Release 2.0 gives the slack above 30 ps back for power after the tree
+# (lever L7), and keeps 28 ps on the routed database, against the target
+# of +25 ps
+set RECOVER_POWER_MARGIN  [expr {$FLOW_RELEASE eq "2.0" ? 30 : {}}]
 
 # ----------------------------------------------------------------------------
 # ECO on the routed database

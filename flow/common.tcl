@@ -26,6 +26,46 @@ proc step_options {name} {
 }
 
 # ----------------------------------------------------------------------------
+# Port buffers after a repair
+# ----------------------------------------------------------------------------
+# Timing repair removes buffers, port buffers among them. A port whose net
+# meets any cell other than a buffer or an inverter gets a port buffer
+# again, in front of those cells for an input and behind the driver for an
+# output.
+proc restore_port_buffers {} {
+    global PORT_BUFFER_CELL
+    set block [ord::get_db_block]
+    set restored {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set bare {}
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+            set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal]} { lappend bare $pin } elseif {[$iterm isOutputSignal]} { set driver $pin }
+        }
+        set name [$bterm getName]
+        set stem [string map {[ _ ] _} $name]
+        lassign [$bterm getFirstPinLocation] found x y
+        set dbu [$block getDbUnitsPerMicron]
+        set place [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        if {[$bterm getIoType] eq "INPUT" && [llength $bare]} {
+            insert_buffer -buffer_cell $PORT_BUFFER_CELL -load_pins $bare -location $place \
+                -buffer_name ${stem}_port_restored -net_name ${stem}_restored
+            lappend restored $name
+        } elseif {[$bterm getIoType] eq "OUTPUT" && $driver ne ""} {
+            insert_buffer -buffer_cell $PORT_BUFFER_CELL -net [$net getName] -location $place \
+                -buffer_name ${stem}_port_restored -net_name ${stem}_restored
+            lappend restored $name
+        }
+    }
+    puts "port buffers restored: [llength $restored] [lrange $restored 0 9]"
+    return $restored
+}
+
+# ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
 # Slow corner only up to placement. The standard cells come first, as the

@@ -255,6 +255,11 @@ report_checks -corner fast -path_delay min -group_path_count 5 > $build/reports/
 # ----------------------------------------------------------------------------
 repair_design {*}[step_options REPAIR_DESIGN_OPTIONS]
 repair_timing -setup -setup_margin $SETUP_MARGIN {*}[step_options REPAIR_TIMING_OPTIONS]
+# A level may give the setup slack above a margin back for power, by
+# smaller cells on the paths that have it (RECOVER_POWER_MARGIN, in ps)
+if {[info exists RECOVER_POWER_MARGIN] && [llength $RECOVER_POWER_MARGIN]} {
+    repair_timing -recover_power 100 -setup_margin $RECOVER_POWER_MARGIN
+}
 if {![info exists CTS_HOLD_REPAIR] || $CTS_HOLD_REPAIR} {
     repair_timing -hold -hold_margin $HOLD_MARGIN {*}[step_options REPAIR_TIMING_OPTIONS]
 }

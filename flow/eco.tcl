@@ -17,11 +17,19 @@ set block [ord::get_db_block]
 # Extracted parasitics, each corner read on its own
 # ----------------------------------------------------------------------------
 proc extract_for_corners {} {
-    global build platform CORNERS
+    global build platform CORNERS FLOW_RELEASE sdc
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $build/5_eco_extracted.spef
     foreach corner $CORNERS {
         read_spef -corner $corner $build/5_eco_extracted.spef
+    }
+    # Release 2.0 reads the constraints again on the extracted tree, so that
+    # the port budgets count from the register that sign-off takes for the
+    # mean arrival. Read before the wires, the top's ECO timed ahb_hready's
+    # path at +41.1 ps in trial N5, where sign-off read +23.9 ps.
+    if {$FLOW_RELEASE eq "2.0"} {
+        read_sdc $sdc
+        free_test_ports
     }
 }
 extract_for_corners
@@ -232,6 +240,7 @@ if {$hold_worst < $ECO_HOLD_MARGIN} {
 }
 if {$setup_worst < $ECO_SETUP_MARGIN} {
     repair_timing -setup -setup_margin $ECO_SETUP_MARGIN {*}[step_options REPAIR_TIMING_OPTIONS]
+    if {$FLOW_RELEASE eq "2.0" && $BUFFER_PORTS} { restore_port_buffers }
 }
 if {[eco_round $before "timing repair"]} {
     incr rounds

@@ -130,6 +130,9 @@ if {$GRT_HOLD_FIRST} {
 }
 repair_timing -setup -setup_margin $SETUP_MARGIN {*}[step_options REPAIR_TIMING_OPTIONS]
 repair_timing -hold -hold_margin $HOLD_MARGIN {*}[step_options REPAIR_TIMING_OPTIONS]
+# In release 2.0's run N5 this setup repair took the port buffers off three
+# of the top's address inputs, which sign-off's port buffer check fails
+if {$FLOW_RELEASE eq "2.0" && $BUFFER_PORTS} { restore_port_buffers }
 adopt_into_fences
 detailed_placement
 check_placement -verbose
