@@ -21,8 +21,10 @@ wider outline and the top's clock trunk (Heimaey-CIDR specification,
 sections 11 to 14), found eleven. A fourth, by one reviewer, of release
 1.1's change and its ECO (sections 17 and 18, and the interface
 specification's sections 6.2, 8 and 10), found thirteen. A fifth, of
-release 1.2's spare cells (section 19), found eight, and a sixth, of
-release 1.3's metal-only change (sections 17 and 20), found eight.
+release 1.2's spare cells (section 19), found eight, a sixth, of
+release 1.3's metal-only change (sections 17 and 20), found eight, and a
+seventh, of release 2.0's recovery plan and new layouts (sections 14 and
+21), found three.
 
 Severity is high where a case loses or misdelivers traffic, stops the unit
 or a bus, or misses a target by far. It is medium where a case costs some
@@ -812,3 +814,118 @@ flop, and the tie nets were found sound: only the used inputs leave a tie
 net, each group keeps its tie cell, and the tie cell of read data bit 30
 is left without a load as section 20.1 states. No net or cell is found by
 a typed coordinate.
+
+8 Review of release 2.0
+=======================
+
+The seventh review, by one reviewer who had no part in release 2.0, read
+the recovery plan and the clock tree with its SRAM port gates
+(specification, sections 14 and 21), the records B1 and N1, the RTL
+changes against ``release/1.3`` and the changes to ``flow/cts.tcl``,
+``flow/clock_trunk.tcl``, ``flow/spare_place.tcl`` and the levels' stage
+settings. It worked six cases through trial N5: the workload's activity
+and its annotation against R8, each kind of clock gate in scan shift and
+memory BIST, hold at the fast corner after the clock scheduling, the top's
+trunk against the partition's insertion, the power hot spots, and the top's
+pins and outline. It read N5's layouts, netlists, flow logs and reports,
+its sign-off runs of timing and power, its flat timing, and the same
+material of R8 and N3. It timed N5's routed databases with the router's
+timer, traced the clock and scan enable of every clock gate and scan flop
+in both final netlists, compared the activity files and the DEF pins with
+R8's, and summed the power by instance over 10 um tiles. It ran no layout,
+synthesis, sign-off, bench, scan shift or IR run, so no IR drop of release
+2.0 was measured. Its cases are listed below.
+
+.. list-table:: Review of release 2.0
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - The workload drives every SRAM enable exactly as in R8, with the
+       same toggles and duty at each ``ren_in`` and ``wen_in``, so lever L6
+       saves the idle cycles of the run, which the run-time view no longer
+       charges. The partition's ports are enabled in 13 to 37% of the run,
+       and each request buffer's ``ren_in`` and ``wen_in`` change twice in
+       the run's 4,131 cycles and are high for about 2,300 of them. The
+       SRAMs fall from 15.67 to 4.44 mW a partition and from 26.15 to
+       15.66 mW at the top, and the unit comes to 89.60 mW (45.11 mW of
+       top cells and 4 x 11.12 mW). Sections 10 and 13 count each SRAM at
+       3 mW in the power-virus analysis, as a macro with both ports active
+       in every cycle. On that basis N5 draws 144.99 mW, 0.66 mW below N3
+       and within 0.01 mW of the 145 mW target. The IR check reads the same
+       activity, so it would judge the grid at 89.6 mW instead of 145.0 mW.
+     - High
+     - L6 is taken out of the RTL and the flow, since with each SRAM at
+       3 mW it saves nothing. Section 21.2 records it as dropped, with
+       N5's figure on that basis.
+     - Sign-off power and IR of both levels in the release run R9, each
+       SRAM at 3 mW with both ports clocked every cycle
+   * - H2
+     - The top's sign-off reads +23.9 ps of setup at the slow corner from
+       ``ahb_hready`` to ``u_regs.capture_word[7]$_DFFE_PP_/D``, and +24.3
+       ps to ``capture_word[10]``, below release 2.0's +25 ps. The flow's
+       final report reads +41.1 ps on the same path, and the ECO found
+       +41.2 ps as the top's worst and repaired no setup, because
+       ``flow/eco.tcl`` and ``flow/finish.tcl`` read the constraints
+       before the SPEF. The port budgets then count from
+       ``g_plane[0].u_req_xbar.credit_count[0]``, which the extracted tree
+       clocks at 433.3 ps against the registers' mean of 448.6 ps. With the
+       constraints read again after the SPEF, the same database takes a
+       register at 449.1 ps and its worst setup falls to +25.3 ps. The
+       top's sign-off times the partitions by their views, so the gap does
+       not come from flat timing counting the partitions' registers.
+     - Medium
+     - In release 2.0, ``flow/eco.tcl`` reads the constraints again after
+       each extraction, so that the ECO counts the port budgets from the
+       register that sign-off takes, and the top's ECO keeps 30 ps of
+       setup. The final report of ``flow/finish.tcl`` still reads the
+       constraints before the wires, so its port paths are not sign-off's
+       figures.
+     - The top's sign-off setup in the release run R9
+   * - H3
+     - Two statements on the port gates do not hold for N5. The shift
+       constraints say that ``scan_en`` holds every clock gate open, but
+       the 56 port gates have SE on a tie cell and clock their SRAM in
+       shift whenever the shifted enable is high. Section 14 says that the
+       partition lifts its SRAM pins to within 10 ps of the registers'
+       mean, which holds only at the tree stage. Routed,
+       ``u_remap.u_bank3`` ``rclk`` arrives at 217.1 ps and
+       ``u_remap.u_bank1`` ``rclk`` at 219.2 ps against a mean of 231.5
+       ps, 14.4 and 12.3 ps early.
+     - Low
+     - Both statements went with the port gates (H1): every clock gate
+       takes ``scan_en`` again, and section 14 no longer has the 10 ps
+       band.
+     - Sign-off ``structure`` and the netlist checks in R9
+
+The review found the rest of the cases sound in N5. The bench, the workload
+and the way activity is produced are those of R8, whose activity folders
+differ from N5's only in paths, the clock toggles as in R8, and the
+activity annotates 100% of the partition's 89,665 pins and of the top's
+224,604. Every scan flop on ``clk`` (4,654 in each partition and 12,944 at
+the top) reaches it through buffers and clock gates whose SE is
+``scan_en``, and no gate with SE tied low clocks a register. The BIST's
+reads and writes reach each macro through its port gate, whose enable is
+timed in the mbist mode with +169.9 ps in the partition and +131.6 ps at
+the top. At the fast corner the worst hold is +11.8 ps in the partition,
++13.2 ps at the top and +12.2 ps flat, all on scan links, with +14.4 ps or
+more into the SRAMs and +110.6 ps or more at the port gates' enables. The
+trunk's 108 delay cells put the partition taps at 441.3 to 449.2 ps. The
+partition's tree averages 231.5 ps against the 226 ps that the taps assume,
+which leaves the partitions' register means at 442.3 to 451.2 ps beside
+the top's 448.6 ps and a flat clock of 424.5 to 485.4 ps with 60.9 ps of
+skew. The top's outline and its 1,811 pins, with their layers, places and
+order, and the partition's outline and 578 pins equal release 1.3's. The
+power hot spots stay on the top's request buffer clusters at 63% of R8's
+peak density and move in the partition from the free-tag FIFO to the upper
+remap banks, but with no IR run their drop is not known.
+
+After the review the port gates were taken out (H1), so the release build
+of R9 has the clock gates of trial N3 alone. Its pins and outline are
+compared with release 1.3's by ``make check-top-pins``, one of ``make
+signoff``'s scripts.

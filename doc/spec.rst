@@ -2172,24 +2172,67 @@ threshold-voltage lever pays.
 Each lever was named with its cost and expected saving before its run,
 and is kept only where its run paid.
 
-.. table:: Levers of release 2.0
+.. list-table:: Levers of release 2.0
+   :header-rows: 1
+   :widths: 6 38 24 12 20
 
-   ===  ==========================================================  =====================================  ========  ==========================
-   No.  Lever                                                       Cost                                   Expected  Measured (run)
-   ===  ==========================================================  =====================================  ========  ==========================
-   L1   Clock gate a queue entry of the release merge (RTL)          160 ICGs, one enable per entry        2.4 mW    with L2: -7.0 mW (N1)
-   L2   Clock gate the outstanding bits, 16 a gate (RTL)             48 ICGs a partition                   3.2 mW    partition -1.22 mW each
-   L3   Copies of ``ports_closed`` for each consumer group (RTL)     11 registers                          flat path  worst path moved (N1)
-   L4   No crosstalk repairs on the routes                           slower edges over the partitions      4.4 mW    -0.41 mW, 6,000 cells (N2)
-   L5   Top trees without BUFx12f, hold repaired on routes only      deeper trees                          1.5 mW    -0.65 mW, flat +27 ps (N3)
-   L6   Clock gates on the SRAM clock pins                          rework of the SRAM feeds of the tree  tens of mW not taken
-   ===  ==========================================================  =====================================  ========  ==========================
+   * - No.
+     - Lever
+     - Cost
+     - Expected
+     - Measured (run)
+   * - L1
+     - Clock gate a queue entry of the release merge (RTL)
+     - 160 ICGs, one enable per entry
+     - 2.4 mW
+     - with L2: -7.0 mW (N1)
+   * - L2
+     - Clock gate the outstanding bits, 16 a gate (RTL)
+     - 48 ICGs a partition
+     - 3.2 mW
+     - partition -1.22 mW each (N1)
+   * - L3
+     - Copies of ``ports_closed`` for each consumer group (RTL)
+     - 11 registers
+     - flat path
+     - worst flat path moved (N1)
+   * - L4
+     - No crosstalk repairs on the routes
+     - slower edges over the partitions
+     - 4.4 mW
+     - -0.41 mW, 6,000 cells (N2)
+   * - L5
+     - Top trees without BUFx12f, hold repaired on routes only
+     - deeper trees
+     - 1.5 mW
+     - -0.65 mW, flat +27 ps (N3)
+   * - L6
+     - Clock gates on the SRAM port clocks (RTL)
+     - 56 ICGs, SRAM feeds of the tree reworked
+     - tens of mW
+     - none at 3 mW a macro, dropped (N5)
+   * - L7
+     - Setup slack above a margin given back for power after the tree
+     - slack down to 22 ps (partition) and 28 ps (top) before routing
+     - 1 mW
+     - top -0.56 mW, partition none (N8)
 
 L4 saved less than the buffers drew, because the receiving cells then see
 slower edges: their internal power rose by most of the buffers' 3.4 mW.
-L6 would reach the SRAMs, the largest group, since the view charges each
-macro's energy on every clock edge; the tree's SRAM feeds (section 11)
-would need rework, and it was not taken for release 2.0.
+L6 put a clock gate on each SRAM port clock, opened by the port's enable.
+The view charges each macro's energy on every edge of each port clock,
+and the workload reads and writes each SRAM in 13 to 37% of cycles, so
+trial N5 counted the partition's SRAMs at 4.44 mW in place of 15.67 mW.
+Section 10 counts each SRAM at 3 mW in the power-virus analysis, with
+both ports active in every cycle, so that saving is not one that the
+power figure may take: with each SRAM at 3 mW, N5 came to 144.99 mW, as
+much as without the gates (review finding H1). L6 was dropped, and the
+RTL is release 1.3's again.
+
+L7 gives the setup slack above a margin back for power after the tree
+(``repair_timing -recover_power``), by smaller cells and higher threshold
+voltages on the paths that have it. At the top it saved 0.56 mW in trial
+N8; the partition's power did not change.
 
 21.3 Spares
 -----------

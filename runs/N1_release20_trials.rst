@@ -21,14 +21,14 @@ The trials added one lever each (specification, section 21.2).
 
 .. table:: Trials of release 2.0
 
-   =====  =================================================  ========  ===========  ==============  ==============  ==========
-   Run    Levers                                             Unit mW   Top own mW   Top setup/hold  Flat setup/hold  Top cells
-   =====  =================================================  ========  ===========  ==============  ==============  ==========
-   R8     release 1.3                                        152.8     32.45        +9.6 / +8.6     +9.6 / +8.6     67,553
-   N1     L1 to L3 (RTL), spares placed before routing       146.7     31.20        +13.1 / +10.1   not run         68,809
-   N2     N1 and L4, no crosstalk repairs                    146.3     30.79        +17.8 / +9.5    +1.0 / +9.5     62,775
-   N3     N2 and L5, no BUFx12f in the trees, hold on routes  145.6     30.15        +27.5 / +9.3    +28.1 / +8.3    62,715
-   =====  =================================================  ========  ===========  ==============  ==============  ==========
+   =====  ===================================================  ========  ===========  ===============  ===============  ==========
+   Run    Levers                                               Unit mW   Top own mW   Top setup/hold   Flat setup/hold  Top cells
+   =====  ===================================================  ========  ===========  ===============  ===============  ==========
+   R8     release 1.3                                          152.8     32.45        +9.6 / +8.6      +9.6 / +8.6      67,553
+   N1     L1 to L3 (RTL), spares placed before routing         146.7     31.20        +13.1 / +10.1    not run          68,809
+   N2     N1 and L4, no crosstalk repairs                      146.3     30.79        +17.8 / +9.5     +1.0 / +9.5      62,775
+   N3     N2 and L5, no BUFx12f in the trees, hold on routes   145.6     30.15        +27.5 / +9.3     +28.1 / +8.3     62,715
+   =====  ===================================================  ========  ===========  ===============  ===============  ==========
 
 Top setup and hold are the flow's own figures on the partition's views;
 the sign-off's top figures are in the release record. The partition was
@@ -61,9 +61,70 @@ from BUFx4 and BUFx8, where N2's 1,194 BUFx12f leaves drew 4.3 mW. Flat
 setup rose to +28.1 ps, flat hold is +8.3 ps, and the flat clock is
 426.0 to 468.6 ps with 42.6 ps of skew.
 
-3 Left open
-===========
+3 SRAM port gates and margins (N4 to N7)
+========================================
 
-N3's 145.6 mW misses the 145 mW target by 0.6 mW after three levers. The
-SRAMs hold 84.1 mW of it at the specified 3 mW a macro, and lever L6 of
-section 21.2, gating their clock pins, was not tried.
+N3's breakdown put 15.67 of the partition's 22.34 mW in its five SRAMs,
+which the power view charges on every edge of both port clocks, while the
+workload reads and writes each of them in 13 to 37% of cycles (the
+sign-off activity of ``ren_in`` and ``wen_in``). Lever L6 puts a clock gate
+on each port clock, opened by the port's enable. The partition's trials
+were read by ``signoff run ... --only timing,power``.
+
+.. list-table:: Trials N4 to N7
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Run
+     - Change
+     - Result
+   * - N4a
+     - L6 in the RTL, the gate's clock pin fed as an SRAM pin was, the gate driving the SRAM pin
+     - partition tree stage stopped: the SRAM pins came 37 to 70 ps late, and a feed on the root net slowed every register by 60 ps
+   * - N4b
+     - a buffer between the gate and the SRAM pin
+     - stopped: seven gates on one net slowed the 13 gated trees below it by 20 ps (latest register 263.8 ps)
+   * - N4c
+     - a feed buffer beside the chosen net's driver
+     - routed, but the SRAM pins came up to 12 ps earlier than placed (205.0 ps against the window's 207.5 ps)
+   * - N4
+     - SRAM band 10 ps, partition ECO hold margin 12 ps
+     - partition 11.05 mW, sign-off setup +23.1 ps, hold +12.5 ps
+   * - N5
+     - partition setup margins of 15 ps (tree) and 28 ps (ECO), top ECO hold margin 11 ps
+     - partition 11.12 mW, setup +43.6 ps, hold +11.8 ps; top's own cells 45.1 mW; flat setup +26.6 ps, hold +12.2 ps; the top's electrical check failed on 3 ports without a buffer
+   * - N6
+     - port buffers put back after the repairs
+     - no port without a buffer; flat setup +24.8 ps on ``ahb_hready``, where the top's own timing reads +40.8 ps
+   * - N7
+     - top ECO setup margin 45 ps
+     - the release build; its figures are in the release record
+
+In N5 the setup repair on the global routes removed the port buffers of
+``ahb_haddr[8]``, ``ahb_haddr[9]`` and ``ahb_haddr[12]`` with 330 other
+buffers, and sign-off's electrical check found the three ports meeting
+logic. The flow now puts a port buffer back on any port left meeting a
+cell other than a buffer or an inverter, after that repair and after the
+ECO's setup repair.
+
+Flat timing reads the top's port paths about 15 ps worse than the top's
+own timing, because the port budgets count from the mean clock arrival of
+all registers in the loaded design, and flat timing counts the
+partitions' registers too. The top's ECO therefore keeps 45 ps of setup.
+
+Power by group of the partition in N5 (``flow/power_groups.tcl`` on its
+sign-off run):
+
+.. code-block:: text
+
+   Group                                           Cells        mW   Share
+   SRAMs                                               5     4.442   39.9%
+   Clock network: buffers and delay cells            359     1.478   13.3%
+   Clock network: clock gates                        104     0.094    0.8%
+   Clock network: registers' clock pins             4654     1.848   16.6%
+   Registers, beyond their clock pins               4654     1.111   10.0%
+   Combinational logic                             12189     1.257   11.3%
+   Port buffers                                      555     0.223    2.0%
+   Repair buffers                                   1294     0.485    4.4%
+   Hold buffers                                     1612     0.183    1.6%
+   Total                                           21212    11.123
