@@ -143,7 +143,7 @@ $(BUILD)/%/reports/check_floorplan.txt: $(BUILD)/%/3_place.odb scripts/check_flo
 	    --synth-counts $(BUILD)/$*/reports/synth_counts.txt \
 	    $(foreach vt,L R SL,--lef $(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    --lef $(PLATFORM_LEF)/fakeregfile_128x64.lef \
-	    $(foreach block,$(BLOCKS_$*),--lef $(BUILD)/$(block)$(BLOCK_VIEWS)/$(block).lef) | tee $@.part
+	    $(foreach block,$(BLOCKS_$*),--lef $(BUILD)/$(block)$(BLOCK_VIEWS)/$(block).lef) --unchained 'spare_g*_flop' | tee $@.part
 	mv $@.part $@
 
 # Equivalence of the placed netlist with the RTL it was built from

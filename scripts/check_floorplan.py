@@ -184,6 +184,10 @@ def edge_of(pin, die):
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
+# Name patterns of spare flops, which stand on no chain until a fix takes one
+UNCHAINED = []
+
+
 def trace_chains(design, settings, check, clock_bits):
     components = design["components"]
     loads = defaultdict(list)
@@ -253,6 +257,10 @@ def trace_chains(design, settings, check, clock_bits):
             visited.update(chain)
             print(f"  chain {bit:>2} on {clock}: {len(chain)} flops")
     missed = flops - visited
+    spare = {name for name in missed if any(fnmatch.fnmatchcase(name, pattern) for pattern in UNCHAINED)}
+    if spare:
+        print(f"  {len(spare)} spare flops on no chain, tied off until a fix takes one")
+    missed -= spare
     check.expect(not missed, f"{len(missed)} flops on no chain, such as {sorted(missed)[:3]}")
     plain = [n for n, c in components.items() if re.match(r"DFF(H|L)QN", c["master"])]
     check.expect(not plain, f"{len(plain)} flops without scan, such as {plain[:3]}")
@@ -439,7 +447,10 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--synth-counts", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--unchained", action="append", default=[],
+                        help="name pattern of spare flops that stand on no chain")
     args = parser.parse_args()
+    UNCHAINED.extend(args.unchained)
 
     check = Check()
     try:
