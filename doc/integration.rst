@@ -653,16 +653,32 @@ figures below rest on it and are estimates:
 The GDS holds no layout of the SRAMs, so the block's DRC and LVS did not
 cover them.
 
-10 Release 2.0, in progress
-===========================
+10 Release 2.0
+==============
 
 Release 2.0 changes every mask of both levels: it is laid out anew from
-release 1.3's function (specification, section 21). The top keeps release
-1.3's outline, pins and pin order, and the partition release 1.3's
-outline, so the chip's floorplan holds. Its hand-off views, power and IR
-results are new and come from release 2.0's own sign-off, which has not
-been run from a clean checkout yet; until then release 1.3's hand-off of
-section 8 stands. The power under the power-virus workload falls from
-152.8 mW to 145.6 mW in trial N3. Release 2.0's spare groups are placed
-before routing with the mix, lattice and pitch of specification section
-19, so their lists of groups are new.
+release 1.3's function (specification, section 21) and signed off in run
+R9. The top keeps release 1.3's outline, pins and pin order, which ``make
+check-top-pins`` compares with release 1.3's routed top, and the partition
+keeps release 1.3's outline and core, so the chip's floorplan holds. What
+changes for integration is listed below.
+
+- Masks: all base and metal layers of both levels are new, so release
+  2.0 is a full-mask change against release 1.3.
+- Hand-off views: GDS, LEF, Liberty at each corner, netlists, SPEF and
+  SDC come from R9's build (``make handoff-2.0``), with release 1.3's
+  pins; the timing arcs and the partition's clock latency are new.
+- Power: 145.115 mW under the power-virus workload (release 1.3 152.831
+  mW), each SRAM at 3 mW; the partition draws 22.347 mW. Static IR drop is
+  1.47% on VDD and 1.82% on VSS at the top and 0.38% in the partition, at
+  that power.
+- Timing: setup +40.8 ps in the partition, +43.5 ps at the top and +35.6
+  ps flat; hold +12.0, +13.5 and +12.2 ps.
+- Spares: the groups are placed with the function cells before routing,
+  with the mix, lattice and pitch of specification section 19, so the
+  lists of groups are new (``make spare-list-LEVEL``). No spare is taken.
+  The top's lattice check misses four points where repairs put cells
+  after the groups were placed.
+
+The function at the pins is release 1.3's, so ``PARAMS.REVISION`` still
+reads 0x13.

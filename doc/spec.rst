@@ -1237,7 +1237,12 @@ lane 1, x = 325 to 333 um) stands beyond the outer column. Both are within
 the top's 1.9%, and no grid change followed R4. The maps are
 ``doc/figures/ir_cidr_VDD.png``, ``doc/figures/ir_cidr_VSS.png`` and those
 of the partition, ``doc/figures/ir_cidr_host_VDD.png`` and
-``doc/figures/ir_cidr_host_VSS.png``, all from R6.
+``doc/figures/ir_cidr_host_VSS.png``, all from release 2.0's run R9. In
+R9 the top's worst VSS region is a row of hold buffers along the strip's
+south edge from x = 80 to 95 um, by the device 0 and 1 request pins, at
+1.82%, and its worst VDD node a clock leaf buffer of strip region 1 at
+(75.0, 4.3) um, at 1.47%; the partition's worst node is at 0.38%. Both
+are within the levels' shares.
 
 14 Clock tree and threshold voltages
 ====================================
@@ -2233,6 +2238,12 @@ L7 gives the setup slack above a margin back for power after the tree
 (``repair_timing -recover_power``), by smaller cells and higher threshold
 voltages on the paths that have it. At the top it saved 0.56 mW in trial
 N8; the partition's power did not change.
+
+The release build (run R9, the settings of N8) draws 145.115 mW, 0.115
+mW over the target. Of it, the 28 SRAMs take 88.7 mW, 3 mW a macro and
+their leakage, the four partitions' own cells 26.7 mW and the top's 29.7
+mW, and every
+lever above has been taken that pays on that basis.
 
 21.3 Spares
 -----------

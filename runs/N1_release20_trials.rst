@@ -61,7 +61,7 @@ from BUFx4 and BUFx8, where N2's 1,194 BUFx12f leaves drew 4.3 mW. Flat
 setup rose to +28.1 ps, flat hold is +8.3 ps, and the flat clock is
 426.0 to 468.6 ps with 42.6 ps of skew.
 
-3 SRAM port gates and margins (N4 to N7)
+3 SRAM port gates and margins (N4 to N9)
 ========================================
 
 N3's breakdown put 15.67 of the partition's 22.34 mW in its five SRAMs,
@@ -71,7 +71,7 @@ sign-off activity of ``ren_in`` and ``wen_in``). Lever L6 puts a clock gate
 on each port clock, opened by the port's enable. The partition's trials
 were read by ``signoff run ... --only timing,power``.
 
-.. list-table:: Trials N4 to N7
+.. list-table:: Trials N4 to N9
    :header-rows: 1
    :widths: 8 42 50
 
@@ -98,7 +98,22 @@ were read by ``signoff run ... --only timing,power``.
      - no port without a buffer; flat setup +24.8 ps on ``ahb_hready``, where the top's own timing reads +40.8 ps
    * - N7
      - top ECO setup margin 45 ps
-     - the release build; its figures are in the release record
+     - not run: the review (finding H2) showed that the ECO timed the top's
+       port budgets from another register than sign-off
+   * - N8
+     - port gates taken out (finding H1); ECO reads the constraints again
+       after extraction, ECO setup margins 28 ps (partition) and 30 ps
+       (top); setup slack above 30 ps (partition) and 35 ps (top) given
+       back for power after the tree (lever L7)
+     - partition 22.347 mW, sign-off setup +40.8 ps, hold +11.96 ps; top's
+       own cells 55.73 mW; unit 145.12 mW; flat setup +35.6 ps, hold
+       +12.2 ps
+   * - N9
+     - N8 with L7 margins of 22 ps (partition) and 28 ps (top), partition
+       ECO hold margin 10 ps
+     - partition 22.337 mW, setup +46.4 ps, hold +10.7 ps; top's own cells
+       56.03 mW; unit 145.38 mW; flat setup +28.9 ps, hold +12.2 ps. N8's
+       settings were kept for the release build
 
 In N5 the setup repair on the global routes removed the port buffers of
 ``ahb_haddr[8]``, ``ahb_haddr[9]`` and ``ahb_haddr[12]`` with 330 other
@@ -107,12 +122,19 @@ logic. The flow now puts a port buffer back on any port left meeting a
 cell other than a buffer or an inverter, after that repair and after the
 ECO's setup repair.
 
-Flat timing reads the top's port paths about 15 ps worse than the top's
-own timing, because the port budgets count from the mean clock arrival of
-all registers in the loaded design, and flat timing counts the
-partitions' registers too. The top's ECO therefore keeps 45 ps of setup.
+In N5 the top's ECO read the port path from ``ahb_hready`` at +41.1 ps,
+where sign-off and flat timing read +23.9 and +26.6 ps. The ECO read the
+constraints before the extracted wires, so the port budgets counted from
+a register that the extracted tree clocks 15 ps before the mean (review
+finding H2). From N8 the ECO reads them again after each extraction.
 
-Power by group of the partition in N5 (``flow/power_groups.tcl`` on its
+The port gates were taken out after N6, because the power view then
+counted the SRAMs below the specified 3 mW a macro (review finding H1):
+with each SRAM at 3 mW, N5 came to 144.99 mW. N5's figures above are
+therefore not on the unit's basis.
+
+Power by group of the partition in N5, with the port gates and their SRAMs
+below 3 mW (``flow/power_groups.tcl`` on its
 sign-off run):
 
 .. code-block:: text

@@ -136,6 +136,8 @@ The table lists the runs in the order they were made.
    R8     cidr         ECO         23.9     0.0        8.5       n/a              0      n/a
    M5     cidr_host    ECO         16.6     0.0        9.7       n/a              0      n/a
    M5     cidr         ECO         9.6      0.0        8.6       n/a              0      n/a
+   R9     cidr_host    GDS         40.8     0.0        12.0      0                0      64.6%
+   R9     cidr         GDS         43.5     0.0        13.5      0                0      71.8%
    =====  ===========  ==========  =======  =========  ========  ===============  =====  ========================
 
 The slack of P1 is synthesis's own estimate of the layout. Each run was
@@ -194,6 +196,8 @@ M5 is a trial of the metal-only stage on release 1.2 with the touched
 nets held to M2 and M3, with the stage's own figures (M5 Layers of a
 metal-only fix). E7 ran the stage's five remaining stops on bad inputs
 (E7 Stops of the metal-only stage).
+R9 is the sign-off of release 2.0 from a clean checkout of ``0cd5155``
+(R9 Sign-off of release 2.0), with sign-off's figures.
 ``signoff.csv`` holds the figures of the last whole sign-off runs, written
 by the sign-off command's ``--record``.
 
@@ -241,5 +245,8 @@ The records below tell what each run decided.
                                                              fail on bad inputs
    B1           ``B1_power_breakdown.rst``                   release 1.3's power by group,
                                                              cells by stage, flat causes
-   N1 to N3     ``N1_release20_trials.rst``                  release 2.0's levers L1 to L5
+   N1 to N9     ``N1_release20_trials.rst``                  release 2.0's levers L1 to L5 and
+                                                             L7, L6 dropped
+   R9           ``R9_signoff.rst``                           release 2.0 signed off, power
+                                                             0.115 mW over
    ===========  ===========================================  ==================================
