@@ -35,7 +35,7 @@ signoff`) makes release 1.3 from release 1.2's routed databases. Releases
 | 1.1 | `509d0a0` | R5, `make signoff` from a clean checkout of `bb903cd` | 1.0 with the double-bit error logs `DED_LOG0` and `DED_LOG1` of each partition, added as a functional ECO on 1.0's routed databases |
 | 1.2 | `87410e1` | R6, `make signoff` from a clean checkout of `d8d51d3` | 1.1 with spare cells at both levels, placed as an ECO on 1.1's routed databases |
 | 1.3 | `d8d908c` | R8, `make signoff` from a clean checkout of `f33b48f` | 1.2 with `DED_LOGl.OVERRUN`, a clear of each log on write, and `PARAMS.REVISION`, made as a metal-only ECO on 1.2's spares |
-| 2.0 | (release commit) | R9, `make signoff` from a clean checkout of `0cd5155` (sign-off runs by hand, below) | 1.3's function laid out anew at both levels for power and margin, with the top's outline and pins of 1.3; power 0.115 mW over its target |
+| 2.0 | `eeae82a` | R9, `make signoff` from a clean checkout of `0cd5155` (sign-off runs by hand, below) | 1.3's function laid out anew at both levels for power and margin, with the top's outline and pins of 1.3; power 0.115 mW over its target |
 
 ## Release 2.0
 
