@@ -98,7 +98,7 @@ Release 1.3's power by group, its cells by stage and its flat paths by
 cause are in `runs/B1_power_breakdown.rst`, and the trials in
 `runs/N1_release20_trials.rst`.
 
-Open in `signoff/pending`:
+Open in `tb/pending`:
 - Power: 145.12 mW against 145 mW after the levers of trials N1 to N3 and
   N8. The 28 SRAMs take 88.7 mW (3 mW a macro and their leakage), which no
   layout or RTL change may lower, and the partitions' and top's own cells
