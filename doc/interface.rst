@@ -181,7 +181,9 @@ for a region whose buffer is full, is dropped and counted in
 ----------------------
 
 The unit holds ``host{h}_req{l}_valid`` and ``host{h}_req{l}_hdr`` stable
-from the cycle valid rises until the transfer. The host's ready comes from
+from the cycle valid rises until the transfer. Only a reset or the closing
+of the ports after BIST (section 9) drops a waiting request, whose valid
+then falls without a transfer. The host's ready comes from
 a register on the host's side and may fall at any time. The unit takes
 ``host{h}_req{l}_ready`` only into the load enables of its output register
 and of a skid register behind it, so a ready input never reaches deeper
@@ -199,9 +201,10 @@ within ``MAX_TURNAROUND`` = 1000 cycles of the transfer of its request.
 -------------------------
 
 The unit holds ``dev{d}_rsp{l}_valid`` and ``dev{d}_rsp{l}_data`` stable
-until the transfer. The device's ready comes from a register on the
-device's side. A response has left the unit when its transfer takes place;
-only then is a final response's tag released.
+until the transfer, a reset or the closing of the ports after BIST. The
+device's ready comes from a register on the device's side. A response has
+left the unit when its transfer takes place; only then is a final
+response's tag released.
 
 4.5 AHB-Lite
 ------------

@@ -5,7 +5,8 @@
 # Each release is built from its own copies of the files that later
 # releases changed: release/1.0 holds those of 1.0, release/1.2 those of
 # 1.1 and 1.2, which share them, and release/1.3 those of 1.0 to 1.3 that
-# release 2.0 changed. Release 2.0 reads rtl/ alone (FLOW_RELEASE=2.0).
+# release 2.0 changed, the request path with its closing fix among them.
+# Release 2.0 reads rtl/ alone (FLOW_RELEASE=2.0).
 # Release 1.0's routed databases are the
 # start of the ECO. Release 1.1 is the partition patched by the ECO and
 # the top merged with it.
@@ -101,6 +102,8 @@ check-release-sources:
 	$(MAKE) -n -B $(BUILD)/2.0/cidr/1_synth.v BUILD=$(BUILD)/2.0 FLOW_RELEASE=2.0 BLOCK_VIEWS= > $(RELEASE_SOURCES)/cidr_2.0.txt
 	$(foreach release,1.0 1.1 1.3,grep -q ' release/1.3/rtl/host/cidr_host_outstanding.sv ' $(RELEASE_SOURCES)/cidr_host_$(release).txt;)
 	$(foreach release,1.0 1.1 1.3,! grep -q ' rtl/host/cidr_host_outstanding.sv ' $(RELEASE_SOURCES)/cidr_host_$(release).txt;)
+	$(foreach release,1.0 1.1 1.3,grep -q ' release/1.3/rtl/host/cidr_host_req_path.sv ' $(RELEASE_SOURCES)/cidr_host_$(release).txt;)
+	$(foreach release,1.0 1.1 1.3,! grep -q ' rtl/host/cidr_host_req_path.sv ' $(RELEASE_SOURCES)/cidr_host_$(release).txt;)
 	grep -q ' release/1.3/rtl/top/cidr_port_ctrl.sv ' $(RELEASE_SOURCES)/cidr_1.0.txt
 	grep -q ' rtl/top/cidr_port_ctrl.sv ' $(RELEASE_SOURCES)/cidr_2.0.txt
 	! grep -q ' release/' $(RELEASE_SOURCES)/cidr_2.0.txt

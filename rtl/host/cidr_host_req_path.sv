@@ -242,13 +242,15 @@ module cidr_host_req_path
   assign output_load = !host_req_valid || host_req_ready;
   assign skid_load   = host_req_valid && !host_req_ready && tag_pop;
 
+  // Closed ports clear both registers as reset does, so that a request
+  // held by a low host ready falls without a transfer
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || closed) begin
       host_req_valid <= 1'b0;
       skid_valid     <= 1'b0;
     end else begin
       if (output_load) begin
-        host_req_valid <= (skid_valid || tag_pop) && !closed;
+        host_req_valid <= skid_valid || tag_pop;
         skid_valid     <= 1'b0;
       end else if (skid_load) begin
         skid_valid     <= 1'b1;
