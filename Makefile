@@ -277,6 +277,7 @@ include scripts/mask_checks.mk
 include scripts/mutant_checks.mk
 include scripts/stage_fail.mk
 include scripts/power_checks.mk
+include scripts/bist_hold.mk
 
 # Hand-off folders of both signed-off levels (make handoff)
 include flow/handoff.mk
@@ -329,6 +330,7 @@ signoff-releases:
 .PHONY: ci
 ci:
 	$(MAKE) model-tests
+	$(MAKE) bist-hold bist-hold-bad
 	$(MAKE) check-release-sources kept-selftest
 	$(MAKE) unit-checks-selftest flat-checks-selftest spare-report-selftest mask-diff-selftest power-checks-selftest pin-check-selftest
 	$(MAKE) mutant-equivalence mutant-equivalence-bad

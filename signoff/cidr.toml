@@ -175,3 +175,12 @@ reason = "every access is taken as a 32-bit word at ahb_haddr[15:2], and the siz
 what   = "unread_input"
 names  = ["ahb_htrans[0]"]
 reason = "NONSEQ and SEQ are taken alike, so only htrans[1] tells a transfer from IDLE and BUSY"
+
+# ----------------------------------------------------------------------------
+# Benches beyond the locked one
+# ----------------------------------------------------------------------------
+# A host request held by a low ready when BIST starts must fall with the
+# closing of the ports and never transfer before reset
+[[extra_bench]]
+top   = "cidr_bist_hold_tb"
+files = ["tests/bench/cidr_bist_hold_tb.sv"]
