@@ -373,7 +373,9 @@ below.
 
 A run overwrites every SRAM. From its start the host and device ports stay
 closed as in reset until ``rst_n``, while the AHB-Lite slave and the BIST
-status stay usable. ``rst_n`` clears the results, so they must be read
+status stay usable. ``dev{d}_credit_clear`` stays low, so a request sent
+on a credit held from before the run is dropped and counted in
+``OVERFLOW_COUNT``. ``rst_n`` clears the results, so they must be read
 before the reset, and software must then repeat its bring-up. A run bit
 left at 1 across ``rst_n`` starts no second run.
 

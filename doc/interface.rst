@@ -174,8 +174,8 @@ until the cycle in which the first credit pulse appears on either lane of
 port ``d``; in that cycle it is low. While it is high the device port
 clears every credit it holds and must not send. A request that arrives while
 ``dev{d}_credit_clear`` is high, while the ports are closed after BIST, or
-for a region whose buffer is full, is dropped and counted in
-``OVERFLOW_COUNT``, and sets ``IRQ_STATUS.OVERFLOW``.
+for a region whose buffer is full, is dropped and, unless the unit is in
+reset, counted in ``OVERFLOW_COUNT`` and sets ``IRQ_STATUS.OVERFLOW``.
 
 4.2 Host request ports
 ----------------------
@@ -215,7 +215,7 @@ not decoded. IDLE and BUSY transfers get a zero-wait OKAY. A read or write
 of a global register has one wait state; an access to a partition's
 registers has wait states until the partition answers, at most 12. Reads
 of unmapped addresses return zero and writes to them are ignored, with
-OKAY.
+OKAY. An unmapped address has one wait state, as a global register.
 
 While ``rst_n`` is asserted ``ahb_hreadyout`` is low. The slave still
 samples an address phase whenever ``ahb_hready`` is high, and keeps a
@@ -320,13 +320,14 @@ address ``cfg_addr`` at byte offset ``4*cfg_addr``.
    0x010    ``IRQ_ENABLE``      RW      same bits, reset 0
    0x014    ``BIST_FAIL``       RO      [5h+m] SRAM ``m`` of host ``h``, [20+2d+l] buffer of device
                                         ``d`` lane ``l``
-   0x018    ``OVERFLOW_COUNT``  RO      [15:0] device requests dropped at ingress
+   0x018    ``OVERFLOW_COUNT``  RO      [15:0] device requests dropped at ingress, wraps
    0x01C    ``PARAMS``          RO      [15:0] ``TAGS_PER_HOST``, 768; [23:16] ``REVISION``, 0x13
    =======  ==================  ======  ===========================================================
 
 ``PARAMS.REVISION`` gives the release of the unit's metal layers: 0x13
 in release 1.3, and zero in releases 1.0 to 1.2, which lack the field.
-Bits [31:24] read zero.
+Bits [31:24] read zero. A new event sets its ``IRQ_STATUS`` bit even in
+the cycle of a write that clears it.
 
 In a partition, SRAM ``m`` is remap bank ``m`` for ``m`` = 0 to 3 and the
 free-tag FIFO for ``m`` = 4. The remap entry of a tag lies in the bank
@@ -340,6 +341,7 @@ upper bank indices 256 to 383 in words 0 to 63.
 -----------------------
 
 Counters are 16 bits wide, wrap, reset to zero and read zero-extended.
+Bits outside a register's fields read zero.
 
 .. table:: Partition registers
 
@@ -424,7 +426,8 @@ counted in ``DRAIN_DROPS``, with no error event, so that a late response to
 a request from before the reset can never match a tag issued after it.
 Credits start only when the drain window has ended and software has set
 ``CTRL.TRAFFIC_EN`` after loading the cache ID map. Software reads
-``STATUS`` to see that the window has ended.
+``STATUS`` to see that the window has ended. ``CTRL.TRAFFIC_EN`` gates only
+the start of credits, and clearing it later changes nothing until reset.
 
 ``trst_n`` resets the TAP controller and its data registers alone,
 asynchronously. It leaves the ``clk`` domain and a BIST run in progress
@@ -490,7 +493,10 @@ read returns a word that is not the expected one. When ``bist_en`` rises a
 sticky flag is set in both levels and is cleared only by ``rst_n``. While
 it is set the host and device ports are closed as in reset; the AHB-Lite
 slave and the BIST status stay usable. A BIST run overwrites every SRAM, so
-traffic in flight is lost and resumes only after a reset.
+traffic in flight is lost and resumes only after a reset. From the start of
+a run until ``rst_n`` the partitions' events and counters are free.
+``dev{d}_credit_clear`` stays low, so a request sent on a credit held from
+before the run is dropped and counted (section 4.1).
 
 The TAP follows IEEE 1149.1 with a four-bit instruction register, which
 captures ``0101`` and is set to IDCODE by Test-Logic-Reset or ``trst_n``.
@@ -502,7 +508,8 @@ An instruction not listed selects BYPASS.
    Code    Name             Bits   Data register
    ======  ===============  =====  ===============================================================
    0001    IDCODE           32     ``0x0C1D0001``
-   1000    BIST_CTRL        1      [0] run; a rising edge, seen in the ``clk`` domain, starts BIST
+   1000    BIST_CTRL        1      [0] run; a rising edge, seen in the ``clk`` domain, starts
+                                   BIST, and Capture-DR loads the run bit
    1001    BIST_STATUS      29     [0] done, [28:1] fail flags in ``BIST_FAIL`` order; zero
                                    until done
    1111    BYPASS           1      zero on capture
@@ -510,6 +517,14 @@ An instruction not listed selects BYPASS.
 
 ``BIST_STATUS`` is captured from held data, qualified by a two-flop
 synchronized copy of the engine's done flag.
+
+The run bit is loaded by the rising edge of ``tck`` that leaves Update-DR,
+and traffic flows as before until the ports close. Counted in rising edges
+of ``clk`` after that ``tck`` edge, ``STATUS[2]`` reads 1 and device
+requests are dropped from the fourth, device response valids and credit
+pulses are low from the fifth, and host request valids and host response
+readies are low from the eighth. Each figure is one edge later when the
+synchronizer's first flop misses the change.
 
 10 Order and contention
 =======================
@@ -537,10 +552,13 @@ Where requests meet on one resource, the outcome is as below.
    A device response lane fed by four sources  round-robin between partitions; order between
                                                partitions is free
    A release queue (partition half)            up to four pushes and one release a cycle, 20
-                                               entries, never full; release order is free
+                                               entries, never full; first in, first out, and
+                                               the pushes of one cycle enter in device order
    The register bus during traffic             a map write takes effect for requests looked up
                                                after its ``cfg_ack``; a counter read returns a
                                                value between those before and after the read
+   An ``INJ_CTRL`` write and a remap write     an ``INJ_CTRL`` write takes effect for remap
+                                               writes from the cycle of its ``cfg_ack`` on
    A ``DED_LOGl`` read and a drop of half      a read returns the register as it stands in the
    ``l``                                       cycle after its ``cfg_req``: it shows a drop whose
                                                ``err_event[2]`` pulse falls in that cycle or
@@ -558,8 +576,12 @@ Where requests meet on one resource, the outcome is as below.
 11 Performance
 ==============
 
-Each partition takes two requests and two responses a cycle. With every
-lane at full rate and every host answering within the round-trip limit of
-the specification, each partition stamps two requests a cycle. An H2D
+Each partition takes two requests and two responses a cycle. Each
+partition stamps two requests a cycle while every tag's lifetime, from its
+issue to its next issue and including the waits of its responses at the
+host pins and in the response crossbar, stays within 384 cycles
+(specification, section 7.2). With every device lane at full rate to hosts
+chosen at random, the response lanes run at full load, these waits grow,
+and a partition stamps fewer than two a cycle. An H2D
 response with no contention reaches the device pins six cycles after it is
 at the host pins.

@@ -36,7 +36,8 @@ rests on it is marked as an estimate.
    Clock                           1.125 GHz (889 ps)
    Ports                           4 host and 4 device ports, 2 lanes each way
    Throughput, each host           2 requests and 2 responses a cycle, 2.000     ``workload``
-                                   requests measured
+                                   requests measured with each partition lane
+                                   fed by one device lane
    H2D latency                     6 cycles (limit 8)                            ``latency``
    Tags per host                   768                                           section 9
    Cells                           16,712 a partition, 39,004 in the top         synthesis at 768 tags
@@ -259,15 +260,25 @@ the wrong lane. A final response tests and clears the bit in that one
 stage, so a duplicate in the next cycle finds it clear. A non-final
 response tests the bit and leaves it set. A response whose tag is not
 outstanding is dropped as spurious. Each of these drops is counted and
-raises a protocol event.
+raises a protocol event in cycle 3.
 
 In cycle 2 the bank is read. In cycle 3 the (29,23) SEC-DED code is checked
 and the original CQID and cache ID are put back. A single-bit error is
-corrected, counted and reported as an event, and the response goes on. A
-double-bit error drops the response, counts it and raises an event. If the
-response was final, its outstanding bit is already clear and its tag is
-pushed to the free list inside the partition at once. If it was a
+corrected and the response goes on. A double-bit error drops the response.
+Both are counted and raise an event in cycle 5, when a double-bit error is
+also written to ``DED_LOGl``. If the response was final, its outstanding
+bit is already clear and its tag is pushed to the free list inside the
+partition at once. If it was a
 WritePull, the tag stays outstanding until its final response arrives.
+
+A drop or correction is counted, and its ``err_event`` pulse raised, two
+cycles after the stage that decides it, because the response path registers
+its flags and the register block registers them again. The cycles above
+count from the host pins, as in the H2D latency table. An unmapped
+request's event likewise comes two cycles after its lookup stage. With the
+relations of interface section 4.5, ``irq`` rises 6 cycles after a
+protocol drop's response is at the host pins and 8 cycles after a SEC or
+DED one.
 
 Also in cycle 3 the restored response goes to the ``xrsp`` output register
 if its device holds a credit and no waiting response can be sent in that
@@ -398,9 +409,9 @@ The top holds eight credits for each partition lane. A credit returned by
 the partition's pulse is usable in the cycle after the pulse, and the loop
 from one grant to the next on the same credit closes in seven cycles at
 most, within the eight credits, so a partition lane can take one request
-every cycle. The ``workload`` run stamps 2.000 requests a cycle in every
-partition, and the ``random`` run 2.000 in host 0 with two devices that
-prefer lane 0.
+every cycle. The ``workload`` run, which feeds each partition lane from one
+device lane, stamps 2.000 requests a cycle in every partition, and the
+``random`` run 2.000 in host 0 with two devices that prefer lane 0.
 
 6.3 Response crossbar
 ---------------------
@@ -497,9 +508,9 @@ with their limits.
    ==============================================  =============  ======  ========  ==============
 
 The ``workload`` run drives every lane at full rate with the power-virus
-headers and host turnarounds of 8 to 120 cycles. The ``exhaustion`` run
-sets every host turnaround to 371 cycles (``+turnaround=371``), so the
-halves run nearly out of tags. Host 0's half 0 held one free tag when it
+headers and host turnarounds of 8 to 120 cycles, each partition lane fed by
+one device lane. The ``exhaustion`` run sets every host turnaround to 371
+cycles (``+turnaround=371``), so the halves run nearly out of tags. Host 0's half 0 held one free tag when it
 was read in the measuring window.
 
 7.2 Round trip
@@ -640,7 +651,8 @@ returns its 32 credits, one a cycle, through its pending-credit counter.
 ``dev{d}_credit_clear`` falls in the cycle in which the first credit pulse
 of port ``d`` is driven, and the device port counts credits from that
 pulse on. Software can read in ``STATUS`` whether the window has ended and
-whether credits have started.
+whether credits have started. ``CTRL.TRAFFIC_EN`` gates only the start of
+credits, and clearing it later changes nothing until reset.
 
 8.4 AHB-Lite in reset
 ---------------------
@@ -662,8 +674,11 @@ A BIST run overwrites all 28 SRAMs, so after it the free lists and remap
 words hold March data. A sticky flag, set when the BIST enable rises and
 cleared only by ``rst_n``, keeps the host and device ports closed as in
 reset. No credits are returned, host request valids and host response
-readies are low, and device response valids are low. The AHB-Lite slave and
-the BIST status stay usable during and after the run. Traffic resumes only
+readies are low, and device response valids are low.
+``dev{d}_credit_clear`` stays low, so a request sent on a credit held from
+before the run is dropped and counted. From the start of a run until
+``rst_n`` the partitions' events and counters are free. The AHB-Lite slave
+and the BIST status stay usable during and after the run. Traffic resumes only
 after a reset, and the results must be read before it, because ``rst_n``
 clears the fail and done flags. The ``clk`` domain takes the TAP's run bit
 as high when it leaves reset, so a run bit left at 1 across ``rst_n``

@@ -163,7 +163,7 @@ not count spares.
 
 | Target | Limit | Release 1.3 (R8) | Release 1.2 where it moved (R6) |
 |---|---|---|---|
-| Sustained requests a cycle, lowest partition | 2.0 | 2.000, bench `workload` | |
+| Sustained requests a cycle, lowest partition | 2.0 | 2.000, bench `workload` (each partition lane fed by one device lane) | |
 | H2D latency without contention | at most 8 cycles | 6, bench `latency` | |
 | One partition lane to a single device | 1 response a cycle | 64 in 64 cycles | bench `latency`, `ebc30d5` |
 | Host turnaround that still sustains 2.0 (768 tags) | stated in the specification | 371 cycles, bench `exhaustion` | |
