@@ -35,6 +35,8 @@ set SRAM_DELAY_LIMIT      6
 # past the registers' mean, in ps: in its first partition run two SRAMs
 # took a feed 22 to 26 ps late over one 27 ps early, and broke the window
 set SRAM_LATE_LIMIT       [expr {$FLOW_RELEASE eq "2.0" ? 8 : {}}]
+# Release 2.0 puts each SRAM clock buffer on the nearest M5 strap pair
+set SRAM_BUFFER_AT_STRAPS [expr {$FLOW_RELEASE eq "2.0"}]
 set CLOCK_GATE_CELL       ICGx1_ASAP7_75t_*
 
 # Hold is met with margin here, as the flat timing of the top reads a

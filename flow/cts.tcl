@@ -143,11 +143,64 @@ proc latest_arrival {pins} {
     return $latest
 }
 
+# Centres of the M5 strap pairs that cross a row at height y, away from
+# the macros' halos and end caps, in DBU
+proc strap_pairs {y} {
+    global block
+    set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+    set margin [expr {2 * $dbu}]
+    set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]} }]
+    set columns {}
+    foreach name {VDD VSS} {
+        set xs {}
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDX] >= [$box getDY]} continue
+                if {$y < [$box yMin] || $y > [$box yMax]} continue
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set clear 1
+                foreach macro $macros {
+                    if {$x >= [$macro xMin] - $margin && $x <= [$macro xMax] + $margin
+                        && $y >= [$macro yMin] - $margin && $y <= [$macro yMax] + $margin} {
+                        set clear 0
+                        break
+                    }
+                }
+                if {$clear} { lappend xs $x }
+            }
+        }
+        dict set columns $name [lsort -integer -unique $xs]
+    }
+    set pairs {}
+    foreach x [dict get $columns VDD] {
+        foreach other [dict get $columns VSS] {
+            if {abs($other - $x) < $dbu} { lappend pairs [expr {($x + $other) / 2}] }
+        }
+    }
+    return $pairs
+}
+
+# Release 2.0 puts each SRAM clock buffer on the nearest pair of M5 straps.
+# Left at the pin, it stood at the end of a row beside the macro, where
+# its rails reach a strap only through about 3 um of M1 and M2, and was the
+# partition's worst drop.
+if {![info exists SRAM_BUFFER_AT_STRAPS]} { set SRAM_BUFFER_AT_STRAPS 0 }
+
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set sram_buffers {}
 foreach {inst root} $sram_roots {
     foreach iterm [dict get $sram_pins $inst] {
         lassign [location $iterm] x y
+        set pairs [expr {$SRAM_BUFFER_AT_STRAPS ? [strap_pairs $y] : {}}]
+        if {[llength $pairs]} {
+            set nearest [lindex $pairs 0]
+            foreach pair $pairs {
+                if {abs($pair - $x) < abs($nearest - $x)} { set nearest $pair }
+            }
+            puts [format "%s/%s buffer moved %.2f um to the straps" [$inst getName] [[$iterm getMTerm] getName] \
+                      [expr {double($nearest - $x) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
+            set x $nearest
+        }
         set leaves [nearest_leaf_nets $x $y [$block findNet $root] $SRAM_FEED_CANDIDATES]
         set name [$inst getName]/[[$iterm getMTerm] getName]
         set stem [$inst getName]_[[$iterm getMTerm] getName]

@@ -234,9 +234,15 @@ if {[eco_round $before "clock leaves"]} {
 set hold_worst [tcl::mathfunc::min {*}[lmap corner $CORNERS { worst_slack -corner $corner -min }]]
 set setup_worst [tcl::mathfunc::min {*}[lmap corner $CORNERS { worst_slack -corner $corner -max }]]
 puts [format "ECO: worst hold %.1f ps, worst setup %.1f ps before repair" $hold_worst $setup_worst]
+# The repair stops with RSZ-0060 when it reaches the cap, with the buffers
+# it has placed kept, as the top's first run of the closing fix showed; the
+# ECO then goes on with them.
 if {$hold_worst < $ECO_HOLD_MARGIN} {
-    repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -max_buffer_percent $ECO_HOLD_BUFFER_PERCENT \
-        {*}[step_options REPAIR_TIMING_OPTIONS]
+    if {[catch {repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -max_buffer_percent $ECO_HOLD_BUFFER_PERCENT \
+                    {*}[step_options REPAIR_TIMING_OPTIONS]} message]} {
+        if {![string match *RSZ-0060* $message]} { error $message }
+        puts "ECO: hold repair stopped at its cap of $ECO_HOLD_BUFFER_PERCENT% more cells"
+    }
 }
 if {$setup_worst < $ECO_SETUP_MARGIN} {
     repair_timing -setup -setup_margin $ECO_SETUP_MARGIN {*}[step_options REPAIR_TIMING_OPTIONS]
