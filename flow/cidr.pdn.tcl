@@ -66,7 +66,17 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $M6_M7_CUT_PITCH
 # ----------------------------------------------------------------------------
 # Buffer SRAMs
 # ----------------------------------------------------------------------------
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 -orient {R0 MY}
+# Release 2.0 keeps the core grid's M5 straps up to SRAM_GRID_HALO below
+# each SRAM, where the instance's own halo cut them 1.08 um short. Cut
+# there, the straps under the south SRAMs reached none of the two rail
+# pairs next to the halo, which were fed only from the straps beyond each
+# pair of SRAMs, and the top's VSS drop peaked at 2.39% between them.
+if {[llength $SRAM_GRID_HALO]} {
+    define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 -orient {R0 MY} \
+        -halo $SRAM_GRID_HALO
+} else {
+    define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 -orient {R0 MY}
+}
 add_pdn_stripe -grid sram -layer M5 {*}$SRAM_M5_STRAP
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -75,6 +75,9 @@ set RAIL_WIDTH            0.018
 set M5_STRAP              {-width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3}
 set M6_STRAP              {-width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513}
 set SRAM_M5_STRAP         {-width 0.12  -spacing 0.072 -pitch 2.16 -offset 0.6}
+# Left, bottom, right and top margins of the SRAM grid, which cut the
+# core grid's straps; release 1.x uses the instance's own halo
+set SRAM_GRID_HALO        [expr {$FLOW_RELEASE eq "2.0" ? {1.08 0.2 1.08 1.08} : {}}]
 set M7_STRAP              {-width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0}
 
 # Bumps at a 50 um pitch, VDD and VSS by turns in both directions. M9

@@ -72,7 +72,8 @@ def entries(level, build, final, target, signoff, blocks):
             "fast corners with their SPEF, then the mode's SDC with ::clock_tree_built set to 1, "
             "and write_sdc)")
     add(f"{level}.activity.tcl", [f"{signoff}/activity/activity.tcl"], True,
-        "Power-virus activity of the final netlist, the bench's workload, in the form sign-off reads",
+        "Power-virus activity of the final netlist over the measuring window of the bench's workload "
+        "run (its power_virus_from_ns to power_virus_to_ns), in the form sign-off reads",
         f"sign-off (signoff run signoff/{level}.toml)")
     for net in NETS:
         add(f"{level}_{net}.voltage.csv", [f"{signoff}/ir/{net}.voltage.csv"], True,
