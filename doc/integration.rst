@@ -449,22 +449,25 @@ between the levels as below.
 The power virus drives every lane at full rate, with every header bit and
 remap bank toggling each cycle, in all four partitions at once. It was
 estimated at 150 mW, 84 mW of it in the SRAMs (the Heimaey-CIDR
-specification, section 13). Sign-off measures the power and the drop as
-below.
+specification, section 13). Sign-off runs it as the bench's ``workload``
+run and counts power and drop over the run's 1,500-cycle measuring window
+alone (1,683.77 to 3,017.27 ns), in which every lane runs at full rate.
+The hand-off's activity files cover the same window. The figures of
+release 2.0 are below.
 
-.. table:: Power and IR drop in R4
+.. table:: Power and IR drop of release 2.0 (R10)
 
    ==========================================  ====================================
-   Figure                                      R4
+   Figure                                      R10
    ==========================================  ====================================
-   Power-virus power, whole unit               153.2 mW
-   Power-virus power, each partition           23.6 mW
-   Static drop, top                            1.39% on VDD, 1.45% on VSS
-   Static drop, partition                      0.33% on VDD, 0.40% on VSS
+   Power-virus power, whole unit               176.7 mW
+   Power-virus power, each partition           26.18 mW
+   Static drop, top                            1.67% on VDD, 1.71% on VSS
+   Static drop, partition                      0.37% on VDD, 0.29% on VSS
    ==========================================  ====================================
 
-The power-virus activity annotates every pin of both levels' final
-netlists in sign-off (238,547 at the top, 85,624 in the partition).
+Releases 1.0 to 1.3 and release 2.0's run R9 counted the whole run, 44%
+of which carries no traffic, and gave 145.1 to 153.2 mW on that basis.
 
 8 Hand-off views
 ================
@@ -499,8 +502,8 @@ level (for example ``cidr_slow.lib``). The views are listed below.
    SDC       constraints as sign-off times them, with    func, shift,        ``make handoff``, from the final
              propagated clocks and the budgets counted   mbist               database with its SPEF at every
              from the mean clock arrival                                     corner
-   Activity  power-virus activity of every net                               sign-off, from the bench's
-                                                                             ``workload`` run on the final
+   Activity  power-virus activity of every net, over                         sign-off, from the bench's
+             the workload run's measuring window                             ``workload`` run on the final
                                                                              netlist
    IR        static voltage at every cell pin, and       VDD, VSS            sign-off, and ``make
              maps of the drop                                                ir-record-LEVEL`` for the maps
@@ -660,27 +663,30 @@ cover them.
 
 Release 2.0 changes every mask of both levels: it is laid out anew from
 release 1.3's function (specification, section 21) and signed off in run
-R9. The top keeps release 1.3's outline, pins and pin order, which ``make
+R10. The top keeps release 1.3's outline, pins and pin order, which ``make
 check-top-pins`` compares with release 1.3's routed top, and the partition
 keeps release 1.3's outline and core, so the chip's floorplan holds. What
 changes for integration is listed below.
 
+- Function: a host request held at the pins by a low ready falls when the
+  ports close after BIST and never transfers before ``rst_n``, as every
+  other request in flight is lost (interface specification, sections 4.2
+  and 9). Everything else at the pins is release 1.3's, so
+  ``PARAMS.REVISION`` still reads 0x13.
 - Masks: all base and metal layers of both levels are new, so release
   2.0 is a full-mask change against release 1.3.
 - Hand-off views: GDS, LEF, Liberty at each corner, netlists, SPEF and
-  SDC come from R9's build (``make handoff-2.0``), with release 1.3's
-  pins; the timing arcs and the partition's clock latency are new.
-- Power: 145.115 mW under the power-virus workload (release 1.3 152.831
-  mW), each SRAM at 3 mW; the partition draws 22.347 mW. Static IR drop is
-  1.47% on VDD and 1.82% on VSS at the top and 0.38% in the partition, at
-  that power.
-- Timing: setup +40.8 ps in the partition, +43.5 ps at the top and +35.6
-  ps flat; hold +12.0, +13.5 and +12.2 ps.
+  SDC come from R10's build (``make handoff-2.0``), with release 1.3's
+  pins; the timing arcs and the partition's clock latency are new. The
+  power-virus activity covers the workload run's measuring window.
+- Power: 176.7 mW under the power-virus workload, counted over its
+  measuring window, each SRAM at 3 mW; the partition draws 26.18 mW.
+  Static IR drop is 1.67% on VDD and 1.71% on VSS at the top and 0.37% in
+  the partition, at that power.
+- Timing: setup +35.7 ps in the partition, +38.8 ps at the top and +23.7
+  ps flat; hold +12.4, +11.8 and +9.0 ps.
 - Spares: the groups are placed with the function cells before routing,
   with the mix, lattice and pitch of specification section 19, so the
   lists of groups are new (``make spare-list-LEVEL``). No spare is taken.
   The top's lattice check misses four points where repairs put cells
   after the groups were placed.
-
-The function at the pins is release 1.3's, so ``PARAMS.REVISION`` still
-reads 0x13.

@@ -43,7 +43,8 @@ rests on it is marked as an estimate.
    Cells                           16,712 a partition, 39,004 in the top         synthesis at 768 tags
    SRAMs                           28 of 128 words x 64 bits
    Die                             334.64 x 183.87 um, 0.0615 mm2, 1.82:1        wide outline (section 11.2)
-   Power virus (estimate)          150 mW                                        section 13
+   Power virus (estimate)          176.7 mW over the workload's measuring        R10, section 13
+                                   window, 150 mW planned
    ==============================  ============================================  ==========================
 
 2 Data flow
@@ -1171,13 +1172,18 @@ its place, its drop before and after, and the fix. No fix may cost setup,
 hold or the clock targets.
 
 Sign-off runs the power virus as the bench's ``workload`` on each level's
-final netlist, with
-extracted wires, at the typical corner. In release 1.1 it also drops
-responses for double-bit errors on both halves of every partition, so the
-new log registers toggle. Its activity annotates 100% of the top's 241,931
-pins and of the partition's 87,752 (R6, with the spares' pins), and it
-measures 152.8 mW for the unit, each partition counting 23.6 mW (152.8 mW
-in R5, 153.2 mW in R4).
+final netlist, with extracted wires, at the typical corner, and counts
+power and IR drop over the run's 1,500-cycle measuring window alone, in
+which every lane runs at full rate. The bench marks the window by two
+figures, ``power_virus_from_ns`` and ``power_virus_to_ns`` (1,683.77 and
+3,017.27 ns at 889 ps). The rest of the run, reset, map load, drain
+window, ramp and quiescing, takes 44% of it. Since release 1.1 the run
+also drops responses for double-bit errors on both halves of every
+partition, so the log registers toggle. Its activity annotates 100% of the
+top's 241,931 pins and of the partition's 87,752 (R6, with the spares'
+pins). Over the window it measures 176.7 mW for the unit, each partition
+counting 26.18 mW (R10). Runs R4 to R9 counted the whole run and gave
+145.1 to 153.2 mW on that basis.
 
 The hot spots were found in the sign-off command's voltage files by
 ``make ir-record-cidr`` and ``make ir-record-cidr_host`` (every node within
@@ -1209,10 +1215,24 @@ layout, after the last grid change, R5 release 1.1's and R6 release
         to 333, 1 to 39 um)
    R5   the same places as R4                       1.39%     1.44%     none needed: within 1.9%
    R6   the same places as R4                       1.39%     1.44%     none needed: within 1.9%
+   R9   VDD: clock leaf buffer of strip region 1    1.47%     1.82%     none needed: within 1.9%
+        (75.0, 4.3 um). VSS: hold buffers along
+        the strip's south edge (80 to 95 um), by
+        the device 0 and 1 request pins
+   W2   VDD: row end beside device 0's lane 1       1.66%     2.39%     the SRAM grid's bottom margin cut
+        SRAM (75.2, 4.3 um). VSS: the rail at                           to 0.2 um, so the core grid's M5
+        3.51 um under the gap between device 0's                        straps under the SRAMs reach that
+        lane 1 and device 1's lane 0 SRAMs (86.2                        rail (W3)
+        um), input, hold and clock buffers;
+        partitions' current left out
+   W3   VDD: as W2. VSS: row end beside device      1.67%     1.71%     none needed: within 1.9%
+        3's lane 1 SRAM (323.0, 4.05 um)
+   R10  the same places as W3                       1.67%     1.71%     none needed: within 1.9%
    ===  ==========================================  ========  ========  ==================================
 
 The partition's own record is below, at the partition's power-virus power
-of 23.6 mW (R4 to R6). Its layout is the same in R3 and R4, R5 adds the
+of 23.6 mW (R4 to R6), 22.35 mW (R9) and, over the measuring window,
+26.18 mW (W1 to R10). Its layout is the same in R3 and R4, R5 adds the
 ECO's cells to it and R6 the spare cells.
 
 .. table:: Hot spots of the partition
@@ -1232,6 +1252,16 @@ ECO's cells to it and R6 the spare cells.
    R4   the same cells as R3                        0.33%          0.40%          none needed: within 0.5%
    R5   the same cells as R3                        0.33%          0.40%          none needed: within 0.5%
    R6   the same cells as R3                        0.33%          0.40%          none needed: within 0.5%
+   R9   the worst of both rails                     0.38% or less  0.38% or less  none needed: within 0.5%
+   W1   BUFx6f clock buffers of the SRAMs of        0.505%         0.674%         each SRAM clock buffer on the
+        remap bank 1 (VDD, 11.2, 84.2 um) and the                                 nearest VDD and VSS pair of M5
+        free-tag FIFO (VSS, 26.0, 43.5 um), at the                                straps clear of the macros (W2)
+        end of a row beside the SRAM
+   W2   clock leaf buffer beside request lane 0's   0.369%         0.292%         none needed: within 0.5%
+        output register (15.1, 117.7 um) for VDD,
+        that register's cells (14.4, 118.0 um) for
+        VSS
+   R10  the same cells as W2                        0.369%         0.292%         none needed: within 0.5%
    ===  ==========================================  =============  =============  ================================
 
 On R3's outline every hot spot lay in the strip's lowest rows, under the
@@ -1249,15 +1279,20 @@ lowest rows come next at 1.26% on VDD and 1.32% on VSS. The worst VDD node is pa
 own supply pin, where the top's grid feeds the partition, and the worst
 VSS region the east cluster's lowest rows, whose last SRAM (device 3's
 lane 1, x = 325 to 333 um) stands beyond the outer column. Both are within
-the top's 1.9%, and no grid change followed R4. The maps are
+the top's 1.9%, and the grid stayed as it was from R4 to R9. The maps are
 ``doc/figures/ir_cidr_VDD.png``, ``doc/figures/ir_cidr_VSS.png`` and those
 of the partition, ``doc/figures/ir_cidr_host_VDD.png`` and
-``doc/figures/ir_cidr_host_VSS.png``, all from release 2.0's run R9. In
-R9 the top's worst VSS region is a row of hold buffers along the strip's
-south edge from x = 80 to 95 um, by the device 0 and 1 request pins, at
-1.82%, and its worst VDD node a clock leaf buffer of strip region 1 at
-(75.0, 4.3) um, at 1.47%; the partition's worst node is at 0.38%. Both
-are within the levels' shares.
+``doc/figures/ir_cidr_host_VSS.png``, all from release 2.0's run R10.
+
+Counted over the measuring window (W1 on), the partition's peaks were the
+SRAM clock buffers, each at the end of a row beside its SRAM and about 3 um
+of rail from the nearest strap, and the top's the rail under the gap
+between device 0's and device 1's south SRAMs, which the core grid's M5
+straps below the SRAMs did not reach. Both were cleared by the fixes in
+the table, with setup, hold and the clock targets held (R10). In R10 the
+top's worst nodes are row ends beside the outer SRAMs of device 0 and
+device 3, at 1.67% on VDD and 1.71% on VSS, and the partition's worst node
+is at 0.369%. Both are within the levels' shares.
 
 14 Clock tree and threshold voltages
 ====================================
@@ -2254,11 +2289,13 @@ L7 gives the setup slack above a margin back for power after the tree
 voltages on the paths that have it. At the top it saved 0.56 mW in trial
 N8; the partition's power did not change.
 
-The release build (run R9, the settings of N8) draws 145.115 mW, 0.115
-mW over the target. Of it, the 28 SRAMs take 88.7 mW, 3 mW a macro and
-their leakage, the four partitions' own cells 26.7 mW and the top's 29.7
-mW, and every
-lever above has been taken that pays on that basis.
+The levers were measured over the whole workload run, on which run R9
+(the settings of N8) drew 145.115 mW, 0.115 mW over the target. Sign-off
+now counts power over the run's measuring window alone (section 13), and
+on that basis release 2.0 as laid out in run R10 draws 176.7 mW, 31.7 mW
+over the target. The 28 SRAMs take 89.5 mW, 3 mW a macro and their
+leakage, the four partitions' own cells 4 x 10.5 mW and the top's 45.2
+mW. No lever has been tried on the windowed figure.
 
 21.3 Spares
 -----------

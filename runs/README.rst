@@ -138,6 +138,12 @@ The table lists the runs in the order they were made.
    M5     cidr         ECO         9.6      0.0        8.6       n/a              0      n/a
    R9     cidr_host    GDS         40.8     0.0        12.0      0                0      64.6%
    R9     cidr         GDS         43.5     0.0        13.5      0                0      71.8%
+   W1     cidr         global rt.  -135.9   -4,518.6   -49.7     6,837            n/a    n/a
+   W2     cidr_host    GDS         28.8     0.0        12.5      0                0      n/a
+   W2     cidr         GDS         34.9     0.0        13.2      609              0      n/a
+   W3     cidr         GDS         30.9     0.0        11.1      469              0      n/a
+   R10    cidr_host    GDS         35.7     0.0        12.4      0                0      n/a
+   R10    cidr         GDS         38.8     0.0        11.8      469              0      n/a
    =====  ===========  ==========  =======  =========  ========  ===============  =====  ========================
 
 The slack of P1 is synthesis's own estimate of the layout. Each run was
@@ -198,6 +204,15 @@ metal-only fix). E7 ran the stage's five remaining stops on bad inputs
 (E7 Stops of the metal-only stage).
 R9 is the sign-off of release 2.0 from a clean checkout of ``0cd5155``
 (R9 Sign-off of release 2.0), with sign-off's figures.
+W1 to W3 are trials of release 2.0 with the closing fix of the request
+path and power counted over the workload's measuring window (W1 to W3
+Power window and the closing fix), with the flow's own figures after the
+routed ECO; W1 stopped at global route on its overflow, its slack read
+there before repair, and W3's partition is W2's. R10 is the run of ``make
+signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``1dc0278`` that
+signed off release 2.0 with the fix (R10 Sign-off of release 2.0, closing
+fix), with sign-off's figures. The utilization of W1 to R10 was not
+worked out.
 ``signoff.csv`` holds the figures of the last whole sign-off runs, written
 by the sign-off command's ``--record``.
 
@@ -249,4 +264,8 @@ The records below tell what each run decided.
                                                              L7, L6 dropped
    R9           ``R9_signoff.rst``                           release 2.0 signed off, power
                                                              0.115 mW over
+   W1 to W3     ``W1_power_window_trials.rst``               SRAM clock buffers on straps, top
+                                                             SRAM grid margin
+   R10          ``R10_signoff.rst``                          release 2.0 with the closing fix
+                                                             signed off, power over the window
    ===========  ===========================================  ==================================

@@ -15,7 +15,7 @@ SEC-DED protected remap table. The unit is built on ASAP7 for 1.125 GHz
 ![Routed top level, four partitions over the crossbar strip](doc/figures/cidr_routed.png)
 
 The picture is the routed top of release 2.0 (placement density), made in
-run R9 from a clean checkout of commit `0cd5155`.
+run R10 from a clean checkout of commit `1dc0278`.
 
 ## Releases
 
@@ -35,55 +35,61 @@ signoff`) makes release 1.3 from release 1.2's routed databases. Releases
 | 1.1 | `509d0a0` | R5, `make signoff` from a clean checkout of `bb903cd` | 1.0 with the double-bit error logs `DED_LOG0` and `DED_LOG1` of each partition, added as a functional ECO on 1.0's routed databases |
 | 1.2 | `87410e1` | R6, `make signoff` from a clean checkout of `d8d51d3` | 1.1 with spare cells at both levels, placed as an ECO on 1.1's routed databases |
 | 1.3 | `d8d908c` | R8, `make signoff` from a clean checkout of `f33b48f` | 1.2 with `DED_LOGl.OVERRUN`, a clear of each log on write, and `PARAMS.REVISION`, made as a metal-only ECO on 1.2's spares |
-| 2.0 | `eeae82a` | R9, `make signoff` from a clean checkout of `0cd5155` (sign-off runs by hand, below) | 1.3's function laid out anew at both levels for power and margin, with the top's outline and pins of 1.3; power 0.115 mW over its target |
+| 2.0 | named below | R10, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `1dc0278`, then `--release` | 1.3's function laid out anew at both levels for power and margin, with the top's outline and pins of 1.3, and a held host request dropped when the ports close after BIST; power 31.7 mW over its target over the measuring window, flat setup 1.3 ps short |
+| 2.0, before the BIST fix | `eeae82a` | R9, `make signoff` from a clean checkout of `0cd5155` | superseded: a held host request stayed valid through BIST, and power was counted over the whole workload run |
 
 ## Release 2.0
 
 Release 2.0 is a new full-mask implementation of release 1.3's function,
 laid out anew at both levels to cut power and recover timing margin
-(specification, section 21). It is **signed off at both levels**, with
-one target missed: the unit's power is 145.12 mW against 145 mW. `make
-release-2.0` builds it in `build/2.0` from the RTL in `rtl/`, `make
-signoff` signs it off and runs the project's checks on it, and `make
-handoff-2.0` makes its hand-off folders. `make signoff-releases` rebuilds
-releases 1.0 to 1.3 with their own checks (release 1.0's digests, the
-kept files, the mask compares and the metal-patch paths); releases 1.0 to
-1.3 read their own copies of the RTL files that release 2.0 changed
-(`release/1.3`), and release 1.3 stays judged by its sign-off run R8 and
-its own configurations in `signoff/release-1.3`.
+(specification, section 21), with one change of function: a host request
+held at the pins by a low ready now falls when the ports close after BIST,
+as in reset, and never transfers before `rst_n` (interface specification,
+section 4.2). It is **signed off at both levels** in run R10, with two
+targets missed: the unit's power is 176.7 mW against 145 mW, and flat
+setup is +23.7 ps against +25 ps. Power and IR drop are counted over the
+workload run's 1,500-cycle measuring window, in which every lane runs at
+full rate, as the locked limits ask. `make release-2.0` builds it in
+`build/2.0` from the RTL in `rtl/`, `make signoff` signs it off and runs
+the project's checks on it, and `make handoff-2.0` makes its hand-off
+folders, whose activity files cover the same window.
 
-In run R9 (`runs/R9_signoff.rst`), `make signoff` on a clean checkout of
-commit `0cd5155` built both levels. Its sign-off steps had been asked for
-`--record` and `--release` in one run, which the command refuses, so the
-two sign-off runs with `--record` and then the project's scripts were run
-by hand with `make signoff`'s own commands on that build. Both levels gave
-SIGNOFF PASS (the partition 28 checks, the top 29), and `signoff run
---release` passed at both levels on the same build (29 and 30 checks),
-three times, since a second checkout's `make figures-2.0` had written the
-databases again, equal byte for byte, and the hand-off then needed newer
-reports and streamed the GDS again (`runs/R9_signoff.rst`).
-Every project script passed except the top's spare report (below) and
-the floorplan check, which failed at both levels on the spare flops that
-release 2.0 places with the function cells and that stand on no scan
-chain; commit `bbed75a` gives the check their name pattern, and it then
-passes on R9's layouts.
-`make handoff-2.0` built both levels' views from that build, and `make
-signoff-releases` on a clean checkout of the same commit passed:
-release 1.0 matched its recorded digests, and the kept files, mask
-compares and metal-patch paths of releases 1.1 to 1.3 passed. CI passed
-on `0cd5155`. The release commit differs from `0cd5155` in documents, the
-sign-off record, the open items and the floorplan check of `bbed75a`.
+`make signoff-releases` rebuilds releases 1.0 to 1.3 with their own checks
+(release 1.0's digests, the kept files, the mask compares and the
+metal-patch paths). It is outside CI, and it passed at commit `1dc0278`,
+where releases 1.0 to 1.3 read their own copies of the RTL files that
+release 2.0 changed, the request path among them (`release/1.3`).
+Release 1.3 stays judged by its sign-off run R8 and its own configurations
+in `signoff/release-1.3`. The earlier release 2.0 commit, `eeae82a` (run
+R9), kept a held host request valid through BIST and counted power over
+the whole workload run; its layout is not rebuilt at later commits.
 
-| Target of release 2.0 | Release 1.3 (R8) | Release 2.0 (R9) |
+In run R10 (`runs/R10_signoff.rst`), `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit `1dc0278` built both
+levels, gave SIGNOFF PASS for the partition (28 checks) and the top (29
+checks), and ran the project's scripts, all of which passed except the
+top's spare report (below). `signoff run --release` then passed at both
+levels on the same build (29 and 30 checks), and `make handoff-2.0` built
+both levels' views from it once `make ir-record-LEVEL` had drawn the IR
+maps again from the newer reports. CI passed on `1dc0278`. The
+layouts come from trials W1 to W3 (`runs/W1_power_window_trials.rst`):
+over the window the partition's SRAM clock buffers, each at a row end
+beside its SRAM, reached 0.674% of drop against 0.5%, and the rail under
+device 0's and device 1's south SRAMs 2.39% at the top against 1.9%. Each
+SRAM clock buffer now stands on the nearest M5 strap pair, and the top's
+SRAM grid lets the core grid's M5 straps reach the rails under the SRAMs.
+
+| Target of release 2.0 | Release 2.0 before the fix (R9) | Release 2.0 (R10) |
 |---|---|---|
-| Unit power, power-virus workload, at most 145 mW | 152.8 mW | 145.12 mW, sign-off `power_mw` (**missed**) |
-| Setup at SS, partition / top / flat, at least +25 ps | +22.4 / +23.9 / +9.6 ps | +40.8 / +43.5 / +35.6 ps |
-| Hold at FF, partition / top / flat, at least +8 ps | +10.3 / +8.5 / +8.6 ps | +11.96 / +13.5 / +12.2 ps |
-| Flat clock insertion and skew, at most 595 and 100 ps | 420.7 to 478.5 ps, 57.7 ps | 424.5 to 476.3 ps, 51.8 ps |
-| Static IR drop, partition / top share, at most 0.5% / 1.9% | 0.40% / 1.44% | 0.38% / 1.82% |
-| Top cells after layout | 67,553 | 63,290 |
-| Partition power | 23.557 mW | 22.347 mW |
-| Top's outline, pins and pin order | release 1.3's | equal (`make check-top-pins`) |
+| Unit power, power-virus workload, at most 145 mW | 145.12 mW over the whole run | 176.7 mW over the measuring window, sign-off `power_mw` (**missed**) |
+| Setup at SS, partition / top / flat, at least +25 ps | +40.8 / +43.5 / +35.6 ps | +35.7 / +38.8 / +23.7 ps (flat **missed**) |
+| Hold at FF, partition / top / flat, at least +8 ps | +11.96 / +13.5 / +12.2 ps | +12.36 / +11.8 / +9.0 ps |
+| Flat clock insertion and skew, at most 595 and 100 ps | 424.5 to 476.3 ps, 51.8 ps | 412.8 to 479.4 ps, 66.6 ps |
+| Static IR drop, partition / top share, at most 0.5% / 1.9% | 0.38% / 1.82% over the whole run | 0.369% / 1.705% over the window |
+| Top cells after layout | 63,290 | 60,157 |
+| Partition power | 22.347 mW over the whole run | 26.181 mW over the window |
+| Top's outline, pins and pin order | equal to release 1.3's | equal (`make check-top-pins`) |
+| Host request held through BIST | kept its valid and transferred | falls when the ports close, `make bist-hold` (CI) and the top's sign-off bench |
 
 The levers (specification, section 21.2) are the clock gates of the
 release merge queues and of the outstanding bits and the copies of
@@ -91,26 +97,38 @@ release merge queues and of the outstanding bits and the copies of
 change-proofs`), spare groups placed before routing, no crosstalk repairs
 by the router, the top's trees without BUFx12f with hold repaired on the
 global routes only, and setup slack above a margin given back for power
-after the tree. Clock gates on the SRAM port clocks were tried and
-dropped: the SRAMs count 3 mW each in the power-virus analysis, and the
-gates only lowered what the view charged for them (review finding H1).
-Release 1.3's power by group, its cells by stage and its flat paths by
-cause are in `runs/B1_power_breakdown.rst`, and the trials in
-`runs/N1_release20_trials.rst`.
+after the tree. They were measured over the whole workload run; none has
+been tried on the windowed figure. Release 1.3's power by group, its cells
+by stage and its flat paths by cause are in `runs/B1_power_breakdown.rst`,
+and the trials in `runs/N1_release20_trials.rst`.
 
 Open in `tb/pending`:
-- Power: 145.12 mW against 145 mW after the levers of trials N1 to N3 and
-  N8. The 28 SRAMs take 88.7 mW (3 mW a macro and their leakage), which no
-  layout or RTL change may lower, and the partitions' and top's own cells
-  the other 56.4 mW.
-- The top's spare report fails its lattice check: repairs after placement
-  put buffers near lattice points that had no logic when the groups were
-  placed, and a group at every point with rows would exceed the 2% area
-  budget. The flop reach of 28 um holds for every top cell.
+- Power: 176.7 mW over the measuring window against 145 mW. The 28 SRAMs
+  take 89.5 mW (3 mW a macro and their leakage), which no layout or RTL
+  change may lower, the partitions' own cells 4 x 10.5 mW and the top's
+  45.2 mW.
+- Flat setup: +23.7 ps against +25 ps, on `ahb_hrdata[28]` through four
+  hold buffers that the repairs put on the port path; the top's own
+  sign-off timing reads that port above +38.8 ps.
+- The top's spare report fails its lattice check at four points, and one
+  repair buffer lies 20.3 um from the nearest group against 16.5 um:
+  repairs after placement put cells near points that had no logic when
+  the groups were placed, and a group at every point with rows would
+  exceed the 2% area budget. The flop reach of 28 um holds for every top
+  cell.
 - Five mutants of release 2.0's new RTL lines survive the locked bench.
-- The review of release 2.0 read trial N5, with the SRAM port gates, and
-  not the release build; its pin and outline case is now a script of
-  `make signoff`.
+  The locked bench has no case for the closing fix; the project's bench
+  catches its removal on every host lane (`make bist-hold-bad`).
+
+Weaknesses found on the way and not mended:
+- The top's global-route overflow in the strip over device 0's and device
+  1's SRAMs moved from 609 to 6,837 tracks with small changes of the
+  partition's views (trials W1 and W2), so its routability margin there
+  is thin.
+- The top's VDD straps below the south SRAMs still end at the rail at
+  3.24 um; the two rails above it are fed from beyond each pair of SRAMs.
+- The review of release 2.0 (design review, section 8) read trial
+  N5, with the SRAM port gates, and not R9's or R10's build.
 
 ## Status of release 1.3
 
@@ -218,7 +236,10 @@ What is closed:
   drops on both halves in one cycle, and sweeps a drop on the same and on
   the other half across the cycle of the clear, read at the pins; the
   `registers` and `ded_clear` runs read `PARAMS.REVISION`. The 22
-  mutants of the new RTL lines are caught (`make new-line-mutants`).
+  mutants of the new RTL lines are caught (`make new-line-mutants`). The
+  project's own bench of the top (`tests/bench`) holds a host request at
+  the pins through a BIST start on every host lane; the top's sign-off
+  runs it beside the locked bench.
 - Release 1.1 as a functional ECO: the patch script, the partition's ECO
   stage, the top's merge and the digests of release 1.0 as rebuilt
   (`release/1.0/layout.sha256`, `make check-release-1.0`).
@@ -244,7 +265,7 @@ What is closed:
   and fast corners (runs T45, T50, R4).
 - The power grid on the wide die: 28 bumps, the feed points read from the
   layout, the hot spots of both levels recorded in the specification,
-  section 13, and the IR maps in `doc/figures`, made again from R9.
+  section 13, and the IR maps in `doc/figures`, made again from R10.
 - Release 1.3 as a metal-only ECO: the plan (specification, section 20),
   the patch of each level (`eco/1.3`) written as gates of the spare mix
   and proved on all patterns of its support by `scripts/metal_patch.py`,
@@ -357,7 +378,9 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It runs the reference model's tests, the checks that release 1.0 is
+It runs the reference model's tests, the bench of a host request held at
+the pins when BIST starts on the RTL and on release 1.3's request path,
+where it must fail (`make bist-hold bist-hold-bad`), the checks that release 1.0 is
 built from its own sources, the self-tests of the kept-files check, the
 SLVT share and IR record, the flat judge, the spare report and the mask
 compare, the mutant proof and its failing case, the mutants of release
