@@ -35,7 +35,7 @@ signoff`) makes release 1.3 from release 1.2's routed databases. Releases
 | 1.1 | `509d0a0` | R5, `make signoff` from a clean checkout of `bb903cd` | 1.0 with the double-bit error logs `DED_LOG0` and `DED_LOG1` of each partition, added as a functional ECO on 1.0's routed databases |
 | 1.2 | `87410e1` | R6, `make signoff` from a clean checkout of `d8d51d3` | 1.1 with spare cells at both levels, placed as an ECO on 1.1's routed databases |
 | 1.3 | `d8d908c` | R8, `make signoff` from a clean checkout of `f33b48f` | 1.2 with `DED_LOGl.OVERRUN`, a clear of each log on write, and `PARAMS.REVISION`, made as a metal-only ECO on 1.2's spares |
-| 2.0 | named below | R10, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `1dc0278`, then `--release` | 1.3's function laid out anew at both levels for power and margin, with the top's outline and pins of 1.3, and a held host request dropped when the ports close after BIST; power 31.7 mW over its target over the measuring window, flat setup 1.3 ps short |
+| 2.0 | `96dd4dc` | R10, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `1dc0278`, then `--release` | 1.3's function laid out anew at both levels for power and margin, with the top's outline and pins of 1.3, and a held host request dropped when the ports close after BIST; power 31.7 mW over its target over the measuring window, flat setup 1.3 ps short |
 | 2.0, before the BIST fix | `eeae82a` | R9, `make signoff` from a clean checkout of `0cd5155` | superseded: a held host request stayed valid through BIST, and power was counted over the whole workload run |
 
 ## Release 2.0
@@ -45,7 +45,9 @@ laid out anew at both levels to cut power and recover timing margin
 (specification, section 21), with one change of function: a host request
 held at the pins by a low ready now falls when the ports close after BIST,
 as in reset, and never transfers before `rst_n` (interface specification,
-section 4.2). It is **signed off at both levels** in run R10, with two
+section 4.2). Its release commit is `96dd4dc`, which differs from
+`1dc0278` in documents, the sign-off record and the open items. It is
+**signed off at both levels** in run R10, with two
 targets missed: the unit's power is 176.7 mW against 145 mW, and flat
 setup is +23.7 ps against +25 ps. Power and IR drop are counted over the
 workload run's 1,500-cycle measuring window, in which every lane runs at
