@@ -344,10 +344,11 @@ itself. Clock gates pass the clock while ``scan_en`` is high.
 6.3 TAP
 -------
 
-The TAP follows IEEE 1149.1 with a four-bit instruction register and
-IDCODE ``0x0C1D0001``. ``tdo`` changes on the falling edge of ``tck`` and
-has no output enable. Its instructions are given in the Heimaey-CIDR
-interface specification, section 9.
+The TAP follows IEEE 1149.1 except for its update edge, with a four-bit
+instruction register and IDCODE ``0x0C1D0001``. ``tdo`` changes on the
+falling edge of ``tck`` and has no output enable. Its instructions and its
+update edge are given in the Heimaey-CIDR interface specification,
+section 9.
 
 6.4 Memory BIST
 ---------------

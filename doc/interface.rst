@@ -498,8 +498,9 @@ a run until ``rst_n`` the partitions' events and counters are free.
 ``dev{d}_credit_clear`` stays low, so a request sent on a credit held from
 before the run is dropped and counted (section 4.1).
 
-The TAP follows IEEE 1149.1 with a four-bit instruction register, which
-captures ``0101`` and is set to IDCODE by Test-Logic-Reset or ``trst_n``.
+The TAP follows IEEE 1149.1 except for its update edge (below), with a
+four-bit instruction register, which captures ``0101`` and is set to
+IDCODE by Test-Logic-Reset or ``trst_n``.
 An instruction not listed selects BYPASS.
 
 .. table:: TAP instructions
@@ -518,9 +519,13 @@ An instruction not listed selects BYPASS.
 ``BIST_STATUS`` is captured from held data, qualified by a two-flop
 synchronized copy of the engine's done flag.
 
-The run bit is loaded by the rising edge of ``tck`` that leaves Update-DR,
-and traffic flows as before until the ports close. Counted in rising edges
-of ``clk`` after that ``tck`` edge, ``STATUS[2]`` reads 1 and device
+Unlike IEEE 1149.1, which updates on the falling edge of ``tck`` in
+Update-IR and Update-DR, the instruction register and the ``BIST_CTRL``
+run bit load on the rising edge of ``tck`` that leaves those states, half a
+``tck`` period later, so a ``tck`` stopped in either state holds the old
+value until it runs again. Traffic flows as before until the ports close.
+Counted in rising edges of ``clk`` after the ``tck`` edge that leaves
+Update-DR and loads the run bit, ``STATUS[2]`` reads 1 and device
 requests are dropped from the fourth, device response valids and credit
 pulses are low from the fifth, and host request valids and host response
 readies are low from the eighth. Each figure is one edge later when the

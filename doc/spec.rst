@@ -1452,8 +1452,9 @@ A run is started and read over the TAP and can also be read over AHB-Lite.
 15.4 TAP
 --------
 
-The TAP follows IEEE 1149.1, with IDCODE, BYPASS and the BIST control and
-status registers. It sits in the west zone and runs on ``tck`` at 25 MHz.
+The TAP follows IEEE 1149.1 except for its update edge (Heimaey-CIDR
+interface specification, section 9), with IDCODE, BYPASS and the BIST
+control and status registers. It sits in the west zone and runs on ``tck`` at 25 MHz.
 ``tdo`` changes on the falling edge of ``tck``.
 
 15.5 Equivalent mutant
